@@ -35,11 +35,19 @@ foreach macro [$block getInsts] {
   set box [$macro getBBox]
   set north [expr {[lsearch -exact {R0 MY} [$macro getOrient]] >= 0}]
 
-  # the three rows just outside the halo on the pin edge, nearest first
+  # the three rows just outside the halo and the pin-edge keep-out, nearest first
   set beside {}
   foreach row $rows {
     set row_box [$row getBBox]
     if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    set kept_out 0
+    foreach blockage [$block getBlockages] {
+      set keep [$blockage getBBox]
+      if {[$keep yMin] < [$row_box yMax] && [$row_box yMin] < [$keep yMax] && [$keep xMin] < [$box xMax] && [$box xMin] < [$keep xMax]} {
+        set kept_out 1
+      }
+    }
+    if {$kept_out} continue
     if {$north && [$row_box yMax] <= [$box yMin] - $halo} {
       lappend beside [list [expr {[$box yMin] - [$row_box yMax]}] $row]
     }

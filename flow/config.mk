@@ -68,11 +68,30 @@ export POST_GLOBAL_PLACE_TCL = $(BDE_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(BDE_ROOT)/flow/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(BDE_ROOT)/flow/post_detail_place.tcl
 
-# clock tree: the SDC is read again once the tree is built
+# clock tree: macro leaves set aside before the tree, the SDC read again once it is built
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BDE_ROOT)/flow/clock_leaves.tcl
 export POST_CTS_TCL = $(BDE_ROOT)/flow/post_cts.tcl
-export PRE_CTS_TCL = $(BDE_ROOT)/flow/tie_padding.tcl
+
+# Repair holds about 0.5 ns of setup margin at the 12.987 ns period, so the routed base already meets most paths at
+# 12.5 ns (the timing budgets of the specification); hold is repaired at both corners.
+export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BDE_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BDE_ROOT)/flow/post_global_route.tcl
+
+# Repair overfixes slew, so that the antenna diodes added later keep the nets within the 0.5 ns limit of the SDC.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
+# Antennas are repaired with margin after global routing (flow/post_global_route.tcl) in place of the stock pass,
+# and again without it after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing: metal fill off the SRAMs, streamed through a copy of the KLayout technology that maps the fill layers
+export USE_FILL = 1
+export PRE_FINAL_REPORT_TCL = $(BDE_ROOT)/flow/final_fill.tcl
+override export KLAYOUT_TECH_FILE = $(BDE_KIT)/sky130hd.lyt

@@ -28,3 +28,17 @@ foreach inst [$block getInsts] {
 if {$placed != 8} {
   utl::error FLW 905 "placed $placed macros, expected 8"
 }
+
+# Pin-edge keep-out of the south row
+# The routing cells that hold the south row's pin edge carry every read, write and address net of the row, and
+# overflowed with standard cells in them (runs p125d_route and base), so no cell is placed between that edge and the
+# next routing cell boundary. The capture flops sit just beyond it.
+set dbu [$block getDbUnitsPerMicron]
+set gcell $::floorplan(gcell)
+set pin_edge [lindex $::floorplan(channel) 0]
+set keep_top [expr {ceil($pin_edge / $gcell) * $gcell}]
+set field_left [lindex $::floorplan(columns) 0]
+set field_right [expr {[lindex $::floorplan(columns) 3] + [lindex $::floorplan(west_spine) 0] - [lindex $::floorplan(columns) 0]}]
+odb::dbBlockage_create $block [expr {round($field_left * $dbu)}] [expr {round($pin_edge * $dbu)}] \
+  [expr {round($field_right * $dbu)}] [expr {round($keep_top * $dbu)}]
+utl::info FLW 906 [format "placement keep-out at the south pin edge from y %.2f to %.2f um" $pin_edge $keep_top]

@@ -11,3 +11,10 @@ ci,global placement,12.987,,,,,,,none,clean make ci-flow: checks pass in flow, f
 p125d,detailed placement,12.5,3.648,0.000,0.041,15,,2584951,none,W=40 RTL snapshot; register paths +4.120; make early PARTIAL after the derate fix
 p125d,clock tree (trial),12.5,3.095,0.000,0.000,,,,none,func SDC after the tree; flow SDC repair stopped at -0.875 on scan_en and test_mode, SDC changed
 p125d_route,sign-off,12.987,3.739,0.000,-0.110,61 (global; 0 after detailed),0,272900,ff4a6e9,trial tree routed; 25 checks pass incl. drc lvs ir; fails slack (2 hold) electrical clocks rtl record
+ctsa,clock tree (trial),12.987,,,,,,,none,stock tree with trunk and macro leaves; leaves first hung on gated leaves (fixed); flops -0.33 to +0.66 ns around the mean at ss
+ctsb,clock tree (trial),12.987,,,,,,,none,CTS_BUF_DISTANCE 150: flops -0.32 to +0.62 ns at ss; then clusters of 30 in 100 um: -0.52 to +0.58
+ctsc,clock tree (trial),12.987,,,,,,,none,CTS_BUF_DISTANCE 300: -0.31 to +0.65 ns at ss; then clusters of 20 in 80 um: -0.76 to +0.77
+ctsd,clock tree (trial),12.987,,,,,,,none,-balance_levels with buffers every 200 um: -0.34 to +0.59 ns at ss; then clusters of 40 in 150 um: -0.80 to +0.55
+ctse,clock tree (trial),12.987,,,,,,,none,leaves also one level up scored by every flop below the net: -0.43 to +0.25 ns at ss; level-2 nets at 0.58 to 0.85 ns slew
+base_first,global route (failed),12.987,,,,44,,2597649,none,planned tree; GRT-0116 with 44 overflowing cells at the south pin edge; 41 with lower reductions; stock repair stops on GRT-0232
+base2,final,12.987,3.334,0.000,-0.135,0,0,2610930,none,pin-edge keep-out; GRT 0 overflow; DRT 0 violations; 0 antenna nets; nets named like their buffers broke SPEF annotation (replaced by base3)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run-time copies of the SRAM views that the flow reads (written under build/, never committed)."""
+"""Run-time copies of the SRAM views and the KLayout technology that the flow reads (written under build/, never committed)."""
 
 import argparse
 import os
@@ -8,6 +8,14 @@ import sys
 
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 ANTENNA_GATE_AREA = "0.06"
+FILL_LAYERS = (36, 41, 34, 51, 59)
+
+
+def write_if_changed(path, text):
+    # An unchanged view keeps its time, so the flow's stages that read it are not run again.
+    if os.path.isfile(path) and open(path).read() == text:
+        return
+    open(path, "w").write(text)
 
 
 def kit_folder():
@@ -28,7 +36,7 @@ def liberty_copy(source, target, suffix):
     text, renamed = re.subn(r"^library\s*\(\s*(\w+)\s*\)", rf"library (\1_{suffix})", text, count=1, flags=re.M)
     if renamed != 1:
         sys.exit(f"kit_views: no library statement in {source}")
-    open(target, "w").write(text)
+    write_if_changed(target, text)
 
 
 def lef_copy(source, target):
@@ -43,8 +51,20 @@ def lef_copy(source, target):
             inputs += 1
     if inputs == 0:
         sys.exit(f"kit_views: no input pin in {source}")
-    open(target, "w").write("\n".join(output))
+    write_if_changed(target, "\n".join(output))
     return inputs
+
+
+def technology_copy(source, target):
+    text = open(source).read()
+
+    # The stock map has no fill layers, so the metal fill would stream to layers of KLayout's own numbering.
+    # The kit draws metal fill at datatype 28 of each metal's mask layer.
+    fills = ";".join(f"'met{index}.FILL : {layer}/28'" for index, layer in enumerate(FILL_LAYERS, start=1))
+    text, mapped = re.subn(r"(<lefdef>.*?<layer-map>layer_map\()", rf"\g<1>{fills};", text, count=1, flags=re.S)
+    if mapped != 1 or text.count("met1.FILL :") != 1:
+        sys.exit(f"kit_views: no LEF/DEF layer map without fill layers in {source}")
+    write_if_changed(target, text)
 
 
 def main():
@@ -60,10 +80,16 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"kit_views: missing {path}")
 
-    for suffix in ("slow", "fast"):
+    for suffix in ("slow", "typical", "fast"):
         liberty_copy(liberty, os.path.join(arguments.folder, f"{MACRO}_{suffix}.lib"), suffix)
     inputs = lef_copy(lef, os.path.join(arguments.folder, f"{MACRO}.lef"))
     print(f"kit_views: {MACRO} Liberty without the 0.04 ns pin limit, LEF with antenna area on {inputs} inputs")
+
+    technology = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd", "sky130hd.lyt")
+    if not os.path.isfile(technology):
+        sys.exit(f"kit_views: missing {technology}")
+    technology_copy(technology, os.path.join(arguments.folder, "sky130hd.lyt"))
+    print("kit_views: KLayout technology with met1.FILL to met5.FILL on datatype 28")
 
 
 if __name__ == "__main__":

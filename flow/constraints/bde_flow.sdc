@@ -22,3 +22,6 @@ source flow/constraints/bde_ports.sdc
 set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
 # The hold check stays on the launch edge.
 set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
+# Test mode is set before the clocks start and held through the test, and sign-off holds it by case analysis in both
+# modes, so its removal and hold checks against the reset and clock gate would only make repair pad the port.
+set_false_path -hold -from [get_ports test_mode]

@@ -1,0 +1,124 @@
+# Before the tree: each SRAM's clk0 and its capture flops, and the registers at each video bus, move to a leaf of their own
+# The read data go invalid soon after the next rising edge of clk0 and the Liberty has no arc for it, so the macro and
+# its capture flops share one leaf net. The video registers count their port budgets from the mean clock arrival, so
+# their leaves are set to it. The buffer inputs stay open here, so the tree builder sees none of these sinks;
+# flow/post_cts.tcl hangs each leaf buffer on the finished tree.
+
+source $::env(BDE_ROOT)/flow/tie_padding.tcl
+
+set block [ord::get_db_block]
+set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+# a leaf buffer at the middle of the flops, driving the given clock pins
+proc make_leaf {name sinks flops} {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] $::leaf_master $name]
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+
+  # Only sinks of the free clock move, so that no gated register loses its gate.
+  set free [[[ord::get_db_block] findBTerm clk_pix] getNet]
+  foreach sink $sinks {
+    if {[$sink getNet] ne $free} {
+      utl::error FLW 948 "[$sink getName] is not clocked by clk_pix directly"
+    }
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+# register pins behind a port, through the buffers that the flow added
+proc is_buffer {inst} {
+  return [expr {[$inst findITerm X] ne "NULL" && [$inst findITerm A] ne "NULL" && ![[$inst getMaster] isSequential]}]
+}
+
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_buffer [$iterm getInst]]} {
+      lappend found {*}[loads_through_buffers [[[$iterm getInst] findITerm X] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc driver_through_buffers {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
+}
+
+set leaves 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  if {![regexp {g_buffer\\?\[([0-3])\\?\].*g_parity\\?\[([01])\\?\]} [$macro getName] -> line parity]} {
+    utl::error FLW 940 "macro [$macro getName] names no line buffer and parity"
+  }
+  set name "clock_leaf_line${line}_[expr {$parity ? "odd" : "even"}]"
+
+  # clk0 and the flop on each dout0 net
+  set sinks [list [$macro findITerm clk0]]
+  foreach iterm [$macro getITerms] {
+    if {![string match {dout0*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+        lappend sinks [[$load getInst] findITerm CLK]
+      }
+    }
+  }
+  if {[llength $sinks] != 33} {
+    utl::error FLW 941 "[$macro getName]: clk0 and [expr {[llength $sinks] - 1}] capture flops, expected 32"
+  }
+
+  make_leaf $name $sinks [lmap sink [lrange $sinks 1 end] { $sink getInst }]
+  incr leaves
+}
+if {$leaves != 8} {
+  utl::error FLW 942 "$leaves macro leaves, expected 8"
+}
+
+# video registers: the flops behind the vin ports and ahead of the vout ports
+foreach {name pattern} {clock_leaf_video_in vin_* clock_leaf_video_out vout_*} {
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    if {[string match vin_* [$bterm getName]]} {
+      set pins [loads_through_buffers [$bterm getNet]]
+    } else {
+      set pins [list [driver_through_buffers [$bterm getNet]]]
+    }
+    foreach pin $pins {
+      if {$pin eq "NULL"} {
+        utl::error FLW 947 "port [$bterm getName] has no driver"
+      }
+      set flop [$pin getInst]
+      if {![[$flop getMaster] isSequential] || [$flop findITerm CLK] eq "NULL"} {
+        utl::error FLW 944 "port [$bterm getName] reaches [$flop getName] and no register"
+      }
+      if {[lsearch -exact $flops $flop] < 0} { lappend flops $flop }
+    }
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 945 "no register at the $pattern ports"
+  }
+  make_leaf $name [lmap flop $flops { $flop findITerm CLK }] $flops
+  utl::info FLW 946 "$name with [llength $flops] registers"
+}
+global_connect
+utl::info FLW 943 "$leaves macro leaves, each with clk0 and 32 capture flops"
