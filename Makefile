@@ -1,5 +1,8 @@
 # Build of bde from a clean checkout with the installed tools; every output lands under build/
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 RUN ?= base
 NUM_CORES ?= 8
 CLK_PIX_PERIOD ?= 12.987
@@ -16,15 +19,16 @@ BDE_RTL ?= $(CURDIR)/rtl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT)
 
-.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-checks check-floorplan report-place picture early widths counts clean-run four-state
+.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views layout-picture eco-headroom
 
 all: place
 
-# run-time copies of the SRAM views
-kit: $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# run-time copies of the SRAM views and the KLayout technology; unchanged files keep their times
+kit: $(KIT)/kit.stamp
 
-$(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: scripts/kit_views.py
+$(KIT)/kit.stamp: scripts/kit_views.py
 	python3 scripts/kit_views.py $(KIT)
+	touch $@
 
 # synthesis
 synth: kit
@@ -50,6 +54,49 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+# sign-off of the base revision from its rebuilt layout, then the project's own checks; every check runs, and any
+# failure fails the target. No line here calls make, so make -n prints this recipe without running it.
+signoff: finish
+	status=0; \
+	signoff run signoff/bde.toml -j $(NUM_CORES) -D run=$(RUN) || status=1; \
+	if [ -x tests/scan_shift.sh ]; then tests/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	else echo "make signoff: FAIL, tests/scan_shift.sh is missing, so no scan shift simulation ran"; status=1; fi; \
+	tests/four_state.sh || status=1; \
+	$(SKEW) || status=1; \
+	$(CHECK_FLOORPLAN) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
+
+# clock skew and insertion delay on the routed layout at every corner and mode: three corners side by side, two threads each
+SKEW = python3 scripts/clock_skew.py --odb $(RESULTS)/6_final.odb --kit $(KIT) --out $(WORK)/clock_skew --threads 2 --jobs 3 \
+	| tee $(WORK)/clock_skew.txt
+skew:
+	$(SKEW)
+
+# hand-off views under build/views: GDS, abstract LEF, netlist, SDC of each mode, SPEF and Liberty of each corner
+VIEWS = $(CURDIR)/build/views
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom
+views: finish
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bde.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/bde.v
+	for item in $(VIEW_CORNERS); do \
+		IFS=: read corner cells rules <<< "$$item"; \
+		write="spef lib"; if [ $$corner = typical ]; then write="spef lib lef"; fi; \
+		VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_OUT=$(VIEWS) VIEWS_WRITE="$$write" \
+		VIEWS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$cells.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_$$corner.lib" \
+		VIEWS_RULES=$(RCX_RULES).$$rules.calibre \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(VIEWS)/views_$$corner.log -exit scripts/views.tcl > /dev/null || exit 1; \
+	done
+	for mode in func shift; do \
+		VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=typical VIEWS_MODE=$$mode VIEWS_OUT=$(VIEWS) VIEWS_WRITE=sdc \
+		VIEWS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_typical.lib" \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(VIEWS)/views_sdc_$$mode.log -exit scripts/views.tcl > /dev/null || exit 1; \
+	done
+	ls -l $(VIEWS)
+
 # CI: the flow through global placement, then its checks in every mode
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_fast.lib
@@ -70,9 +117,10 @@ ci-checks:
 
 # floorplan and scan targets, on the last placed database of the run
 PLACED = $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb))
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
+	--placed $(PLACED) --config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt
 check-floorplan:
-	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
-		--placed $(PLACED) --config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt
+	$(CHECK_FLOORPLAN)
 
 # placed timing in function at the slow corner, worst paths by unit, congestion estimate
 report-place:
@@ -88,6 +136,20 @@ picture:
 	PLACED_ODB=$(RESULTS)/3_place.odb BOXES=$(WORK)/report/place_boxes.txt \
 		openroad -no_init -no_splash -exit flow/place_boxes.tcl > /dev/null
 	klayout -zz -r scripts/place_picture.py -rd boxes=$(WORK)/report/place_boxes.txt -rd out=$(WORK)/report/placement.png
+
+# picture of the routed layout for the README
+layout-picture:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png
+
+# ECO headroom on the routed base: endpoints failing 12.5 ns at the slow corner and a trial repair's touched cells
+HEADROOM_PERIOD ?= 12.5
+eco-headroom:
+	mkdir -p $(WORK)/report
+	HEADROOM_ODB=$(RESULTS)/6_final.odb HEADROOM_SPEF=$(WORK)/report/headroom_slow.spef CLK_PIX_PERIOD=$(HEADROOM_PERIOD) \
+		HEADROOM_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib" \
+		HEADROOM_RULES=$(RCX_RULES).max.calibre \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(WORK)/report/eco_headroom.log -exit scripts/eco_headroom.tcl > /dev/null; \
+	status=$$?; grep "^headroom:\|FLW-0981" $(WORK)/report/eco_headroom.log; exit $$status
 
 # sign-off's early checks on the last placed database of the run (global placement in CI)
 early:
