@@ -17,4 +17,5 @@ ctsc,clock tree (trial),12.987,,,,,,,none,CTS_BUF_DISTANCE 300: -0.31 to +0.65 n
 ctsd,clock tree (trial),12.987,,,,,,,none,-balance_levels with buffers every 200 um: -0.34 to +0.59 ns at ss; then clusters of 40 in 150 um: -0.80 to +0.55
 ctse,clock tree (trial),12.987,,,,,,,none,leaves also one level up scored by every flop below the net: -0.43 to +0.25 ns at ss; level-2 nets at 0.58 to 0.85 ns slew
 base_first,global route (failed),12.987,,,,44,,2597649,none,planned tree; GRT-0116 with 44 overflowing cells at the south pin edge; 41 with lower reductions; stock repair stops on GRT-0232
-base2,final,12.987,3.334,0.000,-0.135,0,0,2610930,none,pin-edge keep-out; GRT 0 overflow; DRT 0 violations; 0 antenna nets; nets named like their buffers broke SPEF annotation (replaced by base3)
+base2,final,12.987,3.334,0.000,-0.135,0,0,2610930,none,pin-edge keep-out; GRT 0 overflow; DRT 0 violations; 0 antenna nets; nets named like their buffers broke SPEF annotation (replaced by base_a)
+base_a,sign-off,12.987,3.813,0.000,0.003,0,1,280630,987f99a,first base to GDS (flow of 4090fa9); fails gatesim equiv structure (scan port net named like the port) placement (4 cells far from a tap) antenna (1 net) and clock slew; drc lvs ir pass
