@@ -111,8 +111,12 @@ second review of the plan.
        ``clk0`` passes timing and captures precharge data.
      - minor
      - Each macro's ``clk0`` and its capture flip-flops hang on one clock tree
-       leaf, and a project script measures their skew on the routed tree.
-     - Skew script on the routed base and ECO databases (not yet run).
+       leaf driver, through equal chunk buffers of at most 12 pins (one buffer
+       on all 33 pins broke the clock slew limit, run base_a), and a project
+       script measures their skew on the routed tree.
+     - ``make skew`` (``scripts/clock_skew.py``) on the routed base: fails
+       where a capture flip-flop is clocked over 0.05 ns after its ``clk0`` or
+       sits under another leaf driver; figures in the run records.
    * - DR-11
      - A reset in mid-line clears the sums but not the window, so samples that
        were never added are later subtracted, an offset that lasts until power

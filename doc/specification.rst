@@ -343,7 +343,10 @@ Only port 0 of each macro is used. Port 1 is tied off (``csb1`` high, ``clk1``
 low, ``addr1`` low). The macros present read data after the falling edge of
 ``clk0``. The capture flip-flops sit at the ``dout0`` pins with no logic in
 between, and each macro's ``clk0`` and its capture flip-flops hang on the same
-clock tree leaf.
+leaf driver of the clock tree, through equal chunk buffers of at most 12 pins
+each, so that no capture flip-flop is clocked more than 0.05 ns after its
+``clk0``. One buffer cannot drive all 33 pins, spread along 680 um of macro
+edge, within the clock slew limit.
 
 Vertical accumulator and horizontal window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 # Before the tree: each SRAM's clk0 and its capture flops, and the registers at each video bus, move to a leaf of their own
 # The read data go invalid soon after the next rising edge of clk0 and the Liberty has no arc for it, so the macro and
-# its capture flops share one leaf net. The video registers count their port budgets from the mean clock arrival, so
+# its capture flops share one leaf driver and equal chunk buffers below it. The video registers count their port budgets from the mean clock arrival, so
 # their leaves are set to it. The buffer inputs stay open here, so the tree builder sees none of these sinks;
 # flow/post_cts.tcl hangs each leaf buffer on the finished tree.
 
@@ -9,22 +9,42 @@ source $::env(BDE_ROOT)/flow/tie_padding.tcl
 set block [ord::get_db_block]
 set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
-# a leaf buffer at the middle of the flops, driving the given clock pins
-proc make_leaf {name sinks flops} {
+# A leaf group: one driver at the middle of the sinks, which drives a few chunk buffers, each at the middle of up to
+# ::chunk_sinks sinks taken in order along x. One clkbuf_16 on all 33 pins of a macro edge (680 um) gave 0.18 to 0.5 ns
+# of clock slew at the typical corner (run base of the cts_trials record, limit 0.15 ns), so the group's clock pins
+# share one driver and equal chunk buffers below it rather than one net.
+set ::chunk_sinks 12
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc middle {iterms} {
   set x 0
   set y 0
-  foreach flop $flops {
-    lassign [$flop getLocation] flop_x flop_y
-    incr x $flop_x
-    incr y $flop_y
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
   }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc clock_buffer {name x y} {
   set buffer [odb::dbInst_create [ord::get_db_block] $::leaf_master $name]
-  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
+  return $buffer
+}
 
+proc make_leaf {name sinks} {
   # Only sinks of the free clock move, so that no gated register loses its gate.
   set free [[[ord::get_db_block] findBTerm clk_pix] getNet]
   foreach sink $sinks {
@@ -32,10 +52,24 @@ proc make_leaf {name sinks flops} {
       utl::error FLW 948 "[$sink getName] is not clocked by clk_pix directly"
     }
   }
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
+
+  set driver [clock_buffer $name {*}[middle $sinks]]
+  set group_net [[$driver findITerm X] getNet]
+  set ranked [lsort -integer -index 0 [lmap sink $sinks { list [lindex [pin_xy $sink] 0] $sink }]]
+  set chunks [expr {([llength $sinks] + $::chunk_sinks - 1) / $::chunk_sinks}]
+  set name_root [string map {clock_leaf_ clock_chunk_} $name]
+  for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+    set first [expr {$chunk * [llength $sinks] / $chunks}]
+    set last [expr {($chunk + 1) * [llength $sinks] / $chunks - 1}]
+    set part [lmap item [lrange $ranked $first $last] { lindex $item 1 }]
+    set buffer [clock_buffer ${name_root}_$chunk {*}[middle $part]]
+    [$buffer findITerm A] connect $group_net
+    foreach sink $part {
+      $sink disconnect
+      $sink connect [[$buffer findITerm X] getNet]
+    }
   }
+  return $chunks
 }
 
 # register pins behind a port, through the buffers that the flow added
@@ -86,7 +120,7 @@ foreach macro [$block getInsts] {
     utl::error FLW 941 "[$macro getName]: clk0 and [expr {[llength $sinks] - 1}] capture flops, expected 32"
   }
 
-  make_leaf $name $sinks [lmap sink [lrange $sinks 1 end] { $sink getInst }]
+  make_leaf $name $sinks
   incr leaves
 }
 if {$leaves != 8} {
@@ -117,7 +151,7 @@ foreach {name pattern} {clock_leaf_video_in vin_* clock_leaf_video_out vout_*} {
   if {[llength $flops] == 0} {
     utl::error FLW 945 "no register at the $pattern ports"
   }
-  make_leaf $name [lmap flop $flops { $flop findITerm CLK }] $flops
+  make_leaf $name [lmap flop $flops { $flop findITerm CLK }]
   utl::info FLW 946 "$name with [llength $flops] registers"
 }
 global_connect

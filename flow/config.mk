@@ -65,7 +65,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(BDE_ROOT)/flow/capture_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(BDE_ROOT)/flow/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(BDE_ROOT)/flow/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(BDE_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BDE_ROOT)/flow/post_detail_place.tcl
 
 # clock tree: macro leaves set aside before the tree, the SDC read again once it is built

@@ -110,9 +110,11 @@ utl::info FLW 952 "clk_pix trunk of [expr {$segments + 1}] repeaters from x [exp
 
 # heavy tree nets
 # The tree builder leaves some upper nets of the long free tree with 0.4 to 0.55 ns of slew at the slow corner. Each net
-# over 0.3 ns (placement estimate; the routed layout read up to 1.4 times that) gets a second driver of the same size on
+# over the bound (placement estimate) gets a second driver of the same size on
 # the same input, which takes the half of the loads on one side, so the level count stays and both halves come closer
-# to the rest of the tree.
+# to the rest of the tree. The routed tree of run base read up to twice the estimate, so the bound is 0.2 ns.
+set ::heavy_slew 0.2
+set ::leaf_input_slew 0.2
 proc split_heavy {} {
   read_tree [[[ord::get_db_block] findBTerm clk_pix] getNet]
   set split 0
@@ -122,7 +124,7 @@ proc split_heavy {} {
     set output [$buffer findITerm X]
     set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set slews [lmap load $loads { get_property [get_pins [$load getName]] slew_max }]
-    if {[llength $loads] < 2 || [tcl::mathfunc::max {*}$slews] <= 0.3} continue
+    if {[llength $loads] < 2 || [tcl::mathfunc::max {*}$slews] <= $::heavy_slew} continue
     set xs [lmap load $loads { lindex [[$load getInst] getLocation] 0 }]
     set ys [lmap load $loads { lindex [[$load getInst] getLocation] 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -178,17 +180,21 @@ proc flops_below {net} {
 # The leaf goes on the net and in the size that put its own sinks and those already below the net nearest the
 # reference pins at both corners.
 proc hang {leaf nets reference} {
-  set sinks [lmap iterm [[[$leaf findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? [get_pins [$iterm getName]] : [continue]} }]
+  set sinks [flops_below [[$leaf findITerm X] getNet]]
   set best ""
   foreach net $nets {
     set others [flops_below $net]
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $net
-    foreach size {clkbuf_4 clkbuf_8 clkbuf_16} {
+    foreach size {clkbuf_8 clkbuf_16} {
       $leaf swapMaster [master $size]
       estimate_parasitics -placement
       set off [offset $sinks $reference]
       set score [worst $off]
+      # A net far from the leaf gives its input a slow edge, which the routed layout makes worse still: such a
+      # place counts only after every place within the slew bound.
+      set input_slew [get_property [get_pins [[$leaf findITerm A] getName]] slew_max]
+      if {$input_slew > $::leaf_input_slew} { set score [expr {$score + 10.0 + $input_slew}] }
       if {[llength $others]} { set score [expr {max($score, [worst [offset $others $reference]])}] }
       if {$best eq "" || $score < [lindex $best 0]} {
         set best [list $score $net $size $off]

@@ -30,10 +30,14 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    # The port keeps its net, which carries the port's name, and the flop's pins move to the new net, so that no
+    # net inside the block is named like a port bit (a netlist reader would merge the two).
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   incr added
 }

@@ -62,11 +62,12 @@ module bde_window
   logic       inner_single_tap [INNER_TAPS];
   logic       cross_stop_tap   [CROSS_TAPS];
   logic       cross_single_tap [CROSS_TAPS];
-  logic [1:0] chroma_stop_tap   [CHROMA_TAPS];
-  logic [1:0] chroma_single_tap [CHROMA_TAPS];
-  logic [1:0][COL_SUM_BITS-1:0] luma_sum_tap   [SUM_TAPS];
-  logic [1:0][COL_SUM_BITS-1:0] chroma_sum_tap [SUM_TAPS];
-  logic [3:0] blocked_tap [SUM_TAPS];
+  // The multi-bit tap lines are packed, so that synthesis and every reader of the RTL name their flip-flops alike.
+  logic [CHROMA_TAPS-1:0][1:0] chroma_stop_tap;
+  logic [CHROMA_TAPS-1:0][1:0] chroma_single_tap;
+  logic [SUM_TAPS-1:0][1:0][COL_SUM_BITS-1:0] luma_sum_tap;
+  logic [SUM_TAPS-1:0][1:0][COL_SUM_BITS-1:0] chroma_sum_tap;
+  logic [SUM_TAPS-1:0][3:0] blocked_tap;
 
   assign entry_y0 = col_center[7:0];
   assign entry_cb = col_center[15:8];
