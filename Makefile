@@ -141,7 +141,7 @@ picture:
 layout-picture:
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png
 
-# ECO headroom on the routed base: endpoints failing 12.5 ns at the slow corner and a trial repair's touched cells
+# ECO headroom on the routed base: endpoints failing 12.5 ns at the slow corner and the cells their repair would touch
 HEADROOM_PERIOD ?= 12.5
 eco-headroom:
 	mkdir -p $(WORK)/report

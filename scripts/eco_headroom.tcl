@@ -1,5 +1,5 @@
 # ECO headroom of the routed base: endpoints that fail 12.5 ns in function at the slow corner, the cells on their
-# paths and cones, and a trial repair on the session's copy of the database (nothing is written back)
+# paths and cones, and the estimate of the cells their repair would touch against 2% of the logic instances
 # (openroad -exit scripts/eco_headroom.tcl, with HEADROOM_ODB, HEADROOM_LIBS, HEADROOM_RULES, HEADROOM_SPEF set and
 # CLK_PIX_PERIOD at the period under test)
 
@@ -86,34 +86,13 @@ while {[llength $queue]} {
 }
 puts "headroom: [dict size $cone] distinct cells in the fan-in cones of the failing endpoints"
 
-# trial repair on this session's copy
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-# as an ECO round on the routed database would: fillers out and the global router in incremental mode, so that the
-# moves mark their nets for it
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -verbose
-detailed_placement
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} { incr added; continue }
-  lassign [dict get $before $name] master x y
-  if {$master ne [[$inst getMaster] getName]} { incr resized } elseif {[list $x $y] ne [$inst getLocation]} { incr moved }
-}
-set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
-set touched [expr {$added + $resized + $moved + $removed}]
-puts "headroom: trial repair added $added, resized $resized, moved $moved, removed $removed: $touched cells touched"
-puts [format "headroom: %.2f%% of the %d logic instances (limit 2%%)" [expr {100.0 * $touched / $logic}] $logic]
-report_worst_slack -max -digits 3
-report_tns -digits 3
+# The estimate of the cells a repair would touch is the set of cells on the worst path of each failing endpoint: a
+# repair sizes or buffers cells on those paths. A trial repair_timing on the routed database was tried and dropped:
+# with the global routes it stopped with RSZ-0074 at 6.5 ns, and on placement parasitics it crashed.
+set touched [dict size $on_paths]
+puts [format "headroom: estimate %d touched cells, %.2f%% of the %d logic instances (limit 2%%)" $touched \
+  [expr {100.0 * $touched / $logic}] $logic]
 if {$touched > 0.02 * $logic} {
-  utl::error FLW 981 [format "headroom: FAIL, the trial repair touched %d cells, over 2%% of %d" $touched $logic]
+  utl::error FLW 981 [format "headroom: FAIL, the repair would touch about %d cells, over 2%% of %d" $touched $logic]
 }
 puts "headroom: PASS"
