@@ -115,6 +115,7 @@ utl::info FLW 952 "clk_pix trunk of [expr {$segments + 1}] repeaters from x [exp
 # to the rest of the tree. The routed tree of run base read up to twice the estimate, so the bound is 0.2 ns.
 set ::heavy_slew 0.2
 set ::leaf_input_slew 0.2
+set ::leaf_reach 400.0
 proc split_heavy {} {
   read_tree [[[ord::get_db_block] findBTerm clk_pix] getNet]
   set split 0
@@ -257,7 +258,19 @@ foreach leaf [$block getInsts] {
     set above [[[$parent getFirstOutput] getInst] findITerm A]
     if {$above ne "NULL" && [$above getNet] ne "NULL" && [$above getNet] ni $nets} { lappend nets [$above getNet] }
   }
-  lassign [hang $leaf $nets $::tree(free)] net size late early
+  # Only a net whose driver lies within ::leaf_reach of the leaf: in run base_b the video output leaf hung on a net
+  # driven 1.3 mm away, and the routed net gave it and the net's other loads 0.60 to 0.65 ns of slew at ss, while the
+  # placement estimate had kept its input under 0.2 ns. Without such a net, the one with the nearest driver.
+  set near {}
+  set nearest ""
+  foreach net $nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $::leaf_reach * $dbu} { lappend near $net }
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
+  }
+  if {[llength $near] == 0} { set near [list [lindex $nearest 1]] }
+  lassign [hang $leaf $near $::tree(free)] net size late early
   utl::info FLW 951 [format "%s on %s as %s: %+.3f / %+.3f ns from the mean of the free flops (slow / fast)" \
     [$leaf getName] [$net getName] $size $late $early]
 }
