@@ -116,6 +116,8 @@ utl::info FLW 952 "clk_pix trunk of [expr {$segments + 1}] repeaters from x [exp
 set ::heavy_slew 0.2
 set ::leaf_input_slew 0.2
 set ::leaf_reach 400.0
+set ::trial_count 0
+set ::dbu $dbu
 proc split_heavy {} {
   read_tree [[[ord::get_db_block] findBTerm clk_pix] getNet]
   set split 0
@@ -180,33 +182,79 @@ proc flops_below {net} {
 
 # The leaf goes on the net and in the size that put its own sinks and those already below the net nearest the
 # reference pins at both corners.
+# Repeaters from a net's driver to a leaf, one each ::leaf_reach along the Manhattan path (along x at the driver's
+# height, then along y at the leaf's), so that no clock wire to a leaf group runs longer than that. In run base_b the
+# video output leaf hung straight on a net driven 1.3 mm away, and the routed net gave it and the net's other loads
+# 0.60 to 0.65 ns of slew at ss, while the placement estimate had kept its input under 0.2 ns.
+proc reach_chain {net leaf name} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] from_x from_y
+  lassign [$leaf getLocation] to_x to_y
+  set along_x [expr {abs($to_x - $from_x)}]
+  set total [expr {$along_x + abs($to_y - $from_y)}]
+  set count [expr {max(0, int(ceil($total / ($::leaf_reach * $::dbu))) - 1)}]
+  set input $net
+  set chain {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set step [expr {$total * $index / ($count + 1)}]
+    if {$step <= $along_x} {
+      set x [expr {$from_x + ($to_x >= $from_x ? 1 : -1) * $step}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($step - $along_x)}]
+    }
+    set repeater [odb::dbInst_create [ord::get_db_block] [master clkbuf_16] ${name}_$index]
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_${index}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm X] connect $output
+    lappend chain $repeater
+    set input $output
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $input
+  return $chain
+}
+
+proc drop_chain {leaf chain} {
+  [$leaf findITerm A] disconnect
+  foreach repeater [lreverse $chain] {
+    set output [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+}
+
+# The leaf goes on the net and in the size that put its own sinks and those already below the net nearest the
+# reference pins at both corners, with the repeaters that its distance from the net's driver calls for.
 proc hang {leaf nets reference} {
   set sinks [flops_below [[$leaf findITerm X] getNet]]
   set best ""
   foreach net $nets {
     set others [flops_below $net]
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $net
-    foreach size {clkbuf_8 clkbuf_16} {
+    set chain [reach_chain $net $leaf clock_trial_[incr ::trial_count]]
+    # clkbuf_16 only: each trial retimes the design, and the size changed little once the repeaters fixed the edge
+    foreach size {clkbuf_16} {
       $leaf swapMaster [master $size]
       estimate_parasitics -placement
       set off [offset $sinks $reference]
       set score [worst $off]
-      # A net far from the leaf gives its input a slow edge, which the routed layout makes worse still: such a
-      # place counts only after every place within the slew bound.
+      # A slow edge at the leaf's input counts only after every place within the slew bound.
       set input_slew [get_property [get_pins [[$leaf findITerm A] getName]] slew_max]
       if {$input_slew > $::leaf_input_slew} { set score [expr {$score + 10.0 + $input_slew}] }
       if {[llength $others]} { set score [expr {max($score, [worst [offset $others $reference]])}] }
       if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $net $size $off]
+        set best [list $score $net $size $off [llength $chain]]
       }
     }
+    drop_chain $leaf $chain
   }
-  lassign $best score net size off
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $net
+  lassign $best score net size off repeaters
+  set chain [reach_chain $net $leaf [string map {clock_leaf_ clock_reach_} [$leaf getName]]]
   $leaf swapMaster [master $size]
-  return [list $net $size {*}$off]
+  return [list $net $size {*}$off [llength $chain]]
 }
 
 # a chain of delay buffers from the split to loads, the last size nearest the loads
@@ -233,7 +281,7 @@ proc remove_chain {inserted} {
 }
 
 # macro and port leaves
-# Each hangs on the input net of one of the six nearest leaves of the free tree or on the net above it, in the size that
+# Each hangs on the input net of one of the six nearest leaves of the free tree or on a net up to three levels above, in the size that
 # keeps its own sinks and all those already below that net nearest the mean of the free flops at both corners. The line
 # store and the video registers are never gated, so none of these leaves may hang on the gated branch.
 global_connect
@@ -251,28 +299,20 @@ foreach leaf [$block getInsts] {
     lassign [[lindex $item 0] getLocation] x y
     lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] {*}$item]
   }
+  # the input nets of the six nearest tree leaves and up to three nets above each, since the repeaters to a far net
+  # add delay that an earlier net can make up
   set nets {}
   foreach item [lrange [lsort -integer -index 0 $ranked] 0 5] {
-    set parent [lindex $item 2]
-    if {$parent ni $nets} { lappend nets $parent }
-    set above [[[$parent getFirstOutput] getInst] findITerm A]
-    if {$above ne "NULL" && [$above getNet] ne "NULL" && [$above getNet] ni $nets} { lappend nets [$above getNet] }
+    set net [lindex $item 2]
+    for {set level 0} {$level < 4 && $net ne "NULL" && $net ne $pixel_net} {incr level} {
+      if {$net ni $nets} { lappend nets $net }
+      set above [[[$net getFirstOutput] getInst] findITerm A]
+      set net [expr {$above eq "NULL" ? "NULL" : [$above getNet]}]
+    }
   }
-  # Only a net whose driver lies within ::leaf_reach of the leaf: in run base_b the video output leaf hung on a net
-  # driven 1.3 mm away, and the routed net gave it and the net's other loads 0.60 to 0.65 ns of slew at ss, while the
-  # placement estimate had kept its input under 0.2 ns. Without such a net, the one with the nearest driver.
-  set near {}
-  set nearest ""
-  foreach net $nets {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$distance <= $::leaf_reach * $dbu} { lappend near $net }
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
-  }
-  if {[llength $near] == 0} { set near [list [lindex $nearest 1]] }
-  lassign [hang $leaf $near $::tree(free)] net size late early
-  utl::info FLW 951 [format "%s on %s as %s: %+.3f / %+.3f ns from the mean of the free flops (slow / fast)" \
-    [$leaf getName] [$net getName] $size $late $early]
+  lassign [hang $leaf $nets $::tree(free)] net size late early repeaters
+  utl::info FLW 951 [format "%s on %s as %s after %d repeaters: %+.3f / %+.3f ns from the mean of the free flops (slow / fast)" \
+    [$leaf getName] [$net getName] $size $repeaters $late $early]
 }
 
 # The leaves load the nets they hang on, so heavy nets are split again.

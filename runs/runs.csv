@@ -19,3 +19,4 @@ ctse,clock tree (trial),12.987,,,,,,,none,leaves also one level up scored by eve
 base_first,global route (failed),12.987,,,,44,,2597649,none,planned tree; GRT-0116 with 44 overflowing cells at the south pin edge; 41 with lower reductions; stock repair stops on GRT-0232
 base2,final,12.987,3.334,0.000,-0.135,0,0,2610930,none,pin-edge keep-out; GRT 0 overflow; DRT 0 violations; 0 antenna nets; nets named like their buffers broke SPEF annotation (replaced by base_a)
 base_a,sign-off,12.987,3.813,0.000,0.003,0,1,280630,987f99a,first base to GDS (flow of 4090fa9); fails gatesim equiv structure (scan port net named like the port) placement (4 cells far from a tap) antenna (1 net) and clock slew; drc lvs ir pass
+base_b,sign-off,12.987,3.557,0.000,0.030,0,0,286939,0921089,fixes of base_a; structure equiv gatesim placement antenna rtl clocks slack drc lvs pass; electrical fails on 12 clock-tree pins (0.65 ns at ss) of one net with far leaves
