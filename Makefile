@@ -97,13 +97,13 @@ views: finish
 	done
 	ls -l $(VIEWS)
 
-# CI: the flow through global placement, then its checks in every mode
+# CI: the flow through detailed placement, then its checks in every mode on the global placement
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_fast.lib
 CI_MODES = bde_flow bde_func bde_shift
 
 ci-flow: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory ci-checks
 
 ci-checks:
@@ -157,7 +157,8 @@ early:
 	signoff run signoff/bde.toml -j $(NUM_CORES) --out build/signoff/early_$(RUN) --early $(PLACED)
 
 # the test command of CI: sign-off groups that need only the sources, the four-state simulation, the flow
-# through global placement with its checks, and the early sign-off on that placement
+# through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
+# (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 ci:
 	$(MAKE) --no-print-directory ci-signoff
 	$(MAKE) --no-print-directory four-state
