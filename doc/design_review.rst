@@ -77,7 +77,10 @@ second review of the plan.
        off at 12.987 ns. Before netlist freeze the endpoints failing 12.5 ns on
        the routed base are counted and their repair estimated under 2% of the
        instances.
-     - Run record on the routed base before freeze (not yet run).
+     - ``make eco-headroom`` on the routed base (run base record): no
+       endpoint fails 12.5 ns at ss with propagated clocks and OCV (worst
+       +3.163 ns), so the estimate is 0 cells; the script fails above 2%
+       (seen failing at a 6.5 ns period on run base_a: 2,691 cells, 8.51%).
    * - DR-7
      - A pixel near the line start with steps 4 and 13 pixels away takes the
        16-pixel box, which reaches 3 columns beyond the line. Output lines 0,
@@ -142,7 +145,7 @@ second review of the plan.
      - Rows for tie cells between each macro row and its die edge, and a
        narrow gap between the back-to-back columns.
      - Routed layout: no unconnected macro input (sign-off structure and LVS,
-       both passed on the routed trial p125d_route).
+       both passed on the routed trial p125d_route and on run base).
    * - R-1
      - Line 10's data enable starts 100 clocks after hsync and line 12's 101
        clocks after. Reads follow line 10's record and writes the incoming

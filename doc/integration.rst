@@ -10,8 +10,8 @@ timing model are estimates.
 Placement and pins
 ------------------
 
-The block is a rectangle of about 3.50 mm by 1.60 mm (run p125d: die
-3,496.9 um by 1,596.6 um). Both video buses sit on the south edge, where the
+The block is a rectangle of about 3.50 mm by 1.59 mm (frozen RTL, run base:
+die 3,496.46 um by 1,593.92 um). Both video buses sit on the south edge, where the
 video spine of the controller runs: ``vin_*`` under the west spine and
 ``vout_*`` under the east spine. Each bus is in the pin order of its neighbour,
 given by ``flow/pins/vin.order`` (the scaler's output order) and
@@ -27,7 +27,12 @@ Clocks
 revision and 80 MHz for the ECO revision. ``pclk`` is the 50 MHz APB clock and
 is asynchronous to ``clk_pix``; the block synchronizes every crossing itself.
 In shift mode both clocks run at 25 MHz. The clock roots are the two clock
-pins; the block's clock trees are built inside it.
+pins; the block's clock trees are built inside it. ``clk_pix`` reaches its
+flip-flops 3.3 to 4.1 ns after the pin at the slow corner and 1.3 to 1.6 ns at
+the fast corner (run base_b; the run records give each run's figures), so a
+chip-level tree that balances ``bde`` against other blocks takes this
+insertion delay from the block's Liberty views, which are written one corner a
+session (``make views``).
 
 Resets
 ------

@@ -98,15 +98,18 @@ and the placed netlist from three random starts and from all ones.
 ``tests/scan_shift.sh`` writes the netlist of a stitched database, simulates
 shift through every chain in Icarus at 40 ns with ``scan_en`` and
 ``test_mode`` high, and checks that a walking 1 and a random sequence leave
-each ``scan_out`` after exactly the chain's listed length. On the placement and
-the clock tree of run p125d all eight chains pass (552 to 554 flip-flops on
-chains 0 to 6, 127 on chain 7). It failed as it should on a netlist with one
+each ``scan_out`` after exactly the chain's listed length. On the routed base
+(run base) all eight chains pass (552 to 554 flip-flops on chains 0 to 6, 127
+on chain 7); on run base_a chain 4 did not shift, since a net inside the block
+was named like the port ``scan_out[4]``, and that was the cause found there. It failed as it should on a netlist with one
 link cut, on one with two flip-flops swapped, and on chain lists with wrong
 lengths. It simulates no delays, so hold on the shift paths is left to timing
 in the shift mode, and it does not check capture.
 
-Not yet run
+Routed base
 -----------
 
-The bench and the scan shift simulation on the routed netlist of the base
-revision.
+On the routed base (run base) the sign-off command's gate simulation passes
+all 24 runs on the synthesized and the final netlist, and the scan shift
+simulation passes on the final database. Not run: a gate simulation with
+back-annotated delays (sign-off's runs have none), and capture in scan mode.

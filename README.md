@@ -10,19 +10,39 @@ its value times four. The block holds four line delays in eight
 80 MHz planned by ECO) in sky130hd, never stalls, and has a fixed latency of two
 lines plus 27 clocks.
 
-![Routed layout (run p125d_route)](runs/p125d_routed.png)
+![Routed layout (run base)](runs/base_layout.png)
 
-The routed trial layout: the eight SRAMs in two rows, the datapath in the
-channel between them, the register file at the west mouth, and the video
-buses entering and leaving through the two spines on the south edge. The
-placement by unit is in `runs/p125d_placement.png`.
+The routed base layout (met2 red, met3 green, met4 ochre; the met4 supply
+stripes run upright across the die): the eight SRAMs in two rows, the datapath
+in the channel between them, the register file at the west mouth, and the video
+buses entering and leaving through the two spines on the south edge.
 
-The design is **not signed off**. A first whole sign-off ran on a routed trial
-(run p125d_route): 25 checks pass, among them DRC, LVS, IR drop, routing,
-antennas, crossings, equivalence and gate simulation; two hold misses, the clock-gate enable's slew, six
-clock pins 3 ps over the slew limit, five unbuffered scan ports and the RTL
-comparison are open and listed in `signoff/pending`. The base run with the
-planned clock tree is under way.
+## Status
+
+The design is **not signed off**: the whole sign-off of the routed base (run
+base, commit 83564bb, 12.987 ns) ends `SIGNOFF OPEN`, 28 checks passed and one
+open. All of function, logic, timing and layout pass, DRC with the kit's deck
+and LVS included; the open item is in electrical: four SRAM address pins reach
+0.52 to 0.62 ns of slew at the slow corner against 0.5 ns, because the antenna
+repair piled 31 to 38 diodes onto each of their nets. It is listed in
+`signoff/pending` with its cause and planned repair. The run records in `runs/`
+give each run's figures (`runs/base.rst` for this one).
+
+## RTL freeze
+
+The RTL is frozen at commit 0921089 (`rtl/`, W = 40). The outline that 46%
+utilization at 2.2 to 1 fixes for it, from the floorplan script on its
+synthesis (run base):
+
+| | |
+|---|---|
+| Cells at synthesis | 25,805 (3,995 flip-flops), 186,802 um2 of cells |
+| Core | 3,485.42 x 1,583.04 um |
+| Die | 3,496.46 x 1,593.92 um, 5,573,078 um2 (5.573 mm2); core 5,517,559 um2 |
+| Utilization, aspect | 46.0%, 2.202 |
+
+Any later RTL change needs a reason from a report, a review or a failing test,
+and is listed with it in the run records.
 
 ## Targets and results
 
@@ -30,22 +50,25 @@ planned clock tree is under way.
 |---|---|---|---|
 | Throughput | 2 pixels per clock, no stall | 2.000 | bench `workload`, sign-off bench group |
 | Latency beyond two lines | at most 30 clocks | 27 | every bench run |
-| Window width W | 24, 32, 40 or 48, nearest 37,000 cells | 40 (25,952 cells) | runs/synth_widths.rst |
-| Cells at synthesis | about 37,000 (estimate) | 25,952, 3,999 flip-flops | runs/p125d.rst |
-| Starting utilization | 46% | 46.0% | runs/p125d.rst |
-| Aspect ratio | 2.2 to 1 | 2.198 (core 3,485.9 x 1,585.8 um) | runs/p125d.rst |
-| Placed WNS at 12.5 ns, ss | no worse than -0.63 ns | +3.648 ns (TNS 0) | runs/p125d.rst (RTL of ff4a6e9) |
-| Bench runs | all pass | 12 of 12 | sign-off bench group |
-| Line and branch coverage | 90% | 100% and 98.8% | sign-off coverage |
+| Window width W | 24, 32, 40 or 48, nearest 37,000 cells | 40 (25,805 cells) | runs/synth_widths.rst, run base |
+| Cells at synthesis | about 37,000 (estimate) | 25,805, 3,995 flip-flops | run base |
+| Starting utilization | 46% | 46.0% | run base, `make check-floorplan` |
+| Aspect ratio | 2.2 to 1 | 2.202 (core 3,485.42 x 1,583.04 um) | run base |
+| Bench runs | all pass | 12 of 12, and 24 of 24 on the netlists | sign-off bench and gatesim, run base |
+| Line and branch coverage | 90% | 100% and 98.8% | sign-off coverage (also in CI) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off mutants |
-| Scan chains | full scan, 8 chains, no clock mixed | 3,995 scan flops; chains of 552 to 554 (clk_pix) and 127 (pclk) all shift | tests/scan_shift.sh on p125d |
+| Scan chains | full scan, 8 chains, no clock mixed | 3,995 scan flops; chains of 552 to 554 (clk_pix) and 127 (pclk) all shift | tests/scan_shift.sh on run base |
 | Four-state simulation | no control output unknown after reset | pass | tests/four_state.sh |
-| Setup at 77 MHz, routed, every mode and corner | no violation | WNS +3.739 ns at ss | runs/p125d_route.rst |
-| Hold, routed, every mode and corner | no violation | -0.110 ns at ss on 2 endpoints (open) | runs/p125d_route.rst |
-| IR drop | 3% per rail | 0.02% (supply fed over all met5 pins) | runs/p125d_route.rst |
-| LVS, antennas, router DRC | clean | clean | runs/p125d_route.rst |
-| DRC deck | clean | clean | runs/p125d_route.rst |
-| Power on the workload | | 84.3 mW (SRAM power as assumed, estimate) | runs/p125d_route.rst |
+| Equivalence, RTL match | proved | pass (13 of 12,536 RTL points by random cycles) | sign-off equiv, rtl, run base |
+| Setup at 77 MHz, routed, every mode and corner | no violation | WNS +3.415 ns at ss | run base |
+| Hold, routed, every mode and corner | no violation | +0.054 ns | run base |
+| Slew, capacitance, fanout | within limits | 4 SRAM address pins at 0.52 to 0.62 ns, limit 0.5 (open) | run base |
+| clk_pix insertion and skew | measured (no target) | 3.39 to 4.32 ns, skew 0.93 ns at ss; 1.29 to 1.64 ns, 0.35 ns at ff | `make skew`, run base |
+| Capture flops against their `clk0` | no later than 0.05 ns after | 0.065 to 0.001 ns before (estimate) | `make skew`, run base |
+| ECO headroom at 12.5 ns (DR-6) | repair under 2% of instances | 0 failing endpoints, worst +3.163 ns | `make eco-headroom`, run base |
+| IR drop | 3% per rail | pass (supply fed over all met5 pins) | sign-off ir, run base |
+| LVS, antennas, routing, DRC deck | clean | clean | run base |
+| Power on the workload | | 86.8 mW (SRAM power as assumed, estimate) | sign-off power, run base |
 
 ## Layout of the repository
 
@@ -54,12 +77,12 @@ planned clock tree is under way.
 | `rtl/` | SystemVerilog RTL, one module per file; `bde_pkg.sv` holds W and the derived constants |
 | `tb/` | self-checking testbench (`bde_tb`) and a quiet simulation model of the SRAM macro |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | case generator (`gen_cases.py`), generated cases in `tests/cases/`, bench runner, four-state simulation |
-| `flow/` | ORFS settings, constraints by mode, floorplan, pins, power grid, scan and hook scripts |
-| `scripts/` | floorplan generation, floorplan and scan check, timing triage, placement picture |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and a record of each run that decided something |
+| `tests/` | case generator (`gen_cases.py`), generated cases in `tests/cases/`, bench runner, four-state and scan shift simulations |
+| `flow/` | ORFS settings, constraints by mode, floorplan, pins, power grid, scan, clock tree and hook scripts |
+| `scripts/` | floorplan generation, floorplan and scan check, clock skew, ECO headroom, hand-off views, pictures, timing triage |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review, integration notes, verification |
+| `runs/` | run table, sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Tools
 
@@ -80,11 +103,26 @@ the four-state simulation, the flow through global placement with its checks in
 every mode and the floorplan and scan check, and the early sign-off on the
 placed database. It took 17 minutes on 8 cores from a clean clone.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
-`report-place`, `picture`, `early`, `widths`; `tests/run_bench.sh` runs the
-bench outside sign-off (`--width 24` or `--width 48` for the short benches at
-the other widths, `--random-start` from random initial states), and
-`tests/four_state.sh` runs the four-state simulation in Icarus.
+The whole sign-off, from a clean checkout:
+
+    make signoff
+
+builds the layout to GDS (`build/flow/base`), runs `signoff run
+signoff/bde.toml` on it, then the project's own checks: the scan shift
+simulation through every chain (`tests/scan_shift.sh`), the four-state
+simulation (`tests/four_state.sh`), the clock skew script (`make skew`) and
+the floorplan check (starting utilization, aspect, macro places, scan chains).
+Any failure fails the target.
+
+Other targets: `make views` writes the hand-off views under `build/views`
+(GDS, abstract LEF, netlist, SDC of each mode, SPEF and Liberty of each corner,
+one corner a session); `make skew`; `make eco-headroom` counts the endpoints
+that fail 12.5 ns on the routed base and estimates the cells their repair
+would touch (DR-6); `make layout-picture`; `make synth`, `floorplan`, `place`,
+`cts`, `route`, `finish`, `report-place`, `picture`, `early`, `widths`.
+`tests/run_bench.sh` runs the bench outside sign-off (`--width 24` or
+`--width 48` for the short benches at the other widths, `--random-start` from
+random initial states).
 
 ## Open items
 
