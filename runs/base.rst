@@ -71,7 +71,7 @@ Clean rebuild
 
 ``make signoff NUM_CORES=6`` in a fresh clone of commit 83564bb (empty ``build/``) rebuilt the layout from synthesis to
 GDS and ran the whole sign-off and the project's checks in 88 minutes on a shared machine. Every sign-off figure equals
-this run's (record: 17 of 17 within bounds; setup 3.4147 ns, cell area 287,820 um2, power 86.788 mW), so the database
+this run's (record: 17 of 17 within bounds; setup 3.4147 ns, cell area 287,816 um2, power 86.788 mW), so the database
 repeats exactly from the committed files, here at 6 threads as at 8. Verdict ``SIGNOFF OPEN``, 29 passed (record
 included), open: electrical; then ``PASS: scan shift``, ``FOUR-STATE PASS``, ``clock_skew: PASS``,
 ``check_floorplan: PASS`` and ``make signoff: PASS``.
