@@ -1,9 +1,10 @@
-Run base: the routed base revision and its whole sign-off
-=========================================================
+Run base_c: the routed base revision and its whole sign-off
+===========================================================
 
 Commit 83564bb (RTL frozen at 0921089, W = 40), clk_pix at 12.987 ns, 8 threads. Synthesis, floorplan and placement are
 those of run base_b (their inputs did not change); the clock tree and every later stage ran again with the leaves
-reaching their nets through repeaters. ``build/flow/base``.
+reaching their nets through repeaters. Made as ``build/flow/base``, kept as ``build/flow/base_c`` once the next base run
+started from global routing.
 
 Flow
 ----
@@ -42,8 +43,8 @@ The one miss, in electrical: four SRAM address pins over the 0.5 ns slew limit a
 ``g_buffer[2].g_parity[0]`` ``addr0[7]`` 0.620 ns, ``g_buffer[1].g_parity[0]`` ``addr0[8]`` 0.525 ns). Each of these
 nets carries 31 to 38 antenna diodes, put there by the antenna repairs, and its buf_4 driver was sized before them. The
 clock tree, the miss of base_b, is within the limit everywhere (worst 0.424 ns at ss). The planned repair is an ECO
-round on this database that takes the diodes off those nets and puts a buffer at each pin; it is listed in
-``signoff/pending``.
+round on this database that takes the diodes off those nets and puts a buffer at each pin; it was listed in
+``signoff/pending``. The next base run repairs slew once more after the antenna repair instead (run base record).
 
 Own checks
 ----------

@@ -20,4 +20,5 @@ base_first,global route (failed),12.987,,,,44,,2597649,none,planned tree; GRT-01
 base2,final,12.987,3.334,0.000,-0.135,0,0,2610930,none,pin-edge keep-out; GRT 0 overflow; DRT 0 violations; 0 antenna nets; nets named like their buffers broke SPEF annotation (replaced by base_a)
 base_a,sign-off,12.987,3.813,0.000,0.003,0,1,280630,987f99a,first base to GDS (flow of 4090fa9); fails gatesim equiv structure (scan port net named like the port) placement (4 cells far from a tap) antenna (1 net) and clock slew; drc lvs ir pass
 base_b,sign-off,12.987,3.557,0.000,0.030,0,0,286939,0921089,fixes of base_a; structure equiv gatesim placement antenna rtl clocks slack drc lvs pass; electrical fails on 12 clock-tree pins (0.65 ns at ss) of one net with far leaves
-base,sign-off,12.987,3.415,0.000,0.054,0,0,287816,83564bb,leaves through repeaters; SIGNOFF OPEN: 28 pass incl. drc lvs rtl clocks; electrical open on 4 SRAM address pins (0.52 to 0.62 ns at ss) with 31 to 38 diodes each
+base_c,sign-off,12.987,3.415,0.000,0.054,0,0,287816,83564bb,leaves through repeaters; SIGNOFF OPEN: 28 pass incl. drc lvs rtl clocks; electrical open on 4 SRAM address pins (0.52 to 0.62 ns at ss) with 31 to 38 diodes each
+base,sign-off,12.987,3.427,0.000,0.050,0,0,287970,e12f2ad,SIGNOFF PASS 29 checks; slew repaired after the antenna repair; no slew violation

@@ -19,14 +19,14 @@ buses entering and leaving through the two spines on the south edge.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off of the routed base (run
-base, commit 83564bb, 12.987 ns) ends `SIGNOFF OPEN`, 28 checks passed and one
-open. All of function, logic, timing and layout pass, DRC with the kit's deck
-and LVS included; the open item is in electrical: four SRAM address pins reach
-0.52 to 0.62 ns of slew at the slow corner against 0.5 ns, because the antenna
-repair piled 31 to 38 diodes onto each of their nets. It is listed in
-`signoff/pending` with its cause and planned repair. The run records in `runs/`
-give each run's figures (`runs/base.rst` for this one).
+The base revision is **signed off**: `signoff run signoff/bde.toml` on the
+routed base (run base, commit e12f2ad, 12.987 ns) ends `SIGNOFF PASS`, 29
+checks passed (function, logic, timing at every corner in both modes, layout,
+DRC with the kit's deck and LVS). `make signoff` rebuilds the layout from a
+clean checkout and repeats it with the project's own checks (a clean rebuild of
+the previous base run gave every figure equal). The notes of that run, which
+say what each check left out or estimated, are in `runs/base.rst`. The ECO to
+80 MHz is not yet done.
 
 ## RTL freeze
 
@@ -60,11 +60,11 @@ and is listed with it in the run records.
 | Scan chains | full scan, 8 chains, no clock mixed | 3,995 scan flops; chains of 552 to 554 (clk_pix) and 127 (pclk) all shift | tests/scan_shift.sh on run base |
 | Four-state simulation | no control output unknown after reset | pass | tests/four_state.sh |
 | Equivalence, RTL match | proved | pass (13 of 12,536 RTL points by random cycles) | sign-off equiv, rtl, run base |
-| Setup at 77 MHz, routed, every mode and corner | no violation | WNS +3.415 ns at ss | run base |
-| Hold, routed, every mode and corner | no violation | +0.054 ns | run base |
-| Slew, capacitance, fanout | within limits | 4 SRAM address pins at 0.52 to 0.62 ns, limit 0.5 (open) | run base |
+| Setup at 77 MHz, routed, every mode and corner | no violation | WNS +3.427 ns at ss | run base |
+| Hold, routed, every mode and corner | no violation | +0.050 ns | run base |
+| Slew, capacitance, fanout | within limits | pass (the clock tree's worst 0.432 ns at ss, limit 0.5) | run base |
 | clk_pix insertion and skew | measured (no target) | 3.39 to 4.32 ns, skew 0.93 ns at ss; 1.29 to 1.64 ns, 0.35 ns at ff | `make skew`, run base |
-| Capture flops against their `clk0` | no later than 0.05 ns after | 0.065 to 0.001 ns before (estimate) | `make skew`, run base |
+| Capture flops against their `clk0` | no later than 0.05 ns after | 0.067 to 0.001 ns before (estimate) | `make skew`, run base |
 | ECO headroom at 12.5 ns (DR-6) | repair under 2% of instances | 0 failing endpoints, worst +3.163 ns | `make eco-headroom`, run base |
 | IR drop | 3% per rail | pass (supply fed over all met5 pins) | sign-off ir, run base |
 | LVS, antennas, routing, DRC deck | clean | clean | run base |
@@ -126,5 +126,6 @@ random initial states).
 
 ## Open items
 
-See `signoff/pending` for the sign-off items not yet met, each with its figure
-and reason.
+`signoff/pending` holds one row, `planned_cells`: the locked limits plan
+74,000 cells where the specification estimates about 37,000; it fails no
+check. Not yet done: the ECO rounds to 80 MHz on the routed base.
