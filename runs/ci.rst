@@ -31,3 +31,12 @@ settings copy, top layer met5     ``FAIL: signal routing layers met1 to met5 are
 
 The unclocked ``clk1`` pins of the eight SRAMs (tied low in the RTL) are printed as a note and do not fail the check;
 sign-off's constrained check passed with them.
+
+Commit 0620f80: ``.ci/run`` from a clean clone with an empty HOME, ``make ci`` through detailed placement (the early
+sign-off now reads the legal placement, since on global placement its tap check failed on 60 cells in the south
+pin-edge keep-out, clean clone of commit 83564bb)::
+
+    4 passed, 0 failed
+    real    24m24.887s
+
+The machine was running other jobs at the time.

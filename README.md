@@ -99,9 +99,10 @@ The test command, which CI runs from a clean clone:
     make ci
 
 It runs `signoff run signoff/bde.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation, the flow through global placement with its checks in
-every mode and the floorplan and scan check, and the early sign-off on the
-placed database. It took 17 minutes on 8 cores from a clean clone.
+the four-state simulation, the flow through detailed placement with its checks
+in every mode and the floorplan and scan check, and the early sign-off on the
+legal placement. From a clean clone of commit 0620f80 with an empty HOME it
+took 24 minutes on 8 cores of a machine that was running other jobs.
 
 The whole sign-off, from a clean checkout:
 
