@@ -54,6 +54,19 @@ def utilization_and_aspect(block):
     return used / (core.dx() * core.dy()), core.dx() / core.dy()
 
 
+def check_outline(block, plan, label):
+    # the outline frozen in the plan, to the database unit
+    dbu = block.getDbUnitsPerMicron()
+    outline = plan["outline"]
+    core, die = block.getCoreArea(), block.getDieArea()
+    core_size = (core.dx() / dbu, core.dy() / dbu)
+    die_size = (die.dx() / dbu, die.dy() / dbu)
+    check(abs(core_size[0] - outline["core_width_um"]) < 0.001 and abs(core_size[1] - outline["core_height_um"]) < 0.001,
+          f"{label} core {core_size[0]:.2f} x {core_size[1]:.2f} um is the plan's {outline['core_width_um']} x {outline['core_height_um']}")
+    check(abs(die_size[0] - outline["die_width_um"]) < 0.001 and abs(die_size[1] - outline["die_height_um"]) < 0.001,
+          f"{label} die {die_size[0]:.2f} x {die_size[1]:.2f} um is the plan's {outline['die_width_um']} x {outline['die_height_um']}")
+
+
 def check_macros(block, plan):
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO]
     check(len(macros) == 8, f"8 SRAM macros placed ({len(macros)})")
@@ -262,14 +275,20 @@ def main():
     plan = tomllib.load(open(arguments.plan, "rb"))
     values = settings(arguments.config)
 
+    outline = plan["outline"]
+    check(outline["utilization"] == UTILIZATION and outline["aspect"] == ASPECT,
+          f"plan's outline targets {outline['utilization']} and {outline['aspect']}")
+    plan_aspect = outline["core_width_um"] / outline["core_height_um"]
+    check(abs(plan_aspect - ASPECT) <= ASPECT_TOLERANCE, f"plan's frozen core aspect {plan_aspect:.3f} is 2.2 within 0.02")
+
     _, floorplan = load(arguments.floorplan)
+    check_outline(floorplan, plan, "floorplan")
     utilization, aspect = utilization_and_aspect(floorplan)
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, f"utilization at the floorplan {100 * utilization:.1f}% is 46% within 1 point")
     check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"aspect {aspect:.3f} is 2.2 within 0.02")
-    check(plan["outline"]["utilization"] == UTILIZATION and plan["outline"]["aspect"] == ASPECT,
-          f"plan's outline targets {plan['outline']['utilization']} and {plan['outline']['aspect']}")
 
     _, placed = load(arguments.placed)
+    check_outline(placed, plan, "placed")
     slots = check_macros(placed, plan)
     check_pins(placed, slots)
     check_layers(values)

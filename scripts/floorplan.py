@@ -153,30 +153,29 @@ def main():
     if counts["macros"] != 8:
         sys.exit(f"floorplan: expected 8 macros, found {counts['macros']}")
 
-    # outline, with taps counted over the rows that the macros leave
+    # outline frozen at RTL freeze; taps counted over the rows that the macros leave
+    core_width = outline["core_width_um"]
+    core_height = outline["core_height_um"]
+    if abs(snap(core_width, SITE_WIDTH) - core_width) > 1e-6 or abs(snap(core_height, ROW_HEIGHT) - core_height) > 1e-6:
+        sys.exit(f"floorplan: core {core_width} x {core_height} um is off the site and row grid")
     halo = macro_plan["halo_um"]
     spine = snap(macro_plan["spine_um"], SITE_WIDTH)
     gap = snap(macro_plan["pair_gap_um"], SITE_WIDTH)
     field_width = 4 * macro_width + 2 * spine + gap
-    taps = 0.0
-    for _ in range(4):
-        core_area = (cells + scan_extra + taps + macros) / outline["utilization"]
-        core_height = math.sqrt(core_area / outline["aspect"])
-        core_width = core_height * outline["aspect"]
-        core_height = snap(core_height, ROW_HEIGHT)
-        core_width = snap(core_width, SITE_WIDTH)
-        field_left = floor_to((core_width - field_width) / 2, SITE_WIDTH)
-        strip = macro_plan["tie_rows"] * ROW_HEIGHT
-        blocked = [
-            (field_left - halo, strip - halo, field_left + field_width + halo, strip + macro_height + halo),
-            (field_left - halo, core_height - strip - macro_height - halo, field_left + field_width + halo, core_height - strip + halo),
-        ]
-        taps = tap_area(core_width, core_height, blocked)
+    field_left = floor_to((core_width - field_width) / 2, SITE_WIDTH)
+    strip = macro_plan["tie_rows"] * ROW_HEIGHT
+    blocked = [
+        (field_left - halo, strip - halo, field_left + field_width + halo, strip + macro_height + halo),
+        (field_left - halo, core_height - strip - macro_height - halo, field_left + field_width + halo, core_height - strip + halo),
+    ]
+    taps = tap_area(core_width, core_height, blocked)
 
     margin = snap(outline["core_margin_um"], SITE_WIDTH)
     margin_y = snap(outline["core_margin_um"], ROW_HEIGHT)
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin_y
+    if abs(die_width - outline["die_width_um"]) > 1e-6 or abs(die_height - outline["die_height_um"]) > 1e-6:
+        sys.exit(f"floorplan: core and margins give a die of {die_width:.2f} x {die_height:.2f} um, not the plan's")
     core_x0, core_y0 = margin, margin_y
     core_x1, core_y1 = margin + core_width, margin_y + core_height
 

@@ -89,3 +89,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_over_two_lines"
 max = 30
+
+# outline fixed at RTL freeze: 46% starting utilization at 2.2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 5574000
