@@ -69,6 +69,20 @@ Scan is full, with eight chains: chains 0 to 6 on ``clk_pix`` and chain 7 on
 ``test_mode`` must be held low. In shift mode both are high, the clock gates
 are open and the internal resets follow the reset ports.
 
+The tester must keep to this protocol, because the flow's constraints give
+these two ports relaxed checks on that assumption:
+
+- ``test_mode`` is set before the first rising edge of ``clk_pix`` or
+  ``pclk`` and does not change while either clock runs.
+- ``scan_en`` changes at least 38.961 ns (three ``clk_pix`` periods of the
+  base revision) before the next rising edge of either clock, and not before
+  the rising edge that ends the previous cycle. At the 40 ns shift period this
+  means stopping both clocks low for one period around each change, or
+  changing ``scan_en`` within 1 ns after a rising edge.
+
+Capture is not at speed from ``scan_en``. The shift clock is 25 MHz on both
+clocks.
+
 Power
 -----
 

@@ -277,6 +277,54 @@ clocks, and no chain ends on the first stage of a synchronizer. The scan ports
 stand in the RTL with the outputs tied low, and the chains are stitched in the
 flow.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The two sign-off modes share the port and crossing constraints, so each of
+their eight path exceptions appears in both. The flow's constraints add three
+exceptions on the test ports, because the flow leaves ``scan_en`` and
+``test_mode`` free so that repair also sees the shift paths. The endpoint
+counts were taken on run base with OpenSTA (setup and hold paths together). In
+the sign-off modes they add up to 1,476 excepted endpoints over 12 exceptions,
+the four case analyses included.
+
+===================================== ======= ============== ========================================
+Exception                             Mode    Endpoints      Reason
+===================================== ======= ============== ========================================
+max_delay 20 ns clk_pix to pclk       func,   53, 53         crossing into a ``bde_sync`` or a
+(pclk period), ignoring latency       shift,                 register loaded on a synchronized
+                                      flow    292            request; one destination period bounds it
+false_path -hold clk_pix to pclk      same    same           asynchronous clocks; the bound above
+                                                             keeps the setup side
+max_delay clk_pix period pclk to      func,   15, 15, 15     the same, in the other direction
+clk_pix, ignoring latency             shift,
+                                      flow
+false_path -hold pclk to clk_pix      same    same           asynchronous clocks
+max_delay from ``rst_pix_n`` (one     func,   3, 482, 482    asynchronous assertion, release through
+period; 40 ns in flow)                shift,                 ``bde_reset_sync``; in shift and flow
+                                      flow                   the port reaches every pixel register
+false_path -hold from ``rst_pix_n``   same    same           assertion has no edge to hold against
+max_delay from ``presetn``            func,   3, 114, 114    as ``rst_pix_n``, APB side
+                                      shift,
+                                      flow
+false_path -hold from ``presetn``     same    same           as ``rst_pix_n``
+case analysis ``scan_en`` = 0 / 1     func,   not counted    functional mode and shift mode
+                                      shift
+case analysis ``test_mode`` = 0 / 1   func,   not counted    clock gates and reset bypass per mode
+                                      shift
+multicycle -setup 3, -hold 2 from     flow    3,995 and 592  both change only in test under the
+``scan_en`` and ``test_mode``                                tester protocol of the integration
+                                                             notes; hold stays on the launch edge
+false_path -hold from ``test_mode``   flow    592            set before the clocks start and held
+===================================== ======= ============== ========================================
+
+The flow's three exceptions rest on the tester protocol in the integration
+notes (``test_mode`` static from before the first clock edge, ``scan_en``
+settled 38.961 ns before the next edge). The scan shift simulation asserts
+that protocol around its capture cycle and fails on a breach. Neither port
+reaches the sign-off timing as a data path, since both modes hold them by case
+analysis.
+
 Units
 -----
 
@@ -286,9 +334,9 @@ Unit           Job                                                  Module
 Line timing    Records each input line (valid, active, data enable  bde_line_timing
                offset, word count, vsync, frame start, frame
                parity, status) and replays the record of line n-2
-               two line periods later. Drives the centre-line reads,
-               output data enable and syncs, the clock-gate enable
-               and the missing marks.
+               two line periods later. Drives the centre-line
+               reads, output data enable and syncs, the clock-gate
+               enable and the missing marks.
 Line store     Four line delays in eight SRAMs, two per line        bde_line_store
 Vertical       Five-line column sums and blocked marks for each     bde_vert_acc
 accumulator    column sample
@@ -297,8 +345,8 @@ window         marks across the window; keeps the sliding sums
 Contour        Left and right search for each sample                bde_detector
 detector
 Reconstruction Box choice, average and clamp, output select         bde_recon
-Register file  APB3 registers, staging registers, the held copy and  bde_regfile
-               the APB ends of both handshakes
+Register file  APB3 registers, staging registers, the held copy      bde_regfile
+               and the APB ends of both handshakes
 Frame control  Pixel ends of both handshakes: received, pending     bde_frame_ctrl
                and frame sets, the corrected-pixel counter, frame
                flags and reports

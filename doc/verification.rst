@@ -104,7 +104,19 @@ on chain 7); on run base_a chain 4 did not shift, since a net inside the block
 was named like the port ``scan_out[4]``, and that was the cause found there. It failed as it should on a netlist with one
 link cut, on one with two flip-flops swapped, and on chain lists with wrong
 lengths. It simulates no delays, so hold on the shift paths is left to timing
-in the shift mode, and it does not check capture.
+in the shift mode.
+
+After the shift checks the bench runs one capture cycle under the tester
+protocol of the integration notes: the clocks stop low, ``scan_en`` falls, one
+edge of each clock captures, and ``scan_en`` rises again before the chains are
+unloaded. An assertion counts every clock edge that comes less than
+38.961 ns after a ``scan_en`` change and every ``test_mode`` change after the
+first clock edge, and the run fails on any. It failed as it should with
+``--protocol-fault``, which drops ``scan_en`` 20 ns before an edge (two
+errors, at 20 ns and 33 ns). The captured values are not compared with a
+model, since no ATPG patterns exist; on run base the unload shows 256 of
+3,995 bits unknown, the capture flops of the eight SRAMs' read data, whose
+memories were never written.
 
 Routed base
 -----------
@@ -112,4 +124,5 @@ Routed base
 On the routed base (run base) the sign-off command's gate simulation passes
 all 24 runs on the synthesized and the final netlist, and the scan shift
 simulation passes on the final database. Not run: a gate simulation with
-back-annotated delays (sign-off's runs have none), and capture in scan mode.
+back-annotated delays (sign-off's runs have none), and a compared capture in
+scan mode.

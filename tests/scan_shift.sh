@@ -2,7 +2,7 @@
 # Scan shift simulation of the stitched netlist in Icarus Verilog
 usage() {
     cat <<'TEXT'
-usage: tests/scan_shift.sh [--chains FILE] [--out DIR] [--seed N] [DESIGN]
+usage: tests/scan_shift.sh [--chains FILE] [--out DIR] [--seed N] [--protocol-fault] [DESIGN]
 
 DESIGN is a database (.odb) or a Verilog netlist (.v) of the stitched design.
 Without it the base run's final database is taken, else its placed database.
@@ -11,7 +11,9 @@ given for a netlist. The netlist is written by OpenROAD without power pins,
 built with tests/scan_shift_tb.sv, the kit's cell models and the SRAM model,
 and shifted at 40 ns with scan_en and test_mode high and both resets
 inactive. The run passes when every chain shows its listed length and carries
-its whole pattern. Output goes to build/scan/NAME unless --out is given.
+its whole pattern. One capture cycle follows, with scan_en changed under the
+test protocol, and the run fails on any breach of that protocol;
+--protocol-fault breaks it on purpose. Output goes to build/scan/NAME unless --out is given.
 TEXT
 }
 
@@ -21,12 +23,14 @@ cd "$(dirname "$0")/.."
 chains=""
 out=""
 seed=1
+plusargs=""
 design=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --chains) chains="$2"; shift 2 ;;
         --out) out="$2"; shift 2 ;;
         --seed) seed="$2"; shift 2 ;;
+        --protocol-fault) plusargs="+protocol_fault"; shift ;;
         -h|--help) usage; exit 0 ;;
         -*) echo "unknown argument $1"; usage; exit 1 ;;
         *) design="$1"; shift ;;
@@ -121,7 +125,7 @@ fi
 
 # run
 status=0
-timeout 600 vvp -n "$out/scan_shift.vvp" "+seed=$seed" > "$out/run.log" 2>&1 || status=$?
+timeout 600 vvp -n "$out/scan_shift.vvp" "+seed=$seed" $plusargs > "$out/run.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ]; then
     tail -5 "$out/run.log"
     echo "FAIL: vvp exited with $status, see $out/run.log"
@@ -136,7 +140,13 @@ if [ "$reported" -ne 8 ] || [ "$(grep -E "$pattern" "$out/run.log" | cut -d' ' -
     echo "FAIL: $reported chain results in $out/run.log, expected one for each of 8 chains"
     result=1
 fi
-if grep '^SCAN' "$out/run.log" | grep -v -E -e "$pattern" -e '^SCAN (PASS|FAIL [0-9]+ chains)$' | grep -q .; then
+capture='^SCAN capture unloaded [0-9]+ bits, [0-9]+ unknown, protocol errors [0-9]+$'
+if [ "$(grep -E -c "$capture" "$out/run.log" || true)" -ne 1 ]; then
+    echo "FAIL: no capture result in $out/run.log"
+    result=1
+fi
+if grep '^SCAN' "$out/run.log" | grep -v -E -e "$pattern" -e "$capture" -e '^SCAN protocol error: ' \
+        -e '^SCAN (PASS|FAIL [0-9]+ chains, [0-9]+ protocol errors)$' | grep -q .; then
     echo "FAIL: unparsed result lines in $out/run.log"
     result=1
 fi
@@ -144,6 +154,7 @@ printf '%-6s %-8s %7s %9s %12s %11s %7s\n' chain clock listed measured "data err
 grep -E "$pattern" "$out/run.log" | while read -r _ _ chain clock _ listed _ measured _ data _ first _ last verdict; do
     printf '%-6s %-8s %7s %9s %12s %11s %7s\n' "$chain" "$clock" "$listed" "$measured" "$data" "$((first + last))" "$verdict"
 done
+grep -E -e "$capture" -e '^SCAN protocol error: ' "$out/run.log" | head -20
 last_line=$(grep -v -e '^VCD info' -e '\$finish called' "$out/run.log" | tail -n 1 || true)
 if [ "$last_line" != "SCAN PASS" ] || grep -E "$pattern" "$out/run.log" | grep -q 'FAIL$'; then
     result=1

@@ -9,10 +9,17 @@ module scan_shift_tb;
   localparam real PCLK_OFFSET = 13.0;
   localparam int MARGIN = 64;
   localparam int WALK = 32;
+  // Tester protocol: scan_en settles three functional clk_pix periods (3 x 12.987 ns) before a rising edge of
+  // either clock, and test_mode is set before the first edge and held. The flow's multicycle and hold false path on
+  // these ports rest on it.
+  localparam real SCAN_EN_SETTLE = 3 * 12.987;
 
   logic clk_pix = 1'b1;
   logic pclk = 1'b1;
   logic [7:0] scan_in = '0;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
+  logic clocks_run = 1'b1;
   wire [7:0] scan_out;
   wire [39:0] vout_data;
   wire vout_de;
@@ -22,7 +29,8 @@ module scan_shift_tb;
   wire pready;
   wire pslverr;
 
-  // Shift mode with the resets inactive, since test mode takes the internal resets from the ports.
+  // Shift mode with the resets inactive, since test mode takes the internal resets from the ports. One capture
+  // cycle follows the shift checks.
   bde dut (
     .clk_pix(clk_pix),
     .rst_pix_n(1'b1),
@@ -44,8 +52,8 @@ module scan_shift_tb;
     .prdata(prdata),
     .pready(pready),
     .pslverr(pslverr),
-    .scan_en(1'b1),
-    .test_mode(1'b1),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -62,14 +70,49 @@ module scan_shift_tb;
   logic [CHAINS-1:0] first_sample [MAX_CYCLES];
   logic [CHAINS-1:0] last_sample [MAX_CYCLES];
 
-  // clocks
+  // clocks, which stop low while clocks_run is clear
   initial begin
-    forever #(SHIFT_PERIOD / 2) clk_pix = ~clk_pix;
+    forever begin
+      #(SHIFT_PERIOD / 2);
+      if (clk_pix || clocks_run) begin
+        clk_pix = ~clk_pix;
+      end
+    end
   end
 
   initial begin
     #(PCLK_OFFSET);
-    forever #(SHIFT_PERIOD / 2) pclk = ~pclk;
+    forever begin
+      #(SHIFT_PERIOD / 2);
+      if (pclk || clocks_run) begin
+        pclk = ~pclk;
+      end
+    end
+  end
+
+  // test protocol
+  realtime scan_en_changed = 0.0;
+  bit clocks_started = 1'b0;
+  integer protocol_errors = 0;
+
+  always @(scan_en) begin
+    scan_en_changed = $realtime;
+  end
+
+  always @(test_mode) begin
+    if (clocks_started) begin
+      protocol_errors++;
+      $display("SCAN protocol error: test_mode changed at %0.1f ns after the clocks started", $realtime);
+    end
+  end
+
+  always @(posedge clk_pix or posedge pclk) begin
+    clocks_started = 1'b1;
+    if ($realtime - scan_en_changed < SCAN_EN_SETTLE) begin
+      protocol_errors++;
+      $display("SCAN protocol error: clock edge at %0.1f ns, %0.3f ns after scan_en changed", $realtime,
+               $realtime - scan_en_changed);
+    end
   end
 
   function automatic int flush_cycles(int chain);
@@ -102,11 +145,68 @@ module scan_shift_tb;
 
   integer seed;
   integer failures = 0;
+  bit protocol_fault = 1'b0;
+  integer unknown_bits = 0;
+  integer unloaded_bits = 0;
+
+  // The clocks stop low after a clk_pix edge, scan_en changes, and they start again after the settling time.
+  task automatic set_scan_en(input logic value);
+    @(posedge clk_pix);
+    clocks_run = 1'b0;
+    #(SHIFT_PERIOD + 1.0);
+    scan_en = value;
+    #(SHIFT_PERIOD + 1.0);
+    clocks_run = 1'b1;
+  endtask
+
+  // One capture edge on each clock, then the chains are shifted out and the unknown bits counted.
+  task automatic capture_and_unload();
+    if (protocol_fault) begin
+      @(negedge clk_pix);
+      scan_en = 1'b0;
+    end else begin
+      set_scan_en(1'b0);
+    end
+    fork
+      @(posedge clk_pix);
+      @(posedge pclk);
+    join
+    clocks_run = 1'b0;
+    #(SHIFT_PERIOD + 1.0);
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD + 1.0);
+    clocks_run = 1'b1;
+    fork
+      unload(0);
+      unload(1);
+      unload(2);
+      unload(3);
+      unload(4);
+      unload(5);
+      unload(6);
+      unload(7);
+    join
+  endtask
+
+  task automatic unload(input int chain);
+    for (int j = 0; j < listed_length(chain); j++) begin
+      if (chain == PCLK_CHAIN) begin
+        @(negedge pclk);
+      end else begin
+        @(negedge clk_pix);
+      end
+      unloaded_bits++;
+      if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
+        unknown_bits++;
+      end
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    protocol_fault = $test$plusargs("protocol_fault");
 
     // flush with zeros, a walking one, random bits, then zeros
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -133,10 +233,14 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       check_chain(chain);
     end
-    if (failures == 0) begin
+
+    capture_and_unload();
+    $display("SCAN capture unloaded %0d bits, %0d unknown, protocol errors %0d", unloaded_bits, unknown_bits,
+             protocol_errors);
+    if (failures == 0 && protocol_errors == 0) begin
       $display("SCAN PASS");
     end else begin
-      $display("SCAN FAIL %0d chains", failures);
+      $display("SCAN FAIL %0d chains, %0d protocol errors", failures, protocol_errors);
     end
     $finish;
   end
