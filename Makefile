@@ -159,14 +159,22 @@ early:
 # the test command of CI: sign-off groups that need only the sources, the four-state simulation, the flow
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
+# The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
+CI_SIGNOFF_JOBS ?= 4
 ci:
-	$(MAKE) --no-print-directory ci-signoff
-	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory ci-flow RUN=ci
-	$(MAKE) --no-print-directory early RUN=ci
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory four-state && \
+	$(MAKE) --no-print-directory ci-flow RUN=ci && \
+	$(MAKE) --no-print-directory early RUN=ci || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat build/ci_signoff.log; \
+	if [ $$status -ne 0 ]; then echo "make ci: FAIL"; else echo "make ci: PASS"; fi; \
+	exit $$status
 
 ci-signoff:
-	signoff run signoff/bde.toml -j $(NUM_CORES) --out build/signoff/ci --only lock,design,bench,coverage,mutants
+	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci --only lock,design,bench,coverage,mutants
 
 four-state:
 	tests/four_state.sh
