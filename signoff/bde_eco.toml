@@ -1,0 +1,31 @@
+# ECO revision: the routed base retimed and repaired for clk_pix at 12.5 ns, under the same limits
+include = ["signoff/bde.limits.toml", "signoff/bde_common.toml"]
+design = "build/eco/design.json"
+patience = 4
+
+[vars]
+run = "base"
+round = "round1"
+
+[files]
+synth = "build/flow/$run/results/sky130hd/bde/base/1_2_yosys.v"
+odb = "build/flow/eco/$round/6_final.odb"
+gds = "build/flow/eco/$round/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/bde_func.sdc"]
+vars = { CLK_PIX_PERIOD = "12.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/bde_shift.sdc"]
+
+[frozen]
+start = "build/flow/$run/results/sky130hd/bde/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "an ECO round may only size and buffer the routed base; the netlist function, the scan chains, the clock tree, the pins and the outline stay as signed off"
+
+[[goal]]
+figure = "period_ns"
+max = 12.5
