@@ -19,7 +19,7 @@ BDE_RTL ?= $(CURDIR)/rtl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT)
 
-.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views layout-picture eco-headroom
+.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
 all: place
 
@@ -54,48 +54,83 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# sign-off of the base revision from its rebuilt layout, then the project's own checks; every check runs, and any
-# failure fails the target. No line here calls make, so make -n prints this recipe without running it.
-signoff: finish
+# ECO revision: rounds on the routed base at the raised clock, each in its own folder (eco/eco.mk)
+include eco/eco.mk
+ECO_RESULTS = $(ECO_WORK)/round1
+
+# the ECO revision's design file: design.json with clk_pix at the raised clock
+ECO_DESIGN = build/eco/design.json
+$(ECO_DESIGN): design.json
+	mkdir -p $(dir $@)
+	python3 -c "import json, sys; d = json.load(open('design.json')); \
+		[c.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for c in d['clocks'] if c['port'] == 'clk_pix']; \
+		json.dump(d, open('$@', 'w'), indent=2)"
+
+# The project's own checks of one revision's routed database: scan shift through every chain, clock skew and insertion
+# at every corner and mode, and the floorplan targets. Arguments: database, name, clk_pix period.
+OWN_CHECKS = tests/scan_shift.sh --chains $(WORK)/scan_chains.txt --out build/scan/$(2) $(1) || status=1; \
+	CLK_PIX_PERIOD=$(3) python3 scripts/clock_skew.py --odb $(1) --kit $(KIT) --out build/clock_skew/$(2) --threads 2 --jobs 3 \
+		| tee build/clock_skew/$(2).txt || status=1; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb --placed $(1) \
+		--config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt || status=1
+
+# Sign-off of both revisions from the rebuilt layouts, then the project's own checks on each, and for the ECO revision
+# the touched-instance share and the frozen scan chains, macros, pins and grid against the base. Every check runs, and
+# any failure fails the target. No line here calls make, so make -n prints this recipe without running it.
+# The two sign-off runs go side by side, each on its share of the threads, while the own checks run.
+SIGNOFF_JOBS ?= 6
+signoff: finish eco $(ECO_DESIGN)
+	mkdir -p build/clock_skew; \
 	status=0; \
-	signoff run signoff/bde.toml -j $(NUM_CORES) -D run=$(RUN) || status=1; \
-	if [ -x tests/scan_shift.sh ]; then tests/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
-	else echo "make signoff: FAIL, tests/scan_shift.sh is missing, so no scan shift simulation ran"; status=1; fi; \
+	signoff run signoff/bde.toml -j $(SIGNOFF_JOBS) -D run=$(RUN) > build/signoff_bde.log 2>&1 & base_pid=$$!; \
+	signoff run signoff/bde_eco.toml -j $(SIGNOFF_JOBS) -D run=$(RUN) > build/signoff_bde_eco.log 2>&1 & eco_pid=$$!; \
+	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
 	tests/four_state.sh || status=1; \
-	$(SKEW) || status=1; \
-	$(CHECK_FLOORPLAN) || status=1; \
+	$(call OWN_CHECKS,$(ECO_RESULTS)/6_final.odb,eco_round1,$(ECO_PERIOD)); \
+	openroad -python -no_splash -exit scripts/eco_touched.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
+		|| status=1; \
+	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
+		|| status=1; \
+	wait $$base_pid || status=1; \
+	wait $$eco_pid || status=1; \
+	cat build/signoff_bde.log build/signoff_bde_eco.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
-# clock skew and insertion delay on the routed layout at every corner and mode: three corners side by side, two threads each
-SKEW = python3 scripts/clock_skew.py --odb $(RESULTS)/6_final.odb --kit $(KIT) --out $(WORK)/clock_skew --threads 2 --jobs 3 \
-	| tee $(WORK)/clock_skew.txt
+# clock skew and insertion delay on the routed base at every corner and mode: three corners side by side, two threads each
 skew:
-	$(SKEW)
+	mkdir -p build/clock_skew
+	python3 scripts/clock_skew.py --odb $(RESULTS)/6_final.odb --kit $(KIT) --out build/clock_skew/$(RUN) --threads 2 --jobs 3 \
+		| tee build/clock_skew/$(RUN).txt
 
-# hand-off views under build/views: GDS, abstract LEF, netlist, SDC of each mode, SPEF and Liberty of each corner
+# Hand-off views of both revisions under build/views/base and build/views/eco: GDS, abstract LEF, netlist, SDC of each
+# mode, SPEF and Liberty of each corner, one corner a session. Arguments: results folder, view folder, clk_pix period.
 VIEWS = $(CURDIR)/build/views
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom
-views: finish
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/bde.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/bde.v
+WRITE_VIEWS = mkdir -p $(2) && \
+	cp $(1)/6_final.gds $(2)/bde.gds && \
+	cp $(1)/6_final.v $(2)/bde.v && \
 	for item in $(VIEW_CORNERS); do \
 		IFS=: read corner cells rules <<< "$$item"; \
 		write="spef lib"; if [ $$corner = typical ]; then write="spef lib lef"; fi; \
-		VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_OUT=$(VIEWS) VIEWS_WRITE="$$write" \
+		CLK_PIX_PERIOD=$(3) VIEWS_ODB=$(1)/6_final.odb VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_OUT=$(2) VIEWS_WRITE="$$write" \
 		VIEWS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$cells.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_$$corner.lib" \
 		VIEWS_RULES=$(RCX_RULES).$$rules.calibre \
-		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(VIEWS)/views_$$corner.log -exit scripts/views.tcl > /dev/null || exit 1; \
-	done
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(2)/views_$$corner.log -exit scripts/views.tcl > /dev/null || exit 1; \
+	done && \
 	for mode in func shift; do \
-		VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=typical VIEWS_MODE=$$mode VIEWS_OUT=$(VIEWS) VIEWS_WRITE=sdc \
+		CLK_PIX_PERIOD=$(3) VIEWS_ODB=$(1)/6_final.odb VIEWS_CORNER=typical VIEWS_MODE=$$mode VIEWS_OUT=$(2) VIEWS_WRITE=sdc \
 		VIEWS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_typical.lib" \
-		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(VIEWS)/views_sdc_$$mode.log -exit scripts/views.tcl > /dev/null || exit 1; \
-	done
-	ls -l $(VIEWS)
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(2)/views_sdc_$$mode.log -exit scripts/views.tcl > /dev/null || exit 1; \
+	done && \
+	ls -l $(2)
+views: views-base views-eco
+views-base: finish
+	$(call WRITE_VIEWS,$(RESULTS),$(VIEWS)/base,$(CLK_PIX_PERIOD))
+views-eco: eco
+	$(call WRITE_VIEWS,$(ECO_RESULTS),$(VIEWS)/eco,$(ECO_PERIOD))
 
 # CI: the flow through detailed placement, then its checks in every mode on the global placement
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib

@@ -1,0 +1,41 @@
+# Timing ECO rounds on the routed base at clk_pix 12.5 ns, included by the top Makefile
+
+# read once, whether the top Makefile includes this file or make is given it with -f as well
+ifndef eco_round
+
+ECO_PERIOD ?= 12.5
+ECO_WORK = $(CURDIR)/build/flow/$(if $(filter base,$(RUN)),eco,eco_$(RUN))
+
+# the platform's DONT_USE_CELLS: probe cells, whose output pin lies on met5, and the lpflow cells
+ECO_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# GDS as ORFS streams it, with the technology's LEF paths counted from the round's own folder
+ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+ECO_GDS_IN = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# one round: start database, output folder
+define eco_round
+	mkdir -p $(2)
+	ECO_START_ODB=$(1) ECO_OUT=$(2) ECO_PERIOD=$(ECO_PERIOD) ECO_THREADS=$(NUM_CORES) ECO_KIT=$(KIT) \
+	ECO_CELL_LIBS=$(CELL_LIBS) ECO_RCX_RULES=$(RCX_RULES) ECO_DONT_USE="$(ECO_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	BDE_ROOT=$(CURDIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(2)/round.log -exit eco/round.tcl > /dev/null
+	cp $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(2)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sky130hd.lyt --output $(2)/klayout.lyt \
+		--lef-files $(2)/klayout_tech.lef $(ECO_LEFS) --reference-dir $(2)
+	klayout -zz -rd design_name=bde -rd in_def=$(2)/6_final.def -rd in_files="$(ECO_GDS_IN)" -rd seal_file="" \
+		-rd out_file=$(2)/6_final.gds -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
+	! grep -i "warning\|error" $(2)/gds.log
+	cat $(2)/summary.txt
+endef
+
+.PHONY: eco eco-round1
+eco: eco-round1
+
+eco-round1: finish
+	$(call eco_round,$(RESULTS)/6_final.odb,$(ECO_WORK)/round1)
+
+endif
