@@ -22,3 +22,8 @@ base_a,sign-off,12.987,3.813,0.000,0.003,0,1,280630,987f99a,first base to GDS (f
 base_b,sign-off,12.987,3.557,0.000,0.030,0,0,286939,0921089,fixes of base_a; structure equiv gatesim placement antenna rtl clocks slack drc lvs pass; electrical fails on 12 clock-tree pins (0.65 ns at ss) of one net with far leaves
 base_c,sign-off,12.987,3.415,0.000,0.054,0,0,287816,83564bb,leaves through repeaters; SIGNOFF OPEN: 28 pass incl. drc lvs rtl clocks; electrical open on 4 SRAM address pins (0.52 to 0.62 ns at ss) with 31 to 38 diodes each
 base,sign-off,12.987,3.427,0.000,0.050,0,0,287970,e12f2ad,SIGNOFF PASS 29 checks; slew repaired after the antenna repair; no slew violation
+area40,global placement (resize failed),12.987,-0.912,-8.471,0.048,11,,2542880,cb40025,stock ABC script and adder map at W=40: 13674 cells at synthesis (25805 in base); repair_design segfaults in 3_4 at an a222oi_1 whose own slew misses the 0.35 ns margin target; slack from flow/report_place.tcl on 3_3_place_gp
+q_repair_a,global placement (repair trials),12.987,3.45,0.000,,,,,cb40025,repair_design on copies of base 3_3_place_gp: 1061 buffers at margins 30/20 and 0.5 ns (as the flow); 923 at 0/0; 852 at 0/0 with the Liberty limit
+q_repair_b,global placement (repair trials),12.987,-13.49,-13.49,,,,,cb40025,same with the placer's 4653 buffers removed: 3985 at 30/20 and 0.5 ns (one 143-buffer chain); 3360 at 0/0 (+2.96); 2217 at 0/0 with the Liberty limit (+1.72); 2229 at 30/20 with it
+eco_trial,eco trial,8.5,-0.047,-0.047,0.049,0,0,,a78b8c9,repair on a copy of routed base at 8.5 ns: one sizing and one buffering pass (44 cells of 32233 touched); WNS -0.562 to -0.047 ns; 58 nets rerouted; 0 DRT violations and 0 antenna nets
+eco_round1,sign-off,12.5,3.174,0.000,0.050,0,0,287974,a78b8c9,ECO round 1 at 12.5 ns: nothing fails in either mode at any corner so no change; database equals base; bde_eco sign-off 29 passed (frozen from the base DEF) in the working build
