@@ -44,7 +44,7 @@ The own checks on the rebuilt database gave the figures of run base: all eight
 chains shift (552 to 554 flip-flops on ``clk_pix``, 127 on ``pclk``), the
 capture cycle under the tester protocol shows no breach (256 of 3,995 unloaded
 bits unknown, the SRAM read-data capture flops), ``clk_pix`` insertion 3.391 to
-4.319 ns with 0.928 ns skew at ss, every SRAM's capture flops 0.061 to 0.006 ns
+4.319 ns with 0.928 ns skew at ss, every SRAM's capture flops 0.067 to 0.001 ns
 before its ``clk0`` (estimate), and the floorplan check at 46.1% and 2.202 with
 the outline equal to the plan.
 
