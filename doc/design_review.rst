@@ -81,6 +81,9 @@ second review of the plan.
        endpoint fails 12.5 ns at ss with propagated clocks and OCV (worst
        +3.163 ns), so the estimate is 0 cells; the script fails above 2%
        (seen failing at a 6.5 ns period on run base_a: 2,691 cells, 8.51%).
+       ECO round 1 (run eco_round1) timed the routed base at 12.5 ns in both
+       modes at every corner and found nothing to repair (worst setup
+       +3.174 ns at ss), so it touched no cell.
    * - DR-7
      - A pixel near the line start with steps 4 and 13 pixels away takes the
        16-pixel box, which reaches 3 columns beyond the line. Output lines 0,
