@@ -19,7 +19,7 @@ BDE_RTL ?= $(CURDIR)/rtl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT)
 
-.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
+.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
 all: place
 
@@ -137,17 +137,20 @@ SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_fast.lib
 CI_MODES = bde_flow bde_func bde_shift
 
-ci-flow: floorplan
-	$(ORFS) $(RESULTS)/3_place.odb
+ci-flow: ci-place
 	$(MAKE) --no-print-directory ci-checks
 
+ci-place: floorplan
+	$(ORFS) $(RESULTS)/3_place.odb
+
+# the three modes side by side, two threads each
 ci-checks:
-	for mode in $(CI_MODES); do \
+	pids=""; for mode in $(CI_MODES); do \
 		CI_ODB=$(RESULTS)/3_3_place_gp.odb CI_SDC=flow/constraints/$$mode.sdc CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) \
 		SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -log $(WORK)/ci_$$mode.log -exit flow/ci_checks.tcl > /dev/null; \
-		python3 scripts/ci_log_check.py $(WORK)/ci_$$mode.log || exit 1; \
-	done
+		openroad -no_init -no_splash -threads 2 -log $(WORK)/ci_$$mode.log -exit flow/ci_checks.tcl > /dev/null & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	for mode in $(CI_MODES); do python3 scripts/ci_log_check.py $(WORK)/ci_$$mode.log || exit 1; done
 	$(MAKE) --no-print-directory check-floorplan
 
 # floorplan and scan targets, on the last placed database of the run
@@ -199,12 +202,17 @@ CI_SIGNOFF_JOBS ?= 4
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory four-state > build/ci_four_state.log 2>&1 & four_state_pid=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory four-state && \
-	$(MAKE) --no-print-directory ci-flow RUN=ci && \
-	$(MAKE) --no-print-directory early RUN=ci || status=1; \
+	if $(MAKE) --no-print-directory ci-place RUN=ci; then \
+		$(MAKE) --no-print-directory early RUN=ci > build/ci_early.log 2>&1 & early_pid=$$!; \
+		$(MAKE) --no-print-directory ci-checks RUN=ci || status=1; \
+		wait $$early_pid || status=1; \
+		cat build/ci_early.log; \
+	else status=1; fi; \
 	wait $$signoff_pid || status=1; \
-	cat build/ci_signoff.log; \
+	wait $$four_state_pid || status=1; \
+	cat build/ci_four_state.log build/ci_signoff.log; \
 	if [ $$status -ne 0 ]; then echo "make ci: FAIL"; else echo "make ci: PASS"; fi; \
 	exit $$status
 

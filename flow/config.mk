@@ -35,10 +35,10 @@ export BDE_SDC = $(SDC_FILE)
 
 # synthesis
 # the RTL files in design.json's order, taken from BDE_RTL (a copy of rtl/ for the other window widths)
-export VERILOG_FILES = $(patsubst rtl/%,$(BDE_RTL)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(BDE_ROOT)/design.json'))['files']))"))
+export VERILOG_FILES := $(patsubst rtl/%,$(BDE_RTL)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(BDE_ROOT)/design.json'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c "print(round($(CLK_PIX_PERIOD) * 1000))")
+export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c "print(round($(CLK_PIX_PERIOD) * 1000))")
 
 # The stock mapping is slow at the slow corner, so ABC maps for delay (the script that ABC_AREA = 1 selects),
 # without the adder map and without the ABC pass inside synth.
