@@ -7,6 +7,46 @@ GDS, LEF abstract, Liberty views per corner, netlist, parasitics and
 constraints (``make views``). Figures that rest on the SRAMs' typical-only
 timing model are estimates.
 
+Revisions
+---------
+
+Two revisions are delivered. The base revision was signed off at 77 MHz. The
+ECO revision is the same routed layout signed off again at 80 MHz, after an
+ECO round on the base found no path to repair at that clock (run eco_round1),
+so its GDS, abstract, netlist and parasitics are the base's and only its
+clock, constraints and timing views differ.
+
+======== ===================== =========== ============ ==========================
+Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration
+======== ===================== =========== ============ ==========================
+base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml``
+ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml``
+======== ===================== =========== ============ ==========================
+
+``make views`` writes each revision's hand-off views under ``build/views/base``
+and ``build/views/eco``. Each Liberty view and its SPEF come from a session
+with one corner loaded, so the fast view carries the fast clock-to-output.
+
+=============================== ===============================================
+File                            Contents
+=============================== ===============================================
+``bde.gds``                     layout with the SRAMs' cells
+``bde.lef``                     abstract, pins on met2 (south) and met3 (west)
+``bde.v``                       routed netlist
+``bde_slow.spef`` and so on     parasitics at ss (max RC), tt, ff (min RC)
+``bde_slow.lib`` and so on      timing model at each corner, written from the
+                                functional mode at the revision's clock
+``bde_func.sdc``                functional mode at the revision's clock
+``bde_shift.sdc``               scan shift mode at 40 ns
+=============================== ===============================================
+
+Every timing figure of a path that starts or ends at an SRAM pin rests on the
+macro's typical-only timing model, which both revisions apply at every corner
+with a 10% derate. Those figures, the Liberty arcs through such paths and the
+power figure (5 mW assumed for each SRAM) are estimates. The ports' arcs are
+register to port and port to register, and none of them passes through an
+SRAM.
+
 Placement and pins
 ------------------
 

@@ -465,11 +465,28 @@ the west edge at the mouth of the channel, and the register file sits at the
 channel's west end.
 
 Utilization counts standard cells, taps and macros over the core. The outline
-is computed from the synthesized area at 46% and an aspect ratio of 2.2 to 1.
-With about 0.46 mm2 of cells and 2.28 mm2 of macros the core is about 5.95 mm2,
-3.62 mm by 1.64 mm. The macros are 683.1 um by 416.5 um, so the macro field is
-about 2.87 mm wide with two spines of 70 um, centred with about 0.37 mm free at
-each end, and the channel is about 0.8 mm high.
+was derived once, at RTL freeze, from the synthesized netlist at W = 40 at 46%
+and an aspect ratio of 2.2 to 1, and is fixed from then on:
+
+====================================== ==============
+Area at freeze                         um2
+====================================== ==============
+Standard cells (25,805)                186,802
+Scan flip-flops over plain ones        25,043
+Taps over the rows the macros leave    52,190
+Eight macros                           2,276,308
+Sum                                    2,540,343
+Core at 46% (sum / 0.46)               5,522,485
+====================================== ==============
+
+A core of 2.2 to 1 with that area is 3,485.6 um by 1,584.4 um. Snapped to the
+0.46 um site and the 2.72 um row it is 3,485.42 um by 1,583.04 um
+(5,517,559 um2, 46.0%, aspect 2.202). A margin of 5.52 um on the sides and
+5.44 um top and bottom gives the die, 3,496.46 um by 1,593.92 um
+(5,573,078 um2). The floorplan plan holds these numbers, and the floorplan
+check holds the placed design to them. The macros are 683.1 um by 416.5 um, so
+the macro field is 2,892.02 um wide with two spines of 70 um, centred with
+about 0.30 mm free at each end, and the channel is 695.26 um high.
 
 Signals route on met1 to met4. The macros block all four, so nothing crosses a
 macro. Power uses met1 rails, met4 straps in the channel, the gaps and the end
