@@ -41,11 +41,28 @@ stage does. Its ``6_final.gds``, streamed from the round's folder, holds the sam
 cell and the same instances as the base's GDS (4,846 cell and layer digests compared, none differs). Only
 ``6_final.sdc`` is new: the func mode at 12.5 ns as the round's session wrote it.
 
+Sign-off at 12.5 ns
+-------------------
+
+``signoff run signoff/bde_eco.toml`` on the round's database passed in the
+working build (29 checks, with ``--record`` writing the bde_eco rows of
+``runs/signoff.csv``) and in the clean rebuild of commit 97edbbd
+(runs/release.rst)::
+
+    SIGNOFF PASS bde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its ``frozen`` check compares the round with the base's DEF, since the round's
+database is the base's file and the check takes no start that is the final
+layout itself. It found no change to ports, logic, clock tree, pins, pin order
+or outline, and gave ``cells_added``, ``cells_removed``, ``cells_resized``,
+``cells_moved`` and ``nets_rerouted`` all 0, as ``scripts/eco_touched.py``
+counted. Equivalence with the base's synthesized netlist and with the RTL, the
+bench on the round's netlist (2 pixels per clock, latency 27 beyond two lines),
+DRC and LVS all passed on it.
+
 What went unchecked
 -------------------
 
-* The sign-off of the round (``signoff/bde_eco.toml``) was not run here. Equivalence, DRC and LVS rest on the layout
-  being the base's, which passed them at 12.987 ns.
 * The round's own timing was compared with sign-off's once: with sign-off's parasitics of the base, at 12.987 ns,
   func at ss read +3.427 ns and +0.2605 ns, as sign-off did. The round's own extraction reads within 1 ps of
   sign-off's parasitics (run eco_trial).
