@@ -27,4 +27,5 @@ q_repair_a,global placement (repair trials),12.987,3.45,0.000,,,,,cb40025,repair
 q_repair_b,global placement (repair trials),12.987,-13.49,-13.49,,,,,cb40025,same with the placer's 4653 buffers removed: 3985 at 30/20 and 0.5 ns (one 143-buffer chain); 3360 at 0/0 (+2.96); 2217 at 0/0 with the Liberty limit (+1.72); 2229 at 30/20 with it
 eco_trial,eco trial,8.5,-0.047,-0.047,0.049,0,0,,a78b8c9,repair on a copy of routed base at 8.5 ns: one sizing and one buffering pass (44 cells of 32233 touched); WNS -0.562 to -0.047 ns; 58 nets rerouted; 0 DRT violations and 0 antenna nets
 eco_round1,sign-off,12.5,3.174,0.000,0.050,0,0,287974,a78b8c9,ECO round 1 at 12.5 ns: nothing fails in either mode at any corner so no change; database equals base; bde_eco sign-off 29 passed in the working build (frozen from the base DEF: 0 added removed resized moved)
-release,sign-off,12.987 and 12.5,3.427 and 3.174,0.000,0.050,0,0,287974,97edbbd,make signoff from a fresh clone in 54 min on 8 threads: SIGNOFF PASS bde (30) and bde_eco (31); own checks pass on both; --release passes on both; every figure equal to the working build
+release_base,sign-off,12.987,3.427,0.000,0.050,0,0,287974,97edbbd,make signoff from a fresh clone in 54 min on 8 threads: SIGNOFF PASS bde (30 checks); own checks pass; --release passes; every figure equal to the working build
+release_eco,sign-off,12.5,3.174,0.000,0.050,0,0,287974,97edbbd,same run: ECO round 1 (no change) and SIGNOFF PASS bde_eco (31 checks); touched 0 of 32233; own checks pass; --release passes
