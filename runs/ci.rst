@@ -40,3 +40,31 @@ pin-edge keep-out, clean clone of commit 83564bb)::
     real    24m24.887s
 
 The machine was running other jobs at the time.
+
+Trimmed CI
+----------
+
+Two changes cut the time. ``make ci`` now runs the sign-off groups (lock,
+design, bench, coverage, mutants, on 4 threads) and the four-state simulation
+in the background beside the flow, and once placement is done it runs the three
+mode checks side by side (2 threads each) with the early sign-off beside them;
+it fails when any part fails. The first run of that, from a clean clone of
+commit a78b8c9, took 21 minutes 50 seconds. Its flow log showed about 40
+seconds between steps that each ran for 1 to 3 seconds: the flow settings
+exported two recursive make variables built by ``python3`` calls, so make ran
+them, through the pyenv shims, for every command's environment, and parsing the
+flow's makefiles took 17 s instead of 0.7 s. Commit 97edbbd makes both simple
+variables, with the same values (the rebuilt base database is byte for byte the
+same, runs/release.rst).
+
+``.ci/run`` from a clean clone of commit 064f337 with an empty HOME, on an
+otherwise idle machine::
+
+    make ci: PASS
+    4 passed, 0 failed
+    real    9m50.411s
+
+Every group of the earlier CI still runs: the sign-off groups, the four-state
+simulation, the flow through detailed placement with its checks in flow, func
+and shift mode and the floorplan and scan check, and the early sign-off on the
+legal placement.

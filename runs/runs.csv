@@ -7,9 +7,9 @@ stock32,synth,12.987,,,,,,149043,none,W=32 with stock ABC and adder map; 12556 c
 p125,detailed placement,12.5,2.736,0.000,0.035,12,,2570049,none,chains 4 and 7 share a flop; capture flops behind 6 to 8 buffers
 p125b,detailed placement (failed),12.5,,,,,,,none,fixed capture flops: RSZ-3006 with dont_touch flops; DPL-0033 after upsizing
 p125c,detailed placement,12.5,3.620,0.000,0.038,19,,2567492,none,capture flops at the pins; chains checked; register paths +4.250
-ci,global placement,12.987,,,,,,,none,clean make ci-flow: checks pass in flow, func and shift; check-floorplan passes
+ci,global placement,12.987,,,,,,,none,clean make ci-flow: checks pass in flow; func and shift; check-floorplan passes
 p125d,detailed placement,12.5,3.648,0.000,0.041,15,,2584951,none,W=40 RTL snapshot; register paths +4.120; make early PARTIAL after the derate fix
-p125d,clock tree (trial),12.5,3.095,0.000,0.000,,,,none,func SDC after the tree; flow SDC repair stopped at -0.875 on scan_en and test_mode, SDC changed
+p125d,clock tree (trial),12.5,3.095,0.000,0.000,,,,none,func SDC after the tree; flow SDC repair stopped at -0.875 on scan_en and test_mode; SDC changed
 p125d_route,sign-off,12.987,3.739,0.000,-0.110,61 (global; 0 after detailed),0,272900,ff4a6e9,trial tree routed; 25 checks pass incl. drc lvs ir; fails slack (2 hold) electrical clocks rtl record
 ctsa,clock tree (trial),12.987,,,,,,,none,stock tree with trunk and macro leaves; leaves first hung on gated leaves (fixed); flops -0.33 to +0.66 ns around the mean at ss
 ctsb,clock tree (trial),12.987,,,,,,,none,CTS_BUF_DISTANCE 150: flops -0.32 to +0.62 ns at ss; then clusters of 30 in 100 um: -0.52 to +0.58

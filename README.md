@@ -117,7 +117,9 @@ The test command, which CI runs from a clean clone:
 It runs `signoff run signoff/bde.toml --only lock,design,bench,coverage,mutants`
 and the four-state simulation beside the flow through detailed placement, then
 the flow's checks in every mode, the floorplan and scan check and the early
-sign-off on the legal placement side by side. runs/ci.rst records its time from a clean clone.
+sign-off on the legal placement side by side. From a clean clone of commit
+064f337 with an empty HOME it took 9 minutes 50 seconds on an idle machine
+(runs/ci.rst).
 
 The whole sign-off, from a clean checkout:
 
