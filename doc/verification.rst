@@ -126,3 +126,27 @@ all 24 runs on the synthesized and the final netlist, and the scan shift
 simulation passes on the final database. Not run: a gate simulation with
 back-annotated delays (sign-off's runs have none), and a compared capture in
 scan mode.
+
+ECO revision
+------------
+
+The ECO revision is checked like the base, on its own database: the sign-off
+command with ``signoff/bde_eco.toml`` (bench and gate simulation on its
+netlist, equivalence with the base's synthesized netlist and with the RTL, and
+its ``frozen`` check against the base), the scan shift simulation, the clock
+skew script and the floorplan check. Two scripts compare it with the base.
+``scripts/eco_touched.py`` counts the standard cells added, removed, resized
+and moved, and fails when those added, resized or moved exceed 4% of the
+base's. It failed as it should on run base_a against run base (97.9%), on a
+missing, a truncated and an empty database, and on a 0.01% limit; on a copy
+with three cells resized, two moved and one buffer added it counted exactly
+those, as did the sign-off's ``frozen`` figures. ``scripts/eco_unchanged.py``
+compares the scan links (the flip-flop or port that feeds each scan input and
+``scan_out``), the macros, the pins and the power grid's special wires. It
+failed as it should on a copy of the base with two scan inputs swapped and one
+macro moved by 4.6 um.
+
+In the clean rebuild of the release (runs/release.rst) every one of these
+passed on ECO round 1, which changed nothing. The round's repair branch has
+run only on a copy of the base at 8.5 ns (runs/eco_trial.rst), where its
+hold repair and its error exits for an unclean route did not run.
