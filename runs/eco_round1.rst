@@ -56,9 +56,13 @@ database is the base's file and the check takes no start that is the final
 layout itself. It found no change to ports, logic, clock tree, pins, pin order
 or outline, and gave ``cells_added``, ``cells_removed``, ``cells_resized``,
 ``cells_moved`` and ``nets_rerouted`` all 0, as ``scripts/eco_touched.py``
-counted. Equivalence with the base's synthesized netlist and with the RTL, the
-bench on the round's netlist (2 pixels per clock, latency 27 beyond two lines),
-DRC and LVS all passed on it.
+counted. Equivalence with the base's synthesized netlist and with the RTL,
+DRC and LVS all passed on it. The gate simulation of the round's final netlist
+passed all its runs and printed ``FIGURE pixels_per_cycle 2.000`` in each of
+the four workload runs (one from each start state) and
+``FIGURE latency_over_two_lines 27`` in all 48 latency reports, so the ECO
+revision sustains two pixels per clock with a latency of two lines plus 27
+clocks.
 
 What went unchecked
 -------------------

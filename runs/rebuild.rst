@@ -48,5 +48,10 @@ bits unknown, the SRAM read-data capture flops), ``clk_pix`` insertion 3.391 to
 before its ``clk0`` (estimate), and the floorplan check at 46.1% and 2.202 with
 the outline equal to the plan.
 
+The floorplan check now also holds the floorplan and placed outlines to the
+numbers of the plan and the plan's core to 2.2 to 1. On a copy of the plan
+with the core 185.3 um narrower it failed as it should, with five misses (the
+plan's aspect 2.085, and the core and die of both databases against the plan).
+
 This database is the start of the ECO rounds. From this commit on, the base's
 RTL, flow scripts and settings do not change.
