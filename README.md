@@ -69,7 +69,9 @@ each SRAM), rest on the macro's typical-only model and are estimates.
 ## Revisions
 
 The base revision's RTL, flow scripts and settings are frozen: `make` rebuilds
-its database exactly (runs/rebuild.rst). The RTL froze at commit 0921089
+its database exactly (runs/rebuild.rst). The one later edit of the settings
+(commit 97edbbd) makes two make variables evaluate once, for speed, and the
+release rebuild gave the same database byte for byte. The RTL froze at commit 0921089
 (`rtl/`, W = 40) and the outline with it, which the floorplan plan
 (`flow/floorplan.toml`) now gives as numbers: core 3,485.42 x 1,583.04 um,
 die 3,496.46 x 1,593.92 um.
