@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-RUN ?= base
+# Release: 1.0 (flow/config.mk alone) or 1.1 (with flow/release-1.1.mk); each release builds in its own folder
+REV ?= 1.0
+RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(REV))
 NUM_CORES ?= 8
 CLK_PIX_PERIOD ?= 12.987
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,7 +19,7 @@ BDE_RTL ?= $(CURDIR)/rtl
 
 # ORFS runs from the project root, so the SDC's relative paths hold in the flow and at sign-off alike.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT)
+	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT)
 
 .PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
@@ -75,25 +77,37 @@ OWN_CHECKS = tests/scan_shift.sh --chains $(WORK)/scan_chains.txt --out build/sc
 		--config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt || status=1
 
 # Sign-off of both revisions from the rebuilt layouts, then the project's own checks on each, and for the ECO revision
-# the touched-instance share and the frozen scan chains, macros, pins and grid against the base. Every check runs, and
-# any failure fails the target. No line here calls make, so make -n prints this recipe without running it.
-# The two sign-off runs go side by side, each on its share of the threads, while the own checks run.
+# the touched-instance share and the frozen scan chains, macros, pins and grid against the base. From release 1.1 on,
+# the repair buffers of both revisions are counted, the ECO headroom of the base is estimated, and the figures are
+# compared with the release's aims. Every check runs, and any failure fails the target. No line here calls make, so
+# make -n prints this recipe without running it. The two sign-off runs go side by side, each on its share of the
+# threads, while the own checks run.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN)
+ECO_NAME = $(notdir $(ECO_WORK))
+ECO_SIGNOFF_VARS = $(SIGNOFF_VARS) -D eco=$(ECO_NAME)
+AIMS = flow/aims-$(REV).toml
+REPAIR_BUFFERS = openroad -python -no_splash -exit scripts/repair_buffers.py
 signoff: finish eco $(ECO_DESIGN)
-	mkdir -p build/clock_skew; \
+	mkdir -p build/clock_skew build/aims; \
 	status=0; \
-	signoff run signoff/bde.toml -j $(SIGNOFF_JOBS) -D run=$(RUN) > build/signoff_bde.log 2>&1 & base_pid=$$!; \
-	signoff run signoff/bde_eco.toml -j $(SIGNOFF_JOBS) -D run=$(RUN) > build/signoff_bde_eco.log 2>&1 & eco_pid=$$!; \
+	signoff run signoff/bde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS) > build/signoff_bde-$(REV).log 2>&1 & base_pid=$$!; \
+	signoff run signoff/bde_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) > build/signoff_bde_eco-$(REV).log 2>&1 & eco_pid=$$!; \
 	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
 	tests/four_state.sh || status=1; \
-	$(call OWN_CHECKS,$(ECO_RESULTS)/6_final.odb,eco_round1,$(ECO_PERIOD)); \
+	$(call OWN_CHECKS,$(ECO_RESULTS)/6_final.odb,$(ECO_NAME)_round1,$(ECO_PERIOD)); \
 	openroad -python -no_splash -exit scripts/eco_touched.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
 		|| status=1; \
 	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
 		|| status=1; \
+	$(REPAIR_BUFFERS) --odb $(RESULTS)/6_final.odb > build/aims/base-$(REV)_buffers.txt || status=1; \
+	$(REPAIR_BUFFERS) --odb $(ECO_RESULTS)/6_final.odb > build/aims/eco-$(REV)_buffers.txt || status=1; \
+	cat build/aims/base-$(REV)_buffers.txt build/aims/eco-$(REV)_buffers.txt; \
+	if [ -f $(AIMS) ]; then $(HEADROOM) || status=1; fi; \
 	wait $$base_pid || status=1; \
 	wait $$eco_pid || status=1; \
-	cat build/signoff_bde.log build/signoff_bde_eco.log; \
+	cat build/signoff_bde-$(REV).log build/signoff_bde_eco-$(REV).log; \
+	if [ -f $(AIMS) ]; then python3 scripts/release_aims.py $(AIMS) || status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
@@ -181,32 +195,35 @@ layout-picture:
 
 # ECO headroom on the routed base: endpoints failing 12.5 ns at the slow corner and the cells their repair would touch
 HEADROOM_PERIOD ?= 12.5
-eco-headroom:
-	mkdir -p $(WORK)/report
+HEADROOM = mkdir -p $(WORK)/report && \
 	HEADROOM_ODB=$(RESULTS)/6_final.odb HEADROOM_SPEF=$(WORK)/report/headroom_slow.spef CLK_PIX_PERIOD=$(HEADROOM_PERIOD) \
 		HEADROOM_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib" \
 		HEADROOM_RULES=$(RCX_RULES).max.calibre \
 		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(WORK)/report/eco_headroom.log -exit scripts/eco_headroom.tcl > /dev/null; \
-	status=$$?; grep "^headroom:\|FLW-0981" $(WORK)/report/eco_headroom.log; exit $$status
+	headroom=$$?; grep "^headroom:\|FLW-0981" $(WORK)/report/eco_headroom.log; test $$headroom -eq 0
+eco-headroom:
+	$(HEADROOM)
 
 # sign-off's early checks on the last placed database of the run (global placement in CI)
 early:
 	test -n "$(PLACED)"
-	signoff run signoff/bde.toml -j $(NUM_CORES) --out build/signoff/early_$(RUN) --early $(PLACED)
+	signoff run signoff/bde.toml -j $(NUM_CORES) -D rev=$(REV) --out build/signoff/early_$(RUN) --early $(PLACED)
 
 # the test command of CI: sign-off groups that need only the sources, the four-state simulation, the flow
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 # The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
+# CI builds the latest release's flow; the sources, bench, lock, coverage and mutants are shared by all releases.
 CI_SIGNOFF_JOBS ?= 4
+CI_REV ?= 1.1
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory four-state > build/ci_four_state.log 2>&1 & four_state_pid=$$!; \
 	status=0; \
-	if $(MAKE) --no-print-directory ci-place RUN=ci; then \
-		$(MAKE) --no-print-directory early RUN=ci > build/ci_early.log 2>&1 & early_pid=$$!; \
-		$(MAKE) --no-print-directory ci-checks RUN=ci || status=1; \
+	if $(MAKE) --no-print-directory ci-place RUN=ci REV=$(CI_REV); then \
+		$(MAKE) --no-print-directory early RUN=ci REV=$(CI_REV) > build/ci_early.log 2>&1 & early_pid=$$!; \
+		$(MAKE) --no-print-directory ci-checks RUN=ci REV=$(CI_REV) || status=1; \
 		wait $$early_pid || status=1; \
 		cat build/ci_early.log; \
 	else status=1; fi; \

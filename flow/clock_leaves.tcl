@@ -7,7 +7,9 @@
 source $::env(BDE_ROOT)/flow/tie_padding.tcl
 
 set block [ord::get_db_block]
-set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# release 1.0 builds the leaves in clkbuf_16; a later release may name another size in BDE_LEAF_BUF
+set ::leaf_size [expr {[info exists ::env(BDE_LEAF_BUF)] ? $::env(BDE_LEAF_BUF) : "clkbuf_16"}]
+set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__$::leaf_size]
 
 # A leaf group: one driver at the middle of the sinks, which drives a few chunk buffers, each at the middle of up to
 # ::chunk_sinks sinks taken in order along x. One clkbuf_16 on all 33 pins of a macro edge (680 um) gave 0.18 to 0.5 ns

@@ -95,3 +95,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = $(BDE_ROOT)/flow/final_fill.tcl
 override export KLAYOUT_TECH_FILE = $(BDE_KIT)/sky130hd.lyt
+
+# Release: 1.0 is this file alone. A later release reads its own settings from flow/release-REV.mk last, so that they
+# replace the ones above; release 1.0's settings stay as they are.
+export BDE_REV ?= 1.0
+ifneq ($(BDE_REV),1.0)
+include $(BDE_ROOT)/flow/release-$(BDE_REV).mk
+endif

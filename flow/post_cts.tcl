@@ -6,6 +6,7 @@ source $::env(BDE_RUN)/floorplan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pixel_net [[$block findBTerm clk_pix] getNet]
+set ::leaf_size [expr {[info exists ::env(BDE_LEAF_BUF)] ? $::env(BDE_LEAF_BUF) : "clkbuf_16"}]
 set_propagated_clock [all_clocks]
 
 proc master {name} {
@@ -203,7 +204,7 @@ proc reach_chain {net leaf name} {
       set x $to_x
       set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($step - $along_x)}]
     }
-    set repeater [odb::dbInst_create [ord::get_db_block] [master clkbuf_16] ${name}_$index]
+    set repeater [odb::dbInst_create [ord::get_db_block] [master $::leaf_size] ${name}_$index]
     $repeater setLocation [expr {round($x)}] [expr {round($y)}]
     $repeater setPlacementStatus PLACED
     set output [odb::dbNet_create [ord::get_db_block] ${name}_${index}_net]
@@ -235,8 +236,9 @@ proc hang {leaf nets reference} {
   foreach net $nets {
     set others [flops_below $net]
     set chain [reach_chain $net $leaf clock_trial_[incr ::trial_count]]
-    # clkbuf_16 only: each trial retimes the design, and the size changed little once the repeaters fixed the edge
-    foreach size {clkbuf_16} {
+    # one size only (clkbuf_16 in release 1.0): each trial retimes the design, and the size changed little once the
+    # repeaters fixed the edge
+    foreach size [list $::leaf_size] {
       $leaf swapMaster [master $size]
       estimate_parasitics -placement
       set off [offset $sinks $reference]

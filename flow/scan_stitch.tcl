@@ -173,18 +173,41 @@ proc stitch {chain insts} {
   }
 }
 
+# Release 1.1 (BDE_SCAN_END_NEAR_PORT = 1): the unit nearest the chain's scan_out pin goes last, so that the functional
+# path from the last flop to the port is short. In release 1.0 the worst functional setup path ran from the last flop
+# of chain 6 to scan_out[6] through seven repeaters from 1.5 mm away.
+proc end_near_port {units chain} {
+  if {!([info exists ::env(BDE_SCAN_END_NEAR_PORT)] && $::env(BDE_SCAN_END_NEAR_PORT))} {
+    return [chain_order $units]
+  }
+  lassign [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found pin_x pin_y
+  if {!$found} { utl::error FLW 922 "scan_out\[$chain\] has no placed pin" }
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $units]} {incr index} {
+    lassign [lindex $units $index] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set last [lindex $units $best 2]
+  return [concat [chain_order [lreplace $units $best $best]] $last]
+}
+
 # clk_pix: seven bands of equal count, chain 0 in the south
 set pixel [lsort -integer -index 1 [units_of $flops(clk_pix) clk_pix]]
 set count [llength $pixel]
 set report [open $::env(BDE_RUN)/scan_chains.txt w]
 for {set chain 0} {$chain < 7} {incr chain} {
-  set order [chain_order [lrange $pixel [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]]
+  set order [end_near_port [lrange $pixel [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]] $chain]
   stitch $chain $order
   puts $report "chain $chain clk_pix [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 
 # pclk: chain 7
-set order [chain_order [units_of $flops(pclk) pclk]]
+set order [end_near_port [units_of $flops(pclk) pclk] 7]
 stitch 7 $order
 puts $report "chain 7 pclk [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 close $report

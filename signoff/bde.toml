@@ -1,8 +1,11 @@
 include = ["signoff/bde.limits.toml", "signoff/bde_common.toml"]
 design = "design.json"
 patience = 4
+# Each release is a variant with records of its own: bde-1.0, bde-1.1 (make signoff REV=...).
+name = "bde-$rev"
 
 [vars]
+rev = "1.0"
 run = "base"
 stage = "6_final"
 

@@ -49,3 +49,9 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "the APB reset port, asserted asynchronously and released through bde_reset_sync"
+
+# Figures of the power and area recovery of release 1.1, computed and recorded with no bound: they are the job's aims,
+# not the specification's limits, and scripts/release_aims.py compares them with the aims of flow/aims-1.1.toml.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"

@@ -2,15 +2,19 @@
 include = ["signoff/bde.limits.toml", "signoff/bde_common.toml"]
 design = "build/eco/design.json"
 patience = 4
+# Each release is a variant with records of its own: bde_eco-1.0, bde_eco-1.1 (make signoff REV=...).
+name = "bde_eco-$rev"
 
 [vars]
+rev = "1.0"
 run = "base"
+eco = "eco"
 round = "round1"
 
 [files]
 synth = "build/flow/$run/results/sky130hd/bde/base/1_2_yosys.v"
-odb = "build/flow/eco/$round/6_final.odb"
-gds = "build/flow/eco/$round/6_final.gds"
+odb = "build/flow/$eco/$round/6_final.odb"
+gds = "build/flow/$eco/$round/6_final.gds"
 
 [[mode]]
 name = "func"
