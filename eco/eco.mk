@@ -8,6 +8,11 @@ ECO_WORK = $(CURDIR)/build/flow/$(if $(filter base,$(RUN)),eco,eco_$(RUN))
 
 # the platform's DONT_USE_CELLS: probe cells, whose output pin lies on met5, and the lpflow cells
 ECO_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+# from release 1.1 on, also the drivers that flow/release-1.1.mk keeps out of the flow
+ifneq ($(REV),1.0)
+ECO_DONT_USE += $(shell python3 scripts/slow_drivers.py --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	--limit 0.5 --margin 30 --load 0.005)
+endif
 ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # GDS as ORFS streams it, with the technology's LEF paths counted from the round's own folder

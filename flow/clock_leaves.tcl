@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 # release 1.0 builds the leaves in clkbuf_16; a later release may name another size in BDE_LEAF_BUF
 set ::leaf_size [expr {[info exists ::env(BDE_LEAF_BUF)] ? $::env(BDE_LEAF_BUF) : "clkbuf_16"}]
 set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__$::leaf_size]
+# the chunk buffers below each leaf driver: the leaf's size unless BDE_CHUNK_BUF names another
+set ::chunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__[expr {[info exists ::env(BDE_CHUNK_BUF)] ? $::env(BDE_CHUNK_BUF) : $::leaf_size}]]
 
 # A leaf group: one driver at the middle of the sinks, which drives a few chunk buffers, each at the middle of up to
 # ::chunk_sinks sinks taken in order along x. One clkbuf_16 on all 33 pins of a macro edge (680 um) gave 0.18 to 0.5 ns
@@ -36,8 +38,9 @@ proc middle {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-proc clock_buffer {name x y} {
-  set buffer [odb::dbInst_create [ord::get_db_block] $::leaf_master $name]
+proc clock_buffer {name x y {master ""}} {
+  if {$master eq ""} { set master $::leaf_master }
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
@@ -64,7 +67,7 @@ proc make_leaf {name sinks} {
     set first [expr {$chunk * [llength $sinks] / $chunks}]
     set last [expr {($chunk + 1) * [llength $sinks] / $chunks - 1}]
     set part [lmap item [lrange $ranked $first $last] { lindex $item 1 }]
-    set buffer [clock_buffer ${name_root}_$chunk {*}[middle $part]]
+    set buffer [clock_buffer ${name_root}_$chunk {*}[middle $part] $::chunk_master]
     [$buffer findITerm A] connect $group_net
     foreach sink $part {
       $sink disconnect

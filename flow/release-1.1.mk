@@ -24,6 +24,8 @@ export BDE_LONG_WIRE_NETS = macro
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
 	-buf_list sky130_fd_sc_hd__clkbuf_8 -root_buf sky130_fd_sc_hd__clkbuf_16 \
 	-sink_clustering_size 20 -sink_clustering_max_diameter 80
+# The chunk buffers below each macro and port leaf drive at most 12 sinks: clkbuf_8 (flow/clock_leaves.tcl).
+export BDE_CHUNK_BUF = clkbuf_8
 
 # No power recovery step (repair_timing -recover_power): on the tree database of run c1 it broke the 0.5 ns slew
 # limit on about 10,000 pins, and the repair that mended them left more area and buffers than before (runs/release_1.1.rst).

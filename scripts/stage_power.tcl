@@ -55,9 +55,19 @@ set sum(sequential) 0.0
 set sum(macro) 0.0
 set registers [dict create]
 foreach inst [all_registers -cells] { dict set registers [get_full_name $inst] 1 }
+# optional table of every instance's power (POWER_INSTANCES: file to write)
+set table ""
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set table [open $::env(POWER_INSTANCES) w]
+  puts $table "instance\tcell\tgroup\ttotal_w"
+}
 foreach inst [sta::network_leaf_instances] {
   set name [get_full_name $inst]
   set power [tcl::mathfunc::double [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]]
+  if {$table ne ""} {
+    set group [expr {[dict exists $clock_cells $name] ? "clock" : ([dict exists $registers $name] ? "sequential" : "other")}]
+    puts $table "$name\t[get_property $inst ref_name]\t$group\t$power"
+  }
   if {[string match sky130_sram_* [get_property $inst ref_name]]} {
     set sum(macro) [expr {$sum(macro) + $power}]
     continue
@@ -69,6 +79,8 @@ foreach inst [sta::network_leaf_instances] {
     set sum(sequential) [expr {$sum(sequential) + $power}]
   }
 }
+if {$table ne ""} { close $table }
+
 # standard-cell area from the database as the sign-off's cell_area_um2 counts it: diodes in, taps, decap and fill out
 set block [ord::get_db_block]
 set area 0.0
