@@ -326,6 +326,34 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$split == 0} break
 }
 
+# Registers on branch nets (release 1.1, BDE_BRANCH_SINK_BUF)
+# The tree builder leaves a few registers on nets that also drive buffers, and such a net runs hundreds of um. In run
+# c4 a register on a split's net read 204 ps of clock slew at the typical corner (limit 150). Each such register gets
+# a buffer of its own at its place, one level below the net.
+if {[info exists ::env(BDE_BRANCH_SINK_BUF)]} {
+  set isolated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[output_of [$iterm getInst]] ne ""} {
+        incr buffers
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0} continue
+    foreach register $registers {
+      lassign [[$register getInst] getLocation] x y
+      new_buffer clock_sink_[incr isolated] $::env(BDE_BRANCH_SINK_BUF) $x $y $net [list $register]
+    }
+  }
+  utl::info FLW 959 "$isolated registers on branch nets moved below a buffer of their own"
+}
+
 # gated and free branches
 # The tree builder balances them at one corner only. Where the branches part, one side gets the delay buffers whose
 # offset is smallest at both corners.

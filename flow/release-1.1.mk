@@ -26,6 +26,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 	-sink_clustering_size 20 -sink_clustering_max_diameter 80
 # The chunk buffers below each macro and port leaf drive at most 12 sinks: clkbuf_8 (flow/clock_leaves.tcl).
 export BDE_CHUNK_BUF = clkbuf_8
+# A register that the tree builder leaves on a branch net gets a buffer of its own (flow/post_cts.tcl).
+export BDE_BRANCH_SINK_BUF = clkbuf_4
 
 # No power recovery step (repair_timing -recover_power): on the tree database of run c1 it broke the 0.5 ns slew
 # limit on about 10,000 pins, and the repair that mended them left more area and buffers than before (runs/release_1.1.rst).
