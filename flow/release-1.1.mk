@@ -10,6 +10,11 @@ export BDE_SLOW_DRIVERS := $(shell python3 $(BDE_ROOT)/scripts/slow_drivers.py \
 	--lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib --limit 0.5 --margin 30 --load $(SLOW_DRIVER_LOAD_PF))
 export DONT_USE_CELLS = $(BDE_SLOW_DRIVERS)
 
+# Placement without the timing-driven mode, whose repair keeps the buffers it places while the cells are still
+# spreading (about 5,000 in runs c1, c5 and c7 against 3,400 in c2, c4 and c6); the resize step repairs the final
+# placement instead.
+export GPL_TIMING_DRIVEN = 0
+
 # scan_en and test_mode: one buffer for each group of nearby enable pins after global placement, in place of the
 # placer's repair buffers, and repair builds the rest of the tree (flow/scan_enable_tree.tcl)
 export BDE_SCAN_ENABLE_TREE = 1
