@@ -117,9 +117,9 @@ skew:
 	python3 scripts/clock_skew.py --odb $(RESULTS)/6_final.odb --kit $(KIT) --out build/clock_skew/$(RUN) --threads 2 --jobs 3 \
 		| tee build/clock_skew/$(RUN).txt
 
-# Hand-off views of both revisions under build/views/base and build/views/eco: GDS, abstract LEF, netlist, SDC of each
+# Hand-off views of both revisions under build/views/REV/base and build/views/REV/eco: GDS, abstract LEF, netlist, SDC of each
 # mode, SPEF and Liberty of each corner, one corner a session. Arguments: results folder, view folder, clk_pix period.
-VIEWS = $(CURDIR)/build/views
+VIEWS = $(CURDIR)/build/views/$(REV)
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom

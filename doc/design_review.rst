@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test`` argument. Rows R-1 and R-2 come from a
-second review of the plan.
+second review of the plan, and rows P-1 to P-5 from the review of the plan of
+release 1.1 (power and area recovery).
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,59 @@ second review of the plan.
        Only an update request or an APB reset reloads it.
      - ``pixel_reset``: the staging registers partly rewritten at the pixel
        reset, then the next frame against the model with the committed set.
+   * - P-1
+     - The aims of release 1.1 (standard-cell power, clock power, cell area,
+       repair buffers against release 1.0) are the job's, not the
+       specification's limits. Put as bounds in the sign-off configuration they
+       would turn a job's aim into a sign-off limit, and left out nothing would
+       compare them.
+     - moderate
+     - The sign-off records ``standard_cell_power_mw`` (``power_mw -
+       macro_power_mw``) as a goal with no bound beside its own power figures;
+       ``scripts/release_aims.py`` compares the figures of both revisions with
+       ``flow/aims-1.1.toml`` in ``make signoff`` and fails on a miss.
+     - ``scripts/release_aims.py`` in ``make signoff REV=1.1``; seen failing on
+       release 1.0's figures (runs/release_1.1.rst).
+   * - P-2
+     - The buffer aim has no sign-off figure: the sign-off counts cells, not
+       repair buffers.
+     - moderate
+     - ``scripts/repair_buffers.py`` counts them in the final database as the
+       flow's cell report does (source type TIMING, non-inverting buffers off
+       clock nets), plus the scan enable group buffers that replace repair
+       buffers.
+     - 6,039 on release 1.0's database, equal to the flow report; run on both
+       revisions in ``make signoff``; seen failing with ``--max 4000`` on
+       release 1.0.
+   * - P-3
+     - Dropping the design-wide 0.5 ns transition limit to save buffers would
+       leave the SRAM's ``addr0`` and ``wmask0`` pins with no reachable bound,
+       since OpenSTA takes no pin in ``set_max_transition``.
+     - serious
+     - The limit stays in the constraints of the flow and the sign-off; the
+       savings come from the drivers, the placement mode, the enable groups,
+       the long-wire pass and the clock tree.
+     - Sign-off electrical on both revisions of release 1.1 (worst slew at the
+       slow corner in the release record).
+   * - P-4
+     - The flow's power recovery passes no setup margin, so a recovered base
+       could close 12.987 ns at zero slack and leave the 80 MHz revision many
+       repairs.
+     - serious
+     - No power recovery step: on a tree database it broke the slew limit on
+       10,142 pins and its repair ended above the start. ``make eco-headroom``
+       runs on every routed candidate and in ``make signoff REV=1.1``, and fails
+       above 2% of the standard cells.
+     - ``scripts/trial_recover_power.tcl`` (runs/release_1.1.rst);
+       ``make eco-headroom`` on run c4 (0 failing endpoints at 12.5 ns) and on
+       the release.
+   * - P-5
+     - Both releases sign off under the same configuration names, so the
+       ``record`` check of one would read the other's figures from
+       ``runs/signoff.csv``.
+     - moderate
+     - The configurations are variants named by release, ``bde-$rev`` and
+       ``bde_eco-$rev``, with their own rows (``bde-1.0``, ``bde-1.1`` and the
+       ECO pair).
+     - Sign-off ``record`` of the 1.0 rebuild and of the 1.1 release, each
+       against its own rows.

@@ -28,9 +28,12 @@ luma has two samples per word, chroma one.
 
 The window width W is a package parameter (``bde_pkg::W``) and takes only the
 values 24, 32, 40 and 48. It is 40: of the four widths, 40 gives the cell
-count nearest the planned 37,000 cells at the first synthesis (the run record
-of the synthesis at the four widths has the counts). The reference model and the
-testbench read the same parameter.
+count nearest the size first planned, about 37,000 cells, at the first
+synthesis (the run record of the synthesis at the four widths has the counts).
+That plan is corrected to the measured size: 25,805 cells at synthesis in
+release 1.0 (32,233 logic instances in its layout) and 25,649 in release 1.1,
+3,995 of them flip-flops. The reference model and the testbench read the same
+parameter.
 
 Input timing rules
 ------------------
@@ -514,3 +517,32 @@ those margins are estimates. The 0.04 ns slew limit of the SRAM's ``addr0`` and
 ``wmask0`` pins is out of reach for a driver at the end of a channel route, so
 the constraints set a reachable limit on those pins and the sign-off
 configuration lists them.
+
+Release 1.1: power and area recovery
+------------------------------------
+
+Release 1.1 keeps the RTL, the outline, the pins and their order, the power
+grid, the macros and the constraints of release 1.0, the design-wide 0.5 ns
+transition limit with them, and changes only how the flow builds the layout
+(``flow/release-1.1.mk``, read when ``REV=1.1``). Release 1.0 stays buildable
+from the same tree with its own settings (``REV=1.0``). The candidates were
+judged at placement and after the tree (the release 1.1 run record):
+
+- no cell whose output cannot meet the repair's 0.35 ns target at the slow
+  corner with 5 fF of load (28 cells, listed by ``scripts/slow_drivers.py``);
+- placement without the timing-driven mode, so that the repair works on the
+  final placement;
+- ``scan_en`` and ``test_mode`` driven through one buffer for each group of at
+  most 32 nearby pins;
+- the 300 um repeater pass only on the nets into SRAM inputs;
+- each scan chain ends on the flop nearest its ``scan_out`` pin;
+- a clock tree of ``clkbuf_8`` with sink clusters of up to 20 within 80 um and
+  no dummy loads; the macro and port leaves keep ``clkbuf_16`` drivers and
+  repeaters over ``clkbuf_8`` chunk buffers, and a register left on a branch
+  net gets a ``clkbuf_4`` of its own.
+
+The utilization falls below the 46% that fixed the outline; it is reported,
+not held. The slew and capacitance margins of the repair stay at 30% and 20%:
+routing and the diodes of detailed routing took release 1.0's worst slew 0.087
+ns over the repair's target. The flow has no power recovery step, since the
+flow's step broke the slew limit wherever it downsized a driver of a long net.

@@ -150,3 +150,28 @@ In the clean rebuild of the release (runs/release.rst) every one of these
 passed on ECO round 1, which changed nothing. The round's repair branch has
 run only on a copy of the base at 8.5 ns (runs/eco_trial.rst), where its
 hold repair and its error exits for an unclean route did not run.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the flow, so every check above runs on its two
+revisions as on release 1.0's, under the configuration variants ``bde-1.1``
+and ``bde_eco-1.1``. Three scripts are new, and each was seen to fail:
+
+- ``scripts/slow_drivers.py`` lists the cells that the flow keeps out. It
+  stops with an error on a Liberty file without the transition template
+  (a one-line file holding ``cell ("x") { }``) and on a transition table it
+  cannot read; the three-state arcs' scalar tables of ``ebufn`` first stopped
+  it that way, and it now reads those as the zero they hold.
+- ``scripts/repair_buffers.py`` counts the repair buffers of a database. On
+  release 1.0's final database it gives 6,039, the flow report's figure, and
+  with ``--max 4000`` it fails there; it fails on a missing or empty file.
+- ``scripts/release_aims.py`` compares each revision's sign-off figures and
+  buffer count with ``flow/aims-1.1.toml``. Pointed at release 1.0's base
+  report and count it failed on every aim (12.70 mW of clock power, 287,974
+  um2, 6,039 buffers) and on the standard-cell power figure, which 1.0's
+  report does not hold. It also fails when a report's verdict is not a pass.
+
+``make signoff REV=1.1`` runs the ECO headroom estimate on the base as well
+(``make eco-headroom``, fails above 2% of the standard cells), since release
+1.1 must leave the 80 MHz revision as few repairs as release 1.0 did.

@@ -10,6 +10,7 @@ master, and fails when the database cannot be read, holds no instance, or the co
 """
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -25,6 +26,8 @@ def main():
     parser.add_argument("--max", type=int, default=None)
     args = parser.parse_args()
 
+    if not os.path.isfile(args.odb) or os.path.getsize(args.odb) == 0:
+        sys.exit(f"repair_buffers: {args.odb} is missing or empty")
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.odb) is None or db.getChip() is None:
         sys.exit(f"repair_buffers: cannot read {args.odb}")
