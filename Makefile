@@ -3,8 +3,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release: 1.0 (flow/config.mk alone) or 1.1 (with flow/release-1.1.mk); each release builds in its own folder
-REV ?= 1.0
+# Release: 1.1 (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each
+# release builds in its own folder
+REV ?= 1.1
 RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(REV))
 NUM_CORES ?= 8
 CLK_PIX_PERIOD ?= 12.987
@@ -234,7 +235,7 @@ ci:
 	exit $$status
 
 ci-signoff:
-	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci --only lock,design,bench,coverage,mutants
+	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_REV) --out build/signoff/ci --only lock,design,bench,coverage,mutants
 
 four-state:
 	tests/four_state.sh

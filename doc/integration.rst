@@ -10,21 +10,28 @@ timing model are estimates.
 Revisions
 ---------
 
-Two revisions are delivered. The base revision was signed off at 77 MHz. The
-ECO revision is the same routed layout signed off again at 80 MHz, after an
-ECO round on the base found no path to repair at that clock (run eco_round1),
-so its GDS, abstract, netlist and parasitics are the base's and only its
-clock, constraints and timing views differ.
+Two revisions are delivered in each release. The base revision is signed off
+at 77 MHz. The ECO revision is the routed base signed off again at 80 MHz after
+ECO rounds at that clock; where a round finds nothing to repair, as in both
+releases so far, its GDS, abstract, netlist and parasitics are the base's and
+only its clock, constraints and timing views differ.
 
-======== ===================== =========== ============ ==========================
-Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration
-======== ===================== =========== ============ ==========================
-base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml``
-ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml``
-======== ===================== =========== ============ ==========================
+Release 1.1 is the power and area recovery of release 1.0: the same RTL,
+outline, pins and pin order, power grid, macros and constraints, with a new
+placement, clock tree and routing. Its pins and timing budgets are those of
+release 1.0, so it replaces 1.0 in the chip without a change around it; its
+clock insertion delay and the Liberty views differ and come with it.
 
-``make views`` writes each revision's hand-off views under ``build/views/base``
-and ``build/views/eco``. Each Liberty view and its SPEF come from a session
+======== ===================== =========== ============ ====================================
+Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration (variant)
+======== ===================== =========== ============ ====================================
+base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.1``)
+ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.1``)
+======== ===================== =========== ============ ====================================
+
+``make views`` writes each revision's hand-off views under
+``build/views/REV/base`` and ``build/views/REV/eco`` (``make views REV=1.0``
+for release 1.0). Each Liberty view and its SPEF come from a session
 with one corner loaded, so the fast view carries the fast clock-to-output.
 
 =============================== ===============================================
