@@ -29,8 +29,8 @@ export BDE_LONG_WIRE_NETS = macro
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
 	-buf_list sky130_fd_sc_hd__clkbuf_8 -root_buf sky130_fd_sc_hd__clkbuf_16 \
 	-sink_clustering_size 20 -sink_clustering_max_diameter 80
-# The chunk buffers below each macro and port leaf drive at most 12 sinks: clkbuf_8 (flow/clock_leaves.tcl).
-export BDE_CHUNK_BUF = clkbuf_8
+# The chunk buffers below each macro and port leaf stay clkbuf_16: in clkbuf_8 (run base-1.1 at commit 6a56e83) their
+# 10 to 12 sinks read up to 157 ps of clock slew at the typical corner after routing, over the 150 ps limit.
 # A register that the tree builder leaves on a branch net gets a buffer of its own (flow/post_cts.tcl).
 export BDE_BRANCH_SINK_BUF = clkbuf_4
 
