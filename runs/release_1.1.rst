@@ -39,6 +39,11 @@ c7        c5 at a placement density of 0.65                      4,998    257,12
 c8        c4's placement; tree in clkbuf_16, leaves clkbuf_8                                25.90   9.03    269,332
 c9        c4's placement; clkbuf_8 chunk buffers                                           25.65   8.79    268,321
 c10       c9 and a buffer for each register on a branch net
+base-1.1  c10 (chunk buffers ``clkbuf_8``) from scratch          3,375    260,815          25.73   8.87    268,431
+d1        base-1.1's placement, chunk buffers ``clkbuf_16``                                25.99   9.13    268,795
+d2        d1 with sink clusters of 16 within 60 um                                         26.23   9.36    269,994
+d3        d1 without ``buf_6`` in the resize step's repair       3,445    265,346
+d4        d1 with sink clusters of 26 within 100 um                                        26.01   9.15    269,101
 ========= ====================================================== ======== ======== ======= ======= ======= ========
 
 Runs c1 to c3 ran from the working tree before the first commit of these settings (a3f27ac), which adds the chain
@@ -115,3 +120,34 @@ so the 30% and 20% margins stay.
 
 Area mapping by unit, keeping the delay script for the vertical and box sums: ORFS runs one ABC script over the
 whole design, so it needs a synthesis script of the project's own; not tried.
+
+Routed candidates
+-----------------
+
+Two candidates went to GDS in the working build, each signed off with ``signoff run signoff/bde.toml -D rev=1.1``
+and timed at 12.5 ns by ``make eco-headroom``:
+
+=========================== ===================== ===================== =====================
+figure                      release 1.0           c4                    base-1.1 (6a56e83)
+=========================== ===================== ===================== =====================
+standard-cell power         29.60 mW              25.06 mW              24.85 mW
+clock power                 12.70 mW              8.38 mW               8.17 mW
+standard-cell area          287,974 um2           274,143 um2           273,941 um2
+repair buffers              6,039                 3,469                 3,480
+setup, worst (ss)           +3.427 ns             +3.302 ns             +3.309 ns
+hold, worst (ff)            +0.050 ns             +0.010 ns             +0.014 ns
+ECO headroom at 12.5 ns     0 failing             0 failing, +2.926 ns  0 failing, +2.823 ns
+sign-off                    PASS                  FAIL: clocks          FAIL: clocks
+=========================== ===================== ===================== =====================
+
+Both failed only the clock pin slew at the typical corner (``record`` aside, which has no 1.1 row before the
+release). In c4, four pins at up to 204 ps, one register on a split's net that runs 540 um, which the branch buffers
+of c10 now take. In base-1.1, 40 pins at up to 157 ps, all below ``clkbuf_8`` chunk buffers of the macro and video
+input leaves, so the chunk buffers went back to ``clkbuf_16`` for the release. That costs about 0.26 mW of clock
+power (c9 against c4, after the tree). The ECO round on base-1.1 found nothing failing at 12.5 ns (func ss +2.823 ns,
+hold +0.015 ns at ff), and its ECO revision's figures were 25.80 mW and 8.48 mW.
+
+The worst hold at ff, +0.010 to +0.015 ns where release 1.0 had +0.050, is one scan hop, ``output_data[62]`` to
+``center_stage[0][18]/SCD`` in ``u_recon``, with no cell between them: the launch flop hangs on a leaf of two sinks
+(1.246 ns at ff) and the capture flop on the gated branch (1.510 ns). The flow's hold repair, with its 0.05 ns margin,
+saw the hop above the margin with placement parasitics and left it; the hold margin is release 1.0's.
