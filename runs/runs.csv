@@ -29,3 +29,10 @@ eco_trial,eco trial,8.5,-0.047,-0.047,0.049,0,0,,a78b8c9,repair on a copy of rou
 eco_round1,sign-off,12.5,3.174,0.000,0.050,0,0,287974,a78b8c9,ECO round 1 at 12.5 ns: nothing fails in either mode at any corner so no change; database equals base; bde_eco sign-off 29 passed in the working build (frozen from the base DEF: 0 added removed resized moved)
 release_base,sign-off,12.987,3.427,0.000,0.050,0,0,287974,97edbbd,make signoff from a fresh clone in 54 min on 8 threads: SIGNOFF PASS bde (30 checks); own checks pass; --release passes; every figure equal to the working build
 release_eco,sign-off,12.5,3.174,0.000,0.050,0,0,287974,97edbbd,same run: ECO round 1 (no change) and SIGNOFF PASS bde_eco (31 checks); touched 0 of 32233; own checks pass; --release passes
+c2,placement,12.987,1.896,0.000,,,,260830,a3f27ac,release 1.1 candidate; ran from the working tree before a3f27ac: weak drivers off; no timing-driven placement; scan_en groups; 300 um pass on SRAM nets; 3377 repair buffers placed; tree estimate 25.28 mW standard cells and 8.41 mW clock
+c3,placement,12.987,0.880,0.000,,,,273596,a3f27ac,ran from the working tree before a3f27ac; c2 with the stock ABC script and no adder map: 18198 cells at synthesis but 4706 repair buffers and 5153 resized after the resize step
+c4,sign-off,12.987,3.302,0.000,0.010,0,0,274143,a3f27ac,c2 with chains ending at their port and clkbuf_16 macro leaves; routed; SIGNOFF FAIL on clock pin slew (204 ps on 4 pins of a register on a split net); 25.06 mW; 8.38 mW clock; 3469 buffers
+base-1.1 (working),sign-off,12.987,3.309,0.000,0.014,0,0,273941,6a56e83,clkbuf_8 chunk buffers and branch buffers; SIGNOFF FAIL on clock pin slew (157 ps on 40 pins below chunk buffers); 24.85 mW; 8.17 mW clock; 3480 buffers; ECO round 0 failing
+release_base-1.1,sign-off,12.987,3.317,0.000,0.006,0,0,274242,92b7936,make signoff from a fresh clone in 52 min on 8 threads: 25.11 mW standard cells; 8.43 mW clock; 3471 repair buffers; all checks but record passed before the 1.1 rows were recorded
+release_eco-1.1,sign-off,12.5,2.830,0.000,0.006,0,0,274242,92b7936,same run: ECO round 1 changed nothing (0 of 29682 touched); 26.07 mW standard cells; 8.75 mW clock
+rebuild_1.0,flow,12.987,,,,0,0,287974,1dd7b2d,make signoff REV=1.0 from a fresh clone after the switch to 1.1: 6_final.odb/.v/.def byte for byte release 1.0's; sign-off passed all but record (the new goal figure not yet recorded)

@@ -11,10 +11,25 @@ bde-1.0,max_delays_ns,72.987
 bde-1.0,period_ns,12.987
 bde-1.0,power_mw,86.7948
 bde-1.0,setup_slack_ns,3.42698
-bde-1.0,standard_cell_power_mw,29.6033
 bde-1.0,synth_cells,25805
 bde-1.0,timed_endpoints,18151
 bde-1.0,wire_length_um,1.31873e+06
+bde-1.1,bench_latency_over_two_lines,27
+bde-1.1,bench_pixels_per_cycle,2
+bde-1.1,cell_area_um2,274242
+bde-1.1,core_area_um2,5.51756e+06
+bde-1.1,die_area_um2,5.57308e+06
+bde-1.1,excepted_endpoints,1474
+bde-1.1,exceptions,12
+bde-1.1,hold_slack_ns,0.006143
+bde-1.1,max_delays_ns,72.987
+bde-1.1,period_ns,12.987
+bde-1.1,power_mw,82.2979
+bde-1.1,setup_slack_ns,3.31708
+bde-1.1,standard_cell_power_mw,25.1074
+bde-1.1,synth_cells,25649
+bde-1.1,timed_endpoints,18150
+bde-1.1,wire_length_um,1.34003e+06
 bde_eco-1.0,bench_latency_over_two_lines,27
 bde_eco-1.0,bench_pixels_per_cycle,2
 bde_eco-1.0,cell_area_um2,287974
@@ -27,7 +42,22 @@ bde_eco-1.0,max_delays_ns,72.5
 bde_eco-1.0,period_ns,12.5
 bde_eco-1.0,power_mw,88.5916
 bde_eco-1.0,setup_slack_ns,3.17374
-bde_eco-1.0,standard_cell_power_mw,30.7345
 bde_eco-1.0,synth_cells,25805
 bde_eco-1.0,timed_endpoints,18151
 bde_eco-1.0,wire_length_um,1.31873e+06
+bde_eco-1.1,bench_latency_over_two_lines,27
+bde_eco-1.1,bench_pixels_per_cycle,2
+bde_eco-1.1,cell_area_um2,274242
+bde_eco-1.1,core_area_um2,5.51756e+06
+bde_eco-1.1,die_area_um2,5.57308e+06
+bde_eco-1.1,excepted_endpoints,1474
+bde_eco-1.1,exceptions,12
+bde_eco-1.1,hold_slack_ns,0.006143
+bde_eco-1.1,max_delays_ns,72.5
+bde_eco-1.1,period_ns,12.5
+bde_eco-1.1,power_mw,83.9248
+bde_eco-1.1,setup_slack_ns,2.83008
+bde_eco-1.1,standard_cell_power_mw,26.0687
+bde_eco-1.1,synth_cells,25649
+bde_eco-1.1,timed_endpoints,18150
+bde_eco-1.1,wire_length_um,1.34003e+06
