@@ -11,6 +11,7 @@ bde-1.0,max_delays_ns,72.987
 bde-1.0,period_ns,12.987
 bde-1.0,power_mw,86.7948
 bde-1.0,setup_slack_ns,3.42698
+bde-1.0,standard_cell_power_mw,29.6033
 bde-1.0,synth_cells,25805
 bde-1.0,timed_endpoints,18151
 bde-1.0,wire_length_um,1.31873e+06
@@ -42,6 +43,7 @@ bde_eco-1.0,max_delays_ns,72.5
 bde_eco-1.0,period_ns,12.5
 bde_eco-1.0,power_mw,88.5916
 bde_eco-1.0,setup_slack_ns,3.17374
+bde_eco-1.0,standard_cell_power_mw,30.7345
 bde_eco-1.0,synth_cells,25805
 bde_eco-1.0,timed_endpoints,18151
 bde_eco-1.0,wire_length_um,1.31873e+06
