@@ -167,10 +167,14 @@ and ``bde_eco-1.1``. Three scripts are new, and each was seen to fail:
   release 1.0's final database it gives 6,039, the flow report's figure, and
   with ``--max 4000`` it fails there; it fails on a missing or empty file.
 - ``scripts/release_aims.py`` compares each revision's sign-off figures and
-  buffer count with ``flow/aims-1.1.toml``. Pointed at release 1.0's base
-  report and count it failed on every aim (12.70 mW of clock power, 287,974
-  um2, 6,039 buffers) and on the standard-cell power figure, which 1.0's
-  report does not hold. It also fails when a report's verdict is not a pass.
+  buffer count with ``flow/aims-1.1.toml``: every figure must fall below
+  release 1.0's, and a missed aim fails unless ``signoff/pending`` lists it
+  under ``aim_REVISION_FIGURE``. Pointed at release 1.0's base report and
+  count it failed on every aim (12.70 mW of clock power, 287,974 um2, 6,039
+  buffers) and on the standard-cell power figure, which 1.0's report did not
+  hold. On release 1.1's reports before the 1.1 rows were recorded it failed
+  on both verdicts; with a pending row added for the ECO clock power, an aim
+  that is met, it failed on that row.
 
 ``make signoff REV=1.1`` runs the ECO headroom estimate on the base as well
 (``make eco-headroom``, fails above 2% of the standard cells), since release

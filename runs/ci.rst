@@ -68,3 +68,20 @@ Every group of the earlier CI still runs: the sign-off groups, the four-state
 simulation, the flow through detailed placement with its checks in flow, func
 and shift mode and the floorplan and scan check, and the early sign-off on the
 legal placement.
+
+Release 1.1 in CI
+-----------------
+
+From commit 1dd7b2d CI builds release 1.1's flow (``CI_REV = 1.1``: placement without the timing-driven mode, the
+weak drivers kept out, the scan enable groups and the chain ends); the sign-off groups run as the variant
+``bde-1.1`` and read the same sources, bench, lock, coverage and mutants as release 1.0. ``.ci/run`` from a clean
+clone of commit 6768f2a with an empty HOME, beside two sign-off runs of the release::
+
+    make ci: PASS
+    4 passed, 0 failed
+    real    7m49.436s
+
+The early sign-off on the legal placement passed lock, constrained, sdc, exceptions and placement (29,127 of 29,127
+cells on a row). A first clean-clone run of commit 744bba5 failed its sign-off groups with "build/signoff/ci holds
+files that signoff did not write": a killed earlier run in the same clone had left tracebacks there; the same groups
+then passed in a clean folder.

@@ -95,4 +95,27 @@ with its own extraction, and found nothing failing, so it changed nothing and it
 Its equivalence with the base's synthesized netlist and with the RTL is the sign-off's ``equiv`` and ``rtl`` of
 ``bde_eco-1.1``, both passed.
 
-@RELEASE@
+Release
+-------
+
+With the 1.1 rows committed (commit 6768f2a, which changes only records, documents, the aims check and the pending
+list) and pulled into the same tree, the release bars ran side by side with ``-j 6`` each, about 19 minutes::
+
+    signoff run signoff/bde.toml -D rev=1.1 -D run=base-1.1 --release
+    SIGNOFF PASS bde-1.1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/bde_eco.toml -D rev=1.1 -D run=base-1.1 -D eco=eco_base-1.1 --release
+    SIGNOFF PASS bde_eco-1.1: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports mark the run as a release with nothing left out; ``record`` passed 18 of 18 figures against the 1.1
+rows. The pending list holds only the project's three aim rows, which the sign-off does not judge. Then
+``scripts/release_aims.py flow/aims-1.1.toml`` on the release reports::
+
+    release aims: OPEN, 3 aims missed and listed as pending; every figure below the previous release
+
+``make -o finish -o eco -o eco-round1 views NUM_CORES=3`` wrote both revisions' hand-off views under
+``build/views/1.1/base`` and ``build/views/1.1/eco`` in the same tree (3 minutes 20 seconds): GDS, abstract LEF,
+netlist, SPEF and Liberty at each corner (one corner a session), SDC of each mode. The two revisions' GDS, abstract
+and netlist are the same layout; their SDC and Liberty views carry their own clk_pix period.
+
+This is release 1.1 of ``bde``: the base revision at 77 MHz and the ECO revision at 80 MHz, with figures from commit
+92b7936, signed off from this one clean rebuild.

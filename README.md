@@ -20,14 +20,17 @@ edge. Release 1.0's layout is in runs/base_layout.png.
 
 ## Status
 
-**Release 1.1**, figures from commit @REL@. Release 1.1 is the power and area
-recovery of release 1.0 at the same RTL, outline, pins, power grid, macros and
-constraints. Both revisions are signed off from one clean rebuild: `make
-signoff` from a fresh clone of that commit ended `SIGNOFF PASS bde-1.1: @NB@
-passed` (base, 77 MHz) and `SIGNOFF PASS bde_eco-1.1: @NE@ passed` (ECO, 80 MHz),
-with every own check passing, and `signoff run ... --release` then passed on
-both (runs/release_1.1_signoff.rst). Two of the release's four aims are met
-in both revisions; the standard-cell area and @MISS@ stay open (below).
+**Release 1.1**, figures from commit 92b7936. Release 1.1 is the power and
+area recovery of release 1.0 at the same RTL, outline, pins, power grid, macros
+and constraints. Both revisions are signed off from one clean rebuild: `make
+signoff` from a fresh clone of that commit built and checked both, and every
+sign-off check and own check passed but the sign-off's `record`, which had no
+1.1 row yet (and the aims check, which needs passing verdicts); the same tree then recorded the 1.1 figures and ran `signoff run
+... --release` on both: `SIGNOFF PASS bde-1.1: 30 passed` (base, 77 MHz) and
+`SIGNOFF PASS bde_eco-1.1: 31 passed` (ECO, 80 MHz), release true
+(runs/release_1.1_signoff.rst). Every figure of the aims table is below release
+1.0's in both revisions; the base's standard-cell power and both revisions'
+area miss their aims and stay open in the pending list (below).
 
 Release 1.0 stays buildable from the same tree (`make signoff REV=1.0`). After
 the switch to 1.1, a clean run of that target from a fresh clone of commit
@@ -130,10 +133,10 @@ DEF, because it takes no start that is the final database file itself.
 | `tb/` | self-checking testbench (`bde_tb`) and a quiet simulation model of the SRAM macro |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | case generator (`gen_cases.py`), generated cases in `tests/cases/`, bench runner, four-state and scan shift simulations |
-| `flow/` | ORFS settings, constraints by mode, floorplan, pins, power grid, scan, clock tree and hook scripts |
+| `flow/` | ORFS settings (release 1.0 in `config.mk`, release 1.1 on top in `release-1.1.mk`), release 1.1's aims, constraints by mode, floorplan, pins, power grid, scan, clock tree and hook scripts |
 | `eco/` | the ECO round: repair script, per-corner timing and extraction, make rules |
-| `scripts/` | floorplan generation, floorplan and scan check, clock skew, ECO touched share and frozen parts, hand-off views, pictures, timing triage |
-| `signoff/` | sign-off configurations of both revisions, their shared settings and the locked limits |
+| `scripts/` | floorplan generation, floorplan and scan check, clock skew, ECO touched share and frozen parts, weak drivers, repair buffer count, release aims, stage power estimate, hand-off views, pictures, timing triage |
+| `signoff/` | sign-off configurations of both revisions (variants by release), their shared settings, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification |
 | `runs/` | run table, sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
