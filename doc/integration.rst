@@ -76,7 +76,7 @@ is asynchronous to ``clk_pix``; the block synchronizes every crossing itself.
 In shift mode both clocks run at 25 MHz. The clock roots are the two clock
 pins; the block's clock trees are built inside it. In release 1.1
 ``clk_pix`` reaches its flip-flops 3.27 to 4.01 ns after the pin at the slow
-corner and 1.23 to 1.53 ns at the fast corner (``make skew`` on the release
+corner and 1.23 to 1.53 ns at the fast corner (``scripts/clock_skew.py`` in the release
 rebuild of commit 92b7936; release 1.0: 3.3 to 4.1 ns and 1.3 to 1.6 ns, run
 base_b), so a
 chip-level tree that balances ``bde`` against other blocks takes this
