@@ -16,8 +16,8 @@ of commit 97edbbd (runs/release.rst) and of the working build::
 
 ECO round 1 again changed nothing (0 of 32,233 cells), and every own check passed on both revisions: scan shift
 through all eight chains with the capture under the tester protocol, clock skew, floorplan, four-state, the touched
-share, the frozen parts, and the repair buffer count (6,039 on both). The sign-off runs, now the variants ``bde-1.0``
-and ``bde_eco-1.0``, passed every check except ``record``::
+share, the frozen parts, and the repair buffer count (6,039 on both). The base's sign-off run, now the variant
+``bde-1.0``, passed every check except ``record``::
 
     SIGNOFF FAIL bde-1.0 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
     fail listed: 1 figures are not in runs/signoff.csv (--record writes them): standard_cell_power_mw
@@ -26,3 +26,17 @@ The one figure missing from the records is the goal ``standard_cell_power_mw`` t
 settings (``power_mw - macro_power_mw``). Every recorded figure of release 1.0 matched (16 of 17 items). The same
 clone then recorded it with ``signoff run signoff/bde.toml -D rev=1.0 --only power,goals --record`` and the same for
 ``bde_eco.toml``, which wrote 29.6033 mW (base) and 30.7345 mW (ECO) to ``runs/signoff.csv``.
+
+The ECO revision's sign-off run (``bde_eco-1.0``) did not finish in that run: the kernel's out-of-memory killer
+stopped its Python process (7.8 GB resident) while this rebuild's flow, release 1.1's flow and four sign-off runs
+shared the machine, and it left no verdict. With the new rows committed (commit 6768f2a) and nothing else running
+but each other, both sign-off runs were made again in the same tree on the same databases, side by side with
+``-j 6``::
+
+    signoff run signoff/bde.toml -D rev=1.0 -D run=base
+    SIGNOFF PASS bde-1.0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/bde_eco.toml -D rev=1.0 -D run=base -D eco=eco
+    SIGNOFF PASS bde_eco-1.0: 31 passed; not applicable: rebuilt, levels, faults
+
+Both ``record`` checks passed against the 1.0 rows, so release 1.0 still builds and signs off from the tree that
+builds release 1.1.
