@@ -28,8 +28,8 @@ clone then recorded it with ``signoff run signoff/bde.toml -D rev=1.0 --only pow
 ``bde_eco.toml``, which wrote 29.6033 mW (base) and 30.7345 mW (ECO) to ``runs/signoff.csv``.
 
 The ECO revision's sign-off run (``bde_eco-1.0``) did not finish in that run: the kernel's out-of-memory killer
-stopped its Python process (7.8 GB resident) while this rebuild's flow, release 1.1's flow and four sign-off runs
-shared the machine, and it left no verdict. With the new rows committed (commit 6768f2a) and nothing else running
+stopped its Python process (7.8 GB resident) while the two sign-off runs shared the machine with release 1.1's
+flow and other runs, and it left no verdict. With the new rows committed (commit 6768f2a) and nothing else running
 but each other, both sign-off runs were made again in the same tree on the same databases, side by side with
 ``-j 6``::
 
