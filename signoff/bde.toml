@@ -1,11 +1,13 @@
 include = ["signoff/bde.limits.toml", "signoff/bde_common.toml"]
-design = "design.json"
+design = "$design"
 patience = 4
 # Each release is a variant with records of its own: bde-1.0, bde-1.1 (make signoff REV=...).
 name = "bde-$rev"
 
 [vars]
 rev = "1.0"
+# the design file of the release: design.json for 1.0 and 1.1, design-1.2.json for 1.2
+design = "design.json"
 run = "base"
 stage = "6_final"
 
