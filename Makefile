@@ -13,6 +13,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# release 1.2 has RTL of its own (rtl/rev1.2 over rtl/), named in its design file
+DESIGN = $(if $(filter 1.0 1.1,$(REV)),design.json,design-$(REV).json)
+
 WORK = $(CURDIR)/build/flow/$(RUN)
 RESULTS = $(WORK)/results/sky130hd/bde/base
 KIT = $(CURDIR)/build/flow/kit
@@ -20,7 +23,8 @@ BDE_RTL ?= $(CURDIR)/rtl
 
 # ORFS runs from the project root, so the SDC's relative paths hold in the flow and at sign-off alike.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT)
+	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
+	BDE_DESIGN=$(CURDIR)/$(DESIGN)
 
 .PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
@@ -54,18 +58,44 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# From release 1.2 the base is a functional ECO on release 1.1's routed base, not a run of the flow: the new RTL is
+# synthesized with 1.1's script, scripts/eco_patch.py derives the patch from it, eco/functional.tcl places it with the
+# spare cells and routes it, and eco/round.tcl repairs timing, hold up to 0.05 ns, on the extracted parasitics.
+FUNCTIONAL_FROM = 1.1
+FUNCTIONAL_BASE = $(CURDIR)/build/flow/base-$(FUNCTIONAL_FROM)
+FUNCTIONAL = $(WORK)/functional
+FUNCTIONAL_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FUNCTIONAL_HOLD_TARGET = 0.05
+ifeq ($(REV),1.2)
+finish: synth
+	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
+	mkdir -p $(FUNCTIONAL)
+	yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib; \
+		read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
+		write_json $(FUNCTIONAL)/new.json"
+	openroad -python -no_splash -exit scripts/eco_patch.py --odb $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
+		--json $(FUNCTIONAL)/new.json --lib $(FUNCTIONAL_LIB) --prefix eco12_ --out-tcl $(FUNCTIONAL)/patch.tcl \
+		--out-cells $(FUNCTIONAL)/patch_cells.txt --report $(FUNCTIONAL)/patch.txt
+	ECO_START_ODB=$(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb ECO_OUT=$(FUNCTIONAL) \
+	ECO_PATCH_TCL=$(FUNCTIONAL)/patch.tcl ECO_PATCH_CELLS=$(FUNCTIONAL)/patch_cells.txt \
+	ECO_CHAINS_IN=$(FUNCTIONAL_BASE)/scan_chains.txt ECO_FILL_CELLS="$(ECO_FILL_CELLS)" BDE_ROOT=$(CURDIR) \
+	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(FUNCTIONAL)/functional.log -exit eco/functional.tcl > /dev/null
+	cp $(FUNCTIONAL)/scan_chains.txt $(WORK)/scan_chains.txt
+	$(call eco_round,$(FUNCTIONAL)/patched.odb,$(RESULTS),$(CLK_PIX_PERIOD),$(FUNCTIONAL_HOLD_TARGET))
+else
 finish: route
 	$(ORFS) finish
+endif
 
 # ECO revision: rounds on the routed base at the raised clock, each in its own folder (eco/eco.mk)
 include eco/eco.mk
 ECO_RESULTS = $(ECO_WORK)/round1
 
-# the ECO revision's design file: design.json with clk_pix at the raised clock
-ECO_DESIGN = build/eco/design.json
-$(ECO_DESIGN): design.json
+# the ECO revision's design file: the release's design file with clk_pix at the raised clock
+ECO_DESIGN = build/eco/design-$(REV).json
+$(ECO_DESIGN): $(DESIGN)
 	mkdir -p $(dir $@)
-	python3 -c "import json, sys; d = json.load(open('design.json')); \
+	python3 -c "import json, sys; d = json.load(open('$(DESIGN)')); \
 		[c.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for c in d['clocks'] if c['port'] == 'clk_pix']; \
 		json.dump(d, open('$@', 'w'), indent=2)"
 
@@ -84,9 +114,9 @@ OWN_CHECKS = tests/scan_shift.sh --chains $(WORK)/scan_chains.txt --out build/sc
 # make -n prints this recipe without running it. The two sign-off runs go side by side, each on its share of the
 # threads, while the own checks run.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN)
+SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D design=$(DESIGN)
 ECO_NAME = $(notdir $(ECO_WORK))
-ECO_SIGNOFF_VARS = $(SIGNOFF_VARS) -D eco=$(ECO_NAME)
+ECO_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(ECO_NAME)
 AIMS = flow/aims-$(REV).toml
 REPAIR_BUFFERS = openroad -python -no_splash -exit scripts/repair_buffers.py
 signoff: finish eco $(ECO_DESIGN)
@@ -95,7 +125,7 @@ signoff: finish eco $(ECO_DESIGN)
 	signoff run signoff/bde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS) > build/signoff_bde-$(REV).log 2>&1 & base_pid=$$!; \
 	signoff run signoff/bde_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) > build/signoff_bde_eco-$(REV).log 2>&1 & eco_pid=$$!; \
 	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
-	tests/four_state.sh || status=1; \
+	tests/four_state.sh --design $(DESIGN) --out build/verif/four_state_$(REV) || status=1; \
 	$(call OWN_CHECKS,$(ECO_RESULTS)/6_final.odb,$(ECO_NAME)_round1,$(ECO_PERIOD)); \
 	openroad -python -no_splash -exit scripts/eco_touched.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
 		|| status=1; \
@@ -214,9 +244,11 @@ early:
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 # The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
-# CI builds the latest release's flow; the sources, bench, lock, coverage and mutants are shared by all releases.
+# CI runs the latest release's bench, coverage and mutants (1.2, on its own RTL and cases) and the flow of the latest
+# release that runs the flow (1.1; release 1.2 is a functional ECO on 1.1's layout).
 CI_SIGNOFF_JOBS ?= 4
 CI_REV ?= 1.1
+CI_BENCH_REV ?= 1.2
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
@@ -235,7 +267,8 @@ ci:
 	exit $$status
 
 ci-signoff:
-	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_REV) --out build/signoff/ci --only lock,design,bench,coverage,mutants
+	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_BENCH_REV) -D design=$(if $(filter 1.0 1.1,$(CI_BENCH_REV)),design.json,design-$(CI_BENCH_REV).json) \
+		--out build/signoff/ci --only lock,design,bench,coverage,mutants
 
 four-state:
 	tests/four_state.sh

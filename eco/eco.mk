@@ -20,10 +20,14 @@ ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)
 ECO_GDS_IN = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-# one round: start database, output folder
+# Release 1.2 repairs hold up to 0.05 ns in every round.
+ECO_HOLD_TARGET = $(if $(filter 1.0 1.1,$(REV)),0,0.05)
+
+# one round: start database, output folder, and optionally the clk_pix period and the hold target
 define eco_round
 	mkdir -p $(2)
-	ECO_START_ODB=$(1) ECO_OUT=$(2) ECO_PERIOD=$(ECO_PERIOD) ECO_THREADS=$(NUM_CORES) ECO_KIT=$(KIT) \
+	ECO_START_ODB=$(1) ECO_OUT=$(2) ECO_PERIOD=$(or $(3),$(ECO_PERIOD)) ECO_HOLD_TARGET=$(or $(4),$(ECO_HOLD_TARGET)) \
+	ECO_THREADS=$(NUM_CORES) ECO_KIT=$(KIT) \
 	ECO_CELL_LIBS=$(CELL_LIBS) ECO_RCX_RULES=$(RCX_RULES) ECO_DONT_USE="$(ECO_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	BDE_ROOT=$(CURDIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
 	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(2)/round.log -exit eco/round.tcl > /dev/null

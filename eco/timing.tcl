@@ -11,12 +11,14 @@ set mode $::env(ECO_TIMING_MODE)
 set corner $::env(ECO_TIMING_CORNER)
 read_sdc flow/constraints/bde_$mode.sdc
 
-# failing endpoints
+# failing endpoints: hold below ECO_HOLD_TARGET where it is set
 set report [open $::env(ECO_TIMING_OUT).rpt w]
 set failing(max) 0
 set failing(min) 0
+set limit(max) 0.0
+set limit(min) [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
 foreach {check side} {setup max hold min} {
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit($side)] {
     puts $report [format "%s %s %s %.4f %s" $mode $corner $check [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]
     incr failing($side)

@@ -34,8 +34,10 @@ export SDC_FILE = $(BDE_ROOT)/flow/constraints/bde_flow.sdc
 export BDE_SDC = $(SDC_FILE)
 
 # synthesis
-# the RTL files in design.json's order, taken from BDE_RTL (a copy of rtl/ for the other window widths)
-export VERILOG_FILES := $(patsubst rtl/%,$(BDE_RTL)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(BDE_ROOT)/design.json'))['files']))"))
+# the RTL files in the design file's order, taken from BDE_RTL (a copy of rtl/ for the other window widths); the
+# design file is design.json up to release 1.1 and design-1.2.json for release 1.2
+export BDE_DESIGN ?= $(BDE_ROOT)/design.json
+export VERILOG_FILES := $(patsubst rtl/%,$(BDE_RTL)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(BDE_DESIGN)'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c "print(round($(CLK_PIX_PERIOD) * 1000))")

@@ -201,12 +201,31 @@ def first_stage(inst, root):
     return clock_root(source.getInst().findITerm("CLK")) != root
 
 
-def check_scan(block, chains_file):
+def check_spares(block, prefix):
+    """Spare cells, left out of the scan checks, and whether they connect only among themselves."""
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
+    flops = sum(1 for inst in spares if inst.getMaster().isSequential())
+    print(f"spare cells left out: {len(spares)}, {flops} of them flops (prefix {prefix})")
+    tangled = set()
+    for inst in spares:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            tangled.update(f"{net.getName()} to port {bterm.getName()}" for bterm in net.getBTerms())
+            tangled.update(f"{net.getName()} to {other.getInst().getName()}" for other in net.getITerms()
+                           if not other.getInst().getName().startswith(prefix))
+    check(not tangled, f"spare cells connect only among themselves ({', '.join(sorted(tangled)[:3])})")
+    return {inst.getName() for inst in spares}
+
+
+def check_scan(block, chains_file, spare_prefix):
+    spares = check_spares(block, spare_prefix)
     flops = []
     plain = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        if not master.isSequential() or master.isBlock() or "sdlclkp" in master.getName():
+        if not master.isSequential() or master.isBlock() or "sdlclkp" in master.getName() or inst.getName() in spares:
             continue
         (flops if is_scan_flop(inst) else plain).append(inst)
     check(not plain, f"every flop is a scan flop ({len(plain)} plain: {', '.join(i.getName() for i in plain[:3])})")
@@ -270,6 +289,7 @@ def main():
     parser.add_argument("--config", required=True, help="ORFS settings")
     parser.add_argument("--plan", required=True, help="floorplan plan")
     parser.add_argument("--chains", help="stitching record; chains are checked when given")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which the scan checks leave out")
     arguments = parser.parse_args()
 
     plan = tomllib.load(open(arguments.plan, "rb"))
@@ -292,7 +312,7 @@ def main():
     slots = check_macros(placed, plan)
     check_pins(placed, slots)
     check_layers(values)
-    check_scan(placed, arguments.chains)
+    check_scan(placed, arguments.chains, arguments.spare_prefix)
 
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} of the targets missed")

@@ -79,6 +79,7 @@ parser.add_argument("--base", required=True)
 parser.add_argument("--final", required=True)
 parser.add_argument("--limit", type=float, default=0.04)
 parser.add_argument("--list")
+parser.add_argument("--spare-prefix", default="spare_", help="spare cells, counted apart from the touched cells")
 arguments = parser.parse_args()
 
 base_block = read_block(arguments.base)
@@ -102,6 +103,10 @@ print(f"eco_touched: base standard cells {base_logic}, {len(base)} with fill, de
 
 # physical-only by the base's master, or the final's for an added cell
 touched = compare(base, final)
+spares = {name for name in touched["added"] if name.startswith(arguments.spare_prefix)}
+touched["added"] -= spares
+print(f"eco_touched: spare cells {len(spares)} (prefix {arguments.spare_prefix}), "
+      f"{share(len(spares), base_logic)} of the base's standard cells, counted apart")
 logic = {}
 for name in CLASSES:
     source = final if name == "added" else base

@@ -59,11 +59,11 @@ def scan_source(iterm):
     return ("too deep", inversions)
 
 
-def scan_links(block):
+def scan_links(block, spare_prefix):
     links = {}
     for inst in block.getInsts():
         scan_input = inst.findITerm("SCD")
-        if scan_input is not None:
+        if scan_input is not None and not inst.getName().startswith(spare_prefix):
             links[inst.getName()] = scan_source(scan_input)
     for bterm in block.getBTerms():
         if bterm.getName().startswith("scan_out"):
@@ -119,6 +119,22 @@ def grid(block):
     return shapes
 
 
+def through_new_flops(base, final):
+    """The final's scan links with each flop that the base lacks taken out of its chain."""
+    resolved = {}
+    for name, (source, inversions) in final.items():
+        if name not in base:
+            continue
+        for _ in range(len(final)):
+            flop = source.rsplit("/", 1)[0]
+            if source in ("open", "undriven", "too deep") or source.startswith("logic") or flop in base or flop not in final:
+                break
+            source, more = final[flop]
+            inversions += more
+        resolved[name] = (source, inversions)
+    return resolved
+
+
 def compare(label, base, final, show=5):
     changed = sorted(name for name in set(base) | set(final) if base.get(name) != final.get(name))
     print(("pass: " if not changed else "FAIL: ") + f"{label}: {len(changed)} of {len(base)} differ")
@@ -131,12 +147,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--final", required=True)
+    parser.add_argument("--spare-prefix", default="spare_", help="spare cells, left out of the scan links")
+    parser.add_argument("--new-flops", action="store_true",
+                        help="a functional ECO: flops that the base lacks are taken out of the final's chains")
     arguments = parser.parse_args()
 
     _, base = load(arguments.base)
     _, final = load(arguments.final)
 
-    base_links = scan_links(base)
+    spares = sum(1 for inst in final.getInsts() if inst.getName().startswith(arguments.spare_prefix))
+    print(f"eco_unchanged: spare cells left out: {spares} (prefix {arguments.spare_prefix})")
+    base_links = scan_links(base, arguments.spare_prefix)
+    final_links = scan_links(final, arguments.spare_prefix)
+    if arguments.new_flops:
+        added = sorted(set(final_links) - set(base_links))
+        print(f"eco_unchanged: {len(added)} flops that the base lacks taken out of the chains: {', '.join(added)}")
+        final_links = through_new_flops(base_links, final_links)
     if len(base_links) == 0:
         sys.exit("eco_unchanged: FAIL, the base has no scan flip-flops")
     base_grid = grid(base)
@@ -147,7 +173,7 @@ def main():
         sys.exit(f"eco_unchanged: FAIL, {len(broken)} scan links of the base are not traced, {broken[:3]}")
 
     results = [
-        compare("scan links (flip-flop or port feeding each scan input and scan_out)", base_links, scan_links(final)),
+        compare("scan links (flip-flop or port feeding each scan input and scan_out)", base_links, final_links),
         compare("macros (master, place, orientation, status)", macros(base), macros(final)),
         compare("pins (shapes and layers)", pins(base), pins(final)),
         compare("power grid (special wires and vias of each supply net)", base_grid, grid(final)),

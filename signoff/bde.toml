@@ -1,7 +1,8 @@
-include = ["signoff/bde.limits.toml", "signoff/bde_common.toml"]
+include = ["signoff/bde.limits.toml", "signoff/bde_common.toml", "signoff/release-$rev.toml", "signoff/base-$rev.toml"]
 design = "$design"
 patience = 4
-# Each release is a variant with records of its own: bde-1.0, bde-1.1 (make signoff REV=...).
+# Each release is a variant with records of its own: bde-1.0, bde-1.1, bde-1.2 (make signoff REV=...), with the
+# settings of its own in signoff/release-REV.toml and signoff/base-REV.toml.
 name = "bde-$rev"
 
 [vars]

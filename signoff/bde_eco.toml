@@ -1,8 +1,8 @@
 # ECO revision: the routed base retimed and repaired for clk_pix at 12.5 ns, under the same limits
-include = ["signoff/bde.limits.toml", "signoff/bde_common.toml"]
-design = "build/eco/design.json"
+include = ["signoff/bde.limits.toml", "signoff/bde_common.toml", "signoff/release-$rev.toml"]
+design = "build/eco/design-$rev.json"
 patience = 4
-# Each release is a variant with records of its own: bde_eco-1.0, bde_eco-1.1 (make signoff REV=...).
+# Each release is a variant with records of its own: bde_eco-1.0, bde_eco-1.1, bde_eco-1.2 (make signoff REV=...).
 name = "bde_eco-$rev"
 
 [vars]

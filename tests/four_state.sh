@@ -2,10 +2,11 @@
 # Four-state simulation of the top in Icarus Verilog
 usage() {
     cat <<'TEXT'
-usage: tests/four_state.sh [--rtl DIR] [--out DIR]
+usage: tests/four_state.sh [--design FILE] [--rtl DIR] [--out DIR]
 
-Builds tests/four_state_tb.sv with the RTL of design.json (or the same files
-from DIR), the SRAM macro model of the testbench and the kit's cell models,
+Builds tests/four_state_tb.sv with the RTL of design.json (or of the design
+file given, design-1.2.json for release 1.2; or the same files from DIR),
+the SRAM macro model of the testbench and the kit's cell models,
 and runs it in vvp. The run passes when its last line is FOUR-STATE PASS and
 its log holds no FOUR-STATE ERROR or FAIL. Output goes to build/verif/four_state
 unless --out is given.
@@ -16,10 +17,12 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir="rtl"
+design="design.json"
 out="build/verif/four_state"
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl) rtl_dir="${2%/}"; shift 2 ;;
+        --design) design="$2"; shift 2 ;;
         --out) out="$2"; shift 2 ;;
         -h|--help) usage; exit 0 ;;
         *) echo "unknown argument $1"; usage; exit 1 ;;
@@ -37,8 +40,8 @@ models=(
     "$kit/primitives.v"
     "$kit/sky130_fd_sc_hd.v"
 )
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ "${#rtl[@]}" -gt 0 ] || { echo "FAIL: no RTL files in design.json"; exit 1; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ "${#rtl[@]}" -gt 0 ] || { echo "FAIL: no RTL files in $design"; exit 1; }
 rtl=("${rtl[@]/#rtl\//$rtl_dir/}")
 for file in "${models[@]}" "${rtl[@]}" tests/four_state_tb.sv; do
     [ -f "$file" ] || { echo "FAIL: missing $file"; exit 1; }

@@ -197,9 +197,9 @@ module four_state_tb;
     pwdata = '0;
   endtask
 
-  task automatic apb_settings(input logic [2:0] ctrl, input logic [6:0] spacing, input logic [3:0] flatness);
+  task automatic apb_settings(input logic [3:0] ctrl, input logic [6:0] spacing, input logic [3:0] flatness);
     logic [31:0] unused;
-    apb_access(1'b1, 12'h000, {29'h0, ctrl}, unused);
+    apb_access(1'b1, 12'h000, {28'h0, ctrl}, unused);
     apb_access(1'b1, 12'h004, {25'h0, spacing}, unused);
     apb_access(1'b1, 12'h008, {28'h0, flatness}, unused);
     apb_access(1'b1, 12'h00c, 32'h1, unused);
@@ -211,7 +211,7 @@ module four_state_tb;
     apb_access(1'b0, 12'h014, 32'h0, value);
     apb_access(1'b0, 12'h018, 32'h0, value);
     apb_access(1'b0, 12'h01c, 32'h0, value);
-    if (value !== (32'h100 | bde_pkg::W)) begin
+    if (value !== {16'h0000, 8'(bde_pkg::VERSION), 8'(bde_pkg::W)}) begin
       fail($sformatf("PARAM reads %h", value));
     end
     apb_access(1'b0, 12'h020, 32'h0, value);
@@ -301,14 +301,15 @@ module four_state_tb;
     // an access in the first cycle after the release, then settings for the second frame
     apb_reads();
     wait (line_number == FRAME_LINES / 2);
-    apb_settings(3'd7, 7'd6, 4'd1);
+    apb_settings(4'd7, 7'd6, 4'd1);
     wait (line_number == FRAME_LINES + 4);
     apb_reads();
 
     // accesses in the first cycles after the pixel reset
     wait (line_number == PIX_RESET_LINE + 1);
     apb_reads();
-    apb_settings(3'd5, 7'd4, 4'd2);
+    // CTRL[3] is the correction map from release 1.2 on, and is not read before it
+    apb_settings(4'hd, 7'd4, 4'd2);
 
     // APB reset in mid-frame, an access queued behind it
     wait (line_number == APB_RESET_LINE);

@@ -7,7 +7,9 @@ import sys
 CHAINS = 8
 CLOCKS = ["clk_pix"] * 7 + ["pclk"]
 LINE = re.compile(r"^chain (\d+) (\S+) (\d+) (\S+) (\S+)$")
-CELL = re.compile(r"^\s*sky130_fd_sc_hd__((?:s?e?df)\w*) ")
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+FLOP = re.compile(r"^sky130_fd_sc_hd__(s?e?df\w*)$")
 
 
 def verilog_name(name):
@@ -48,18 +50,40 @@ def read_list(path):
     return chains, errors
 
 
-def count_flops(path):
+def count_flops(path, spare_prefix):
+    """Scan and other flops of a netlist, spare cells apart, and the spare cells that share a net with other cells."""
     scan = 0
     plain = 0
+    spares = set()
+    spare_flops = 0
+    loads = {}
     with open(path) as handle:
-        for line in handle:
-            match = CELL.match(line)
-            if match:
-                if match.group(1).startswith(("sdf", "sedf")):
-                    scan += 1
-                else:
-                    plain += 1
-    return scan, plain
+        text = handle.read()
+    instances = INSTANCE.findall(text)
+    statements = len(re.findall(r"^\s*sky130_\w+\s", text, re.M))
+    if statements != len(instances):
+        sys.exit(f"FAIL: {path}: {statements - len(instances)} cell statements unparsed")
+    for master, name, body in instances:
+        name = name.strip().lstrip("\\")
+        spare = name.startswith(spare_prefix)
+        for _, net in PIN.findall(body):
+            net = net.strip()
+            if net and not re.match(r"^\d*'[bBhHdD]", net):
+                loads.setdefault(net, []).append(name)
+        match = FLOP.match(master)
+        if spare:
+            spares.add(name)
+            spare_flops += match is not None
+        elif match:
+            if match.group(1).startswith(("sdf", "sedf")):
+                scan += 1
+            else:
+                plain += 1
+
+    # Spare cells connect only among themselves; anything else named as a spare would leave the chain check.
+    tangled = sorted({f"{name} on {net}" for net, names in loads.items() if any(item in spares for item in names)
+                      for name in names if name not in spares})
+    return scan, plain, len(spares), spare_flops, tangled
 
 
 def main():
@@ -67,13 +91,17 @@ def main():
     parser.add_argument("chain_list")
     parser.add_argument("include")
     parser.add_argument("--netlist", help="check that the chains hold every flop of this netlist")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which the chains leave out")
     args = parser.parse_args()
 
     chains, errors = read_list(args.chain_list)
     if args.netlist and not errors:
         listed = sum(length for _, length, _, _ in chains.values())
-        scan, plain = count_flops(args.netlist)
+        scan, plain, spares, spare_flops, tangled = count_flops(args.netlist, args.spare_prefix)
         print(f"netlist: {scan} scan flops, {plain} other flops; chain list: {listed} flops")
+        print(f"spare cells left out: {spares}, {spare_flops} of them flops (prefix {args.spare_prefix})")
+        if tangled:
+            errors.append(f"{len(tangled)} cells share a net with a spare cell ({', '.join(tangled[:3])})")
         if plain:
             errors.append(f"{plain} flops in {args.netlist} have no scan input")
         if scan != listed:

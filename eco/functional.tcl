@@ -1,0 +1,100 @@
+# Functional ECO of release 1.2 on the routed base of release 1.1: the patch that scripts/eco_patch.py derived, the
+# spare-cell groups, legalization of the new cells alone and routing of the changed nets. The timing repair of the
+# same stage follows in eco/round.tcl on the database written here.
+
+set start [file normalize $::env(ECO_START_ODB)]
+set out [file normalize $::env(ECO_OUT)]
+if {[file dirname $start] eq $out} {
+  utl::error FLW 980 "ECO_OUT $out is the folder of the start database"
+}
+file mkdir $out
+source eco/common.tcl
+source eco/spares.tcl
+
+read_db $start
+set block [ord::get_db_block]
+record_start $block
+set started [clock seconds]
+
+strip_fill $block
+source flow/global_route.tcl
+global_route -start_incremental
+
+# the patch, its cells beside their loads
+source $::env(ECO_PATCH_TCL)
+set patch_cells [split [string trim [read_text $::env(ECO_PATCH_CELLS)]] "\n"]
+foreach name $patch_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 981 "patch cell $name is not in the block"
+  }
+}
+legalize_changed $block
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] ne [cell_state $inst]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  utl::error FLW 982 "$moved cells of the start moved in legalization"
+}
+
+# spare cells in the free sites that remain
+place_spare_groups -prefix spare_
+
+# incremental routing of the changed nets
+set rerouted [unroute_changed $block]
+global_route -end_incremental
+route_clean $out
+finish_layout $block
+write_db $out/patched.odb
+
+# record: cells and places, nets routed again
+set record [open $out/functional.txt w]
+puts $record "functional ECO from $start: [llength $patch_cells] patch cells, [llength $rerouted] nets routed again,\
+  [expr {[clock seconds] - $started}] s"
+foreach name $patch_cells {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $record [format "cell %s %s %.2f %.2f" $name [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+foreach name $rerouted {
+  puts $record "net $name"
+}
+close $record
+
+# Scan chains as stitched now: each chain walked back from its scan_out port to its scan_in port.
+proc chain_flops {block chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] eq "NULL"} {
+      # port buffer
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    lappend flops $inst
+    set net [[$inst findITerm SCD] getNet]
+    if {[llength $flops] > 10000} {
+      utl::error FLW 983 "chain $chain does not end"
+    }
+  }
+  return [lreverse $flops]
+}
+set chains_in [open $::env(ECO_CHAINS_IN)]
+set chains_out [open $out/scan_chains.txt w]
+while {[gets $chains_in line] >= 0} {
+  lassign $line word chain domain count
+  set flops [chain_flops $block $chain]
+  puts $chains_out "chain $chain $domain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+  puts "eco: chain $chain $domain [llength $flops] flops (was $count)"
+}
+close $chains_in
+close $chains_out

@@ -1,0 +1,1 @@
+# The base of release 1.1 is a run of the flow, so nothing is frozen against an earlier layout.
