@@ -80,7 +80,8 @@ Registers
 ======= =========== ====== =========== ==================================================
 Offset  Name        Access Reset       Fields
 ======= =========== ====== =========== ==================================================
-0x000   CTRL        RW     0x00000007  [0] ENABLE, [1] LUMA_EN, [2] CHROMA_EN
+0x000   CTRL        RW     0x00000007  [0] ENABLE, [1] LUMA_EN, [2] CHROMA_EN,
+                                       [3] MAP (release 1.2; reserved before)
 0x004   MIN_SPACING RW     0x00000004  [6:0] minimum spacing in pixels
 0x008   FLATNESS    RW     0x00000002  [3:0] vertical flatness threshold in input LSBs
 0x00C   UPDATE      RW     0x00000000  write [0] = 1: send the staged set; read [0]:
@@ -93,12 +94,22 @@ Offset  Name        Access Reset       Fields
                                        the APB reset
 0x014   CORRECTED   RO     0x00000000  [31:0] corrected pixels of the last reported frame
 0x018   FRAME       RO     0x00000000  [15:0] sequence number of the last reported frame
-0x01C   PARAM       RO     W | 0x100   [7:0] window width W, [15:8] version
+0x01C   PARAM       RO     W | 0x100,  [7:0] window width W, [15:8] version: 1 in releases
+                           W | 0x200   1.0 and 1.1, 2 in release 1.2
+                           (1.2)
 ======= =========== ====== =========== ==================================================
 
 ``CTRL``, ``MIN_SPACING`` and ``FLATNESS`` are staging registers. Reading one
 returns what was last written to it, not the set in use. The set in use
 changes only at an output frame start, as the specification describes.
+
+``MAP`` (release 1.2) belongs to the set like the enables. While it is
+applied, every sample that leaves from the reconstruction reads 1018 on
+``vout_data`` in place of its clamped average, and every other sample leaves
+as four times its input. So with the map applied, the samples at 1018 are
+exactly the reconstructed ones, and the pixels that own them are the ones
+that ``CORRECTED`` counts. The count, the reports, the timing at the video
+ports and the throughput are the same as without the map.
 
 ``OVERLONG`` is set when a line of the frame was longer than 1920 pixels, and
 ``OFFSET`` when a line's data enable offset differed from that of the frame's

@@ -174,11 +174,36 @@ dr = 14 and L = 20, so it takes the 20-pixel box (20 is at least 15 and below
 30). Over flat columns the box holds samples of two bands, and the average lies
 between them, clamped to within 2 of four times the sample.
 
+Correction map
+~~~~~~~~~~~~~~
+
+Release 1.2 adds the correction map, ``CTRL.MAP``. While the map is applied,
+every sample that leaves from the reconstruction leaves as the marker code
+1018 in place of its clamped average. These are exactly the samples that make
+a pixel count as corrected. Every other sample leaves as before, as 4v, which
+is a multiple of four and so never 1018. With the map applied, a sample reads
+1018 exactly when it was reconstructed, and the pixels that own such a sample
+are the frame's corrected pixels. The formatter sees no new code, since 1018
+is also a clamped output (4 x 254 + 2).
+
+The map changes neither the corrected-pixel count nor the frame reports, the
+latency or the throughput. A component that is disabled (``CTRL.ENABLE`` or
+its own enable clear) has no reconstructed samples, so the map changes nothing
+for it.
+
+Note that near full-scale white a reconstructed sample can leave as 1018
+without the map too. A luma sample of 255 next to a band of 254 has a box
+average between 1016 and 1020, which the clamp raises to at least 1018, and a
+sample of 254 next to a band of 255 is clamped to at most 1018. Such a sample
+looks the same with and without the map, and only the corrected-pixel count
+of the frame shows whether it was reconstructed.
+
 Settings, frames and the corrected-pixel count
 ----------------------------------------------
 
 The settings (``CTRL``, ``MIN_SPACING``, ``FLATNESS``) are double-buffered.
-Software writes the staging registers, then writes ``UPDATE``. The register
+From release 1.2 they include ``CTRL.MAP``, which is staged, sent and applied
+with the enables. Software writes the staging registers, then writes ``UPDATE``. The register
 file copies the staging registers into a held copy and passes it to the pixel
 domain with a four-phase request and acknowledge. The held copy has no reset
 and does not change while a transfer is open. The pixel domain keeps the last
@@ -546,3 +571,17 @@ not held. The slew and capacitance margins of the repair stay at 30% and 20%:
 routing and the diodes of detailed routing took release 1.0's worst slew 0.087
 ns over the repair's target. The flow has no power recovery step, since the
 flow's step broke the slew limit wherever it downsized a driver of a long net.
+
+Release 1.2: correction map
+---------------------------
+
+Release 1.2 adds one function, the correction map (``CTRL[3]`` MAP, reset 0).
+Its output rule is under the reconstruction, and it is one of the
+double-buffered settings. ``CTRL`` still resets to 0x7, and ``PARAM[15:8]``
+reads 2 where releases 1.0 and 1.1 read 1. In those releases ``CTRL[3]`` is a
+reserved bit: a write to it is ignored and it reads 0.
+
+No port, clock, memory, mode, budget or limit changes. The register file, the
+frame control and the reconstruction carry the bit, and the changed modules
+stand in ``rtl/rev1.2`` beside the unchanged ones, which ``design-1.2.json``
+lists. Its bench runs read the cases of release 1.2, ``tests/cases-1.2``.

@@ -28,9 +28,29 @@ REGISTER = {
     "FRAME": 0x018,
     "PARAM": 0x01C,
 }
-VERSION = 1
-STAGING_MASK = {"CTRL": 0x7, "MIN_SPACING": 0x7F, "FLATNESS": 0xF}
 STAGING_RESET = {"CTRL": 7, "MIN_SPACING": 4, "FLATNESS": 2}
+
+# output code of a reconstructed sample while CTRL.MAP is applied (release 1.2)
+MAP_MARKER = 1018
+
+
+@dataclass(frozen=True)
+class Revision:
+    name: str
+    version: int
+    ctrl_mask: int
+
+    @property
+    def staging_mask(self):
+        return {"CTRL": self.ctrl_mask, "MIN_SPACING": 0x7F, "FLATNESS": 0xF}
+
+
+REVISIONS = {
+    "1.0": Revision("1.0", 1, 0x7),
+    "1.1": Revision("1.1", 1, 0x7),
+    "1.2": Revision("1.2", 2, 0xF),
+}
+DEFAULT_REVISION = "1.1"
 
 # stop kinds of a pair
 NONE, SINGLE, OTHER, MISSING = 0, 1, 2, 3
@@ -49,6 +69,10 @@ class Settings:
     @property
     def chroma_enabled(self):
         return (self.ctrl & 1) == 1 and (self.ctrl & 4) == 4
+
+    @property
+    def map(self):
+        return (self.ctrl & 8) == 8
 
 
 RESET_SETTINGS = Settings()
@@ -90,7 +114,7 @@ class Window:
         self.luma = Component("luma", width // 2, (width // 4, width // 2, width), 1)
         self.chroma = Component("chroma", width // 4, (width // 8, width // 4, width // 2), 2)
 
-    def reconstruct(self, component, centre, column_sum, missing, flat, enabled, min_spacing, stats):
+    def reconstruct(self, component, centre, column_sum, missing, flat, enabled, min_spacing, stats, marked=False):
         """Output samples (10 bits) and corrected flags of one component of one line."""
         count = len(centre)
         reach = component.reach
@@ -158,7 +182,7 @@ class Window:
         average = (wide_sum * reciprocal(component.wide) + (1 << (ROUND_SHIFT - 1))) >> ROUND_SHIFT
         original = 4 * np.asarray(centre, dtype=np.int64)
         clamped = np.minimum(np.maximum(average, original - 2), original + 2)
-        output = np.where(corrected, clamped, original)
+        output = np.where(corrected, MAP_MARKER if marked else clamped, original)
 
         # outcome counts
         if stats is not None:
@@ -183,6 +207,9 @@ class Window:
             stats[f"{name} clamp low"] += int((corrected & (average < original - 2)).sum())
             stats[f"{name} clamp high"] += int((corrected & (average > original + 2)).sum())
             stats[f"{name} one side none"] += int((corrected & ((left_kind == NONE) | (right_kind == NONE))).sum())
+            if marked:
+                stats[f"{name} marker"] += int(corrected.sum())
+                stats[f"{name} marker over clamp 1018"] += int((corrected & (clamped == MAP_MARKER)).sum())
         return output, corrected
 
 
@@ -227,7 +254,7 @@ def process_line(window, settings, centre_words, neighbours, stats=None):
             missing |= ~present
             flat |= present & (np.abs(values - samples) > settings.flatness)
         results[key] = window.reconstruct(component, samples, column_sum, missing, flat,
-                                          enabled, settings.min_spacing, stats)
+                                          enabled, settings.min_spacing, stats, settings.map)
     luma, luma_corrected = results["luma"]
     cb, cb_corrected = results["cb"]
     cr, cr_corrected = results["cr"]
@@ -240,6 +267,14 @@ def process_line(window, settings, centre_words, neighbours, stats=None):
         stats["words"] += len(words)
         stats["corrected pixels"] += int(pixels.sum())
     return words, int(pixels.sum())
+
+
+def marker_pixels(words):
+    """Pixels that own a sample at the marker code; with CTRL.MAP applied, the corrected pixels of the words."""
+    words = np.asarray(words, dtype=np.int64)
+    y0, cb, y1, cr = ((words >> shift) & 0x3FF == MAP_MARKER for shift in (0, 10, 20, 30))
+    chroma = cb | cr
+    return int((y0 | chroma).sum() + (y1 | chroma).sum())
 
 
 # Stimulus records
@@ -340,6 +375,7 @@ class Frame:
     overlong: bool = False
     offset_error: bool = False
     reference_offset: object = None
+    other: object = None
 
 
 @dataclass
@@ -382,7 +418,10 @@ class Video:
 
 
 class Model:
-    def __init__(self, records, width=None):
+    def __init__(self, records, width=None, revision=DEFAULT_REVISION):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}; known: {', '.join(REVISIONS)}")
+        self.revision = REVISIONS[revision]
         self.records = records
         self.video = Video(records)
         self.width = width if width is not None else self.video.width
@@ -550,7 +589,7 @@ class Model:
                 if record.kind == "AW":
                     data = record.args[1]
                     if name in staging:
-                        staging[name] = data & STAGING_MASK[name]
+                        staging[name] = data & self.revision.staging_mask[name]
                     elif name == "UPDATE" and data & 1:
                         serve(time, True)
                 elif record.kind == "AR":
@@ -566,7 +605,7 @@ class Model:
                     elif name == "FRAME":
                         value = report_registers["frame"]
                     elif name == "PARAM":
-                        value = self.width | VERSION << 8
+                        value = self.width | self.revision.version << 8
                     else:
                         raise ValueError(f"AR to unmapped address {record.args[0]:03x}; use AE")
                     reads.append((record, value, time))
@@ -717,10 +756,16 @@ class Model:
             "stats": stats,
         }
 
-    def run(self):
-        """Both corners; raises AmbiguityError if an expectation depends on a clock phase."""
+    def run(self, either_frames=()):
+        """Both corners; raises AmbiguityError if an expectation depends on a clock phase.
+
+        The frames that start on the input lines in either_frames may take the set of either corner. Their
+        output words that differ between the corners are left undefined, and their reports may differ.
+        """
         results = [self.run_corner(corner, with_stats=(i == 0)) for i, corner in enumerate(CORNERS)]
         first, second = results
+        if either_frames:
+            merge_corners(first, second, set(either_frames))
         text = [stream_text(r["stream"]) for r in results]
         if text[0] != text[1]:
             for index, (a, b) in enumerate(zip(text[0], text[1])):
@@ -739,9 +784,53 @@ class Model:
                 raise AmbiguityError(f"read of {record.args[0]:03x} at cycle {record.time} is {a:x} or {b:x} "
                                      f"depending on clock phase (at {ta:.0f} / {tb:.0f})")
         for ra, rb in zip(first["reports"], second["reports"]):
-            if (ra.sequence, ra.corrected) != (rb.sequence, rb.corrected):
+            if ra.sequence != rb.sequence:
+                raise AmbiguityError("frame reports differ between timing corners")
+            if ra.corrected != rb.corrected and first["frames"][ra.frame].start_line not in either_frames:
                 raise AmbiguityError("frame reports differ between timing corners")
         return first
+
+
+def merge_corners(first, second, either_frames):
+    """Undefined words where a frame of either_frames differs between the corners, in both results."""
+    if len(first["stream"]) != len(second["stream"]) or len(first["frames"]) != len(second["frames"]):
+        raise AmbiguityError("output length differs between timing corners")
+    for a, b in zip(first["frames"], second["frames"]):
+        if a.start_line != b.start_line:
+            raise AmbiguityError("frames differ between timing corners")
+        if a.start_line in either_frames:
+            a.other = b
+    for index, (a, b) in enumerate(zip(first["stream"], second["stream"])):
+        if a[0] != "L" or b[0] != "L" or a[1] != b[1]:
+            continue
+        _, c, words_a, unknown_a = a
+        words_b, unknown_b = b[2], b[3]
+        if first["lines"][c].frame.start_line not in either_frames or len(words_a) != len(words_b):
+            continue
+        unknown = np.asarray(unknown_a) | np.asarray(unknown_b) | (np.asarray(words_a) != np.asarray(words_b))
+        if unknown.all() or not unknown.any():
+            unknown = bool(unknown.all())
+        first["stream"][index] = ("L", c, words_a, unknown)
+        second["stream"][index] = ("L", c, words_a, unknown)
+
+
+def line_text(words, unknown):
+    """O records, with X records over undefined words; unknown is one flag or one for each word."""
+    if np.ndim(unknown) == 0:
+        return [f"X {len(words)}"] if unknown else [f"O {int(w):010x}" for w in words]
+    out = []
+    run = 0
+    for word, undefined in zip(words, unknown):
+        if undefined:
+            run += 1
+            continue
+        if run:
+            out.append(f"X {run}")
+            run = 0
+        out.append(f"O {int(word):010x}")
+    if run:
+        out.append(f"X {run}")
+    return out
 
 
 class AmbiguityError(Exception):
@@ -757,10 +846,7 @@ def stream_text(stream):
             out.append("F " + " ".join([f"{len(item[1]):x}"] + [f"{n:x}" for n in item[1]]))
         else:
             _, c, words, unknown = item
-            if unknown:
-                out.append(f"X {len(words)}")
-            else:
-                out.extend(f"O {int(w):010x}" for w in words)
+            out.extend(line_text(words, unknown))
     return out
 
 
@@ -856,6 +942,8 @@ def scalar_line(width, settings, centre_words, neighbours):
                     factor = int(scale) + (1 if scale - int(scale) >= 0.5 else 0)
                     average = (box_sum * (wide // n) * factor + (1 << 19)) >> 20
                     value = min(max(average, 4 * s[i] - 2), 4 * s[i] + 2)
+                    if settings.map:
+                        value = MAP_MARKER
                 else:
                     good = False
             out.append(value)
@@ -987,6 +1075,26 @@ def self_test():
     out, pixels = process_line(window, Settings(6, 4, 2), words, [words] * 4)
     assert pixels == 0 and (out & 0x3FF == 4 * luma[0::2]).all()
 
+    # correction map: reconstructed samples take the marker, every other sample and the count stay
+    words = luma_words(100 + np.arange(320) // 20, 120 + np.arange(160) // 10)
+    for ctrl in (7, 3, 5, 6, 1):
+        plain, plain_pixels = process_line(window, Settings(ctrl, 4, 2), words, [words] * 4)
+        marked, marked_pixels = process_line(window, Settings(ctrl | 8, 4, 2), words, [words] * 4)
+        assert marked_pixels == plain_pixels == marker_pixels(marked), ctrl
+        assert marker_pixels(plain) == 0
+        for shift in (0, 10, 20, 30):
+            before = (plain >> shift) & 0x3FF
+            after = (marked >> shift) & 0x3FF
+            assert ((after == before) | (after == MAP_MARKER)).all() and (after[before % 4 != 0] == MAP_MARKER).all()
+        assert ((ctrl & 1) == 1 and ctrl != 1) == (plain_pixels > 0), ctrl
+
+    # near white the clamped output can itself be the marker code, 4 x 254 + 2
+    luma = 255 - (np.arange(320) // 20) % 2
+    words = luma_words(luma, np.full(160, 255))
+    plain, plain_pixels = process_line(window, RESET_SETTINGS, words, [words] * 4)
+    marked, marked_pixels = process_line(window, Settings(15, 4, 2), words, [words] * 4)
+    assert (plain & 0x3FF == MAP_MARKER).any() and marked_pixels == plain_pixels == marker_pixels(marked) > 0
+
     # vector and sample-by-sample forms agree on random lines, widths and settings
     random = np.random.default_rng(7)
     corrected = 0
@@ -1009,6 +1117,8 @@ def self_test():
                 neighbours.append(planes[0] | planes[1] << 8 | planes[2] << 16 | planes[3] << 24)
         settings = Settings(int(random.choice([7, 7, 3, 5, 6])), int(random.choice([0, 2, 4, 8, 12, 20, 40])),
                             int(random.integers(0, 4)))
+        if trial % 3 == 0:
+            settings = Settings(settings.ctrl | 8, settings.min_spacing, settings.flatness)
         vector_words, vector_pixels = process_line(Window(width), settings, centre, neighbours)
         scalar_words, scalar_pixels = scalar_line(width, settings, centre, neighbours)
         assert [int(w) for w in vector_words] == scalar_words, (trial, width)
@@ -1021,28 +1131,34 @@ def self_test():
     image = [luma_words(100 + (np.arange(320) + 7 * y) // 20) for y in range(6)]
     frame = [(1, None)] + [(0, None)] * 2 + [(0, image[y]) for y in range(6)]
     schedule = [(1, None)] + [(0, None)] * 2 + frame + frame + frame + [(1, None)] + [(0, None)] * 3
-    records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 40))]
-    for number, (vsync, data) in enumerate(schedule):
-        records.append(Record("I", (1, vsync, 0, 0, 4)))
-        records.append(Record("I", (0, vsync, 0, 0, 16)))
-        used = 20
-        if data is not None:
-            for word in data:
-                records.append(Record("I", (0, vsync, 1, int(word), 1)))
-            used += len(data)
-        records.append(Record("I", (0, vsync, 0, 0, period - used)))
 
-        # settings for the third frame, written in the middle of the second
-        if number == 17:
-            records.append(Record("AW", (0x000, 0x6)))
-            records.append(Record("AW", (0x00C, 0x1)))
-            records.append(Record("AR", (0x000, None, 0xFFFFFFFF)))
+    def frame_records(third_ctrl):
+        records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 40))]
+        for number, (vsync, data) in enumerate(schedule):
+            records.append(Record("I", (1, vsync, 0, 0, 4)))
+            records.append(Record("I", (0, vsync, 0, 0, 16)))
+            used = 20
+            if data is not None:
+                for word in data:
+                    records.append(Record("I", (0, vsync, 1, int(word), 1)))
+                used += len(data)
+            records.append(Record("I", (0, vsync, 0, 0, period - used)))
 
-        # reports of the first and second frames, in the middle of the next one
-        if number in (17, 26):
-            records.append(Record("AR", (0x014, None, 0xFFFFFFFF)))
-            records.append(Record("AR", (0x018, None, 0xFFFF)))
-    records.append(Record("END", ()))
+            # settings for the third frame, written in the middle of the second
+            if number == 17:
+                records.append(Record("AW", (0x000, third_ctrl)))
+                records.append(Record("AW", (0x00C, 0x1)))
+                records.append(Record("AR", (0x000, None, 0xFFFFFFFF)))
+                records.append(Record("AR", (0x01C, None, 0xFFFFFFFF)))
+
+            # reports of the first and second frames, in the middle of the next one
+            if number in (17, 26):
+                records.append(Record("AR", (0x014, None, 0xFFFFFFFF)))
+                records.append(Record("AR", (0x018, None, 0xFFFF)))
+        records.append(Record("END", ()))
+        return records
+
+    records = frame_records(0x6)
     result = Model(records, 32).run()
     text = stream_text(result["stream"])
     assert text[0] == "S" and text[1] == "F 6 a0 a0 a0 a0 a0 a0"
@@ -1060,7 +1176,23 @@ def self_test():
     assert words_out[1920:] == [times_four(image[k // 160][k % 160]) for k in range(960)]
     reports = [(r.sequence, r.corrected) for r in result["reports"]]
     assert reports[0][0] == 1 and reports[1][0] == 2 and reports[2] == (3, 0) and reports[0][1] == reports[1][1] > 0
-    assert result["reads"] == [6, reports[0][1], 1, reports[1][1], 2]
+    assert result["reads"] == [6, 0x120, reports[0][1], 1, reports[1][1], 2]
+
+    # CTRL 15 applies the map to the third frame from release 1.2 on; before it, bit 3 is not stored
+    result = Model(frame_records(0xF), 32).run()
+    assert result["reads"][:2] == [7, 0x120]
+    result = Model(frame_records(0xF), 32, revision="1.2").run()
+    assert result["reads"][:2] == [15, 0x220]
+    marked = [int(t[2:], 16) for t in stream_text(result["stream"]) if t.startswith("O ")][1920:]
+    assert words_out[:960] != marked and words_out[960:1920] == [
+        int(t[2:], 16) for t in stream_text(result["stream"]) if t.startswith("O ")][960:1920]
+    for plain, mark in zip(words_out[:960], marked):
+        for k in range(4):
+            before = (plain >> (10 * k)) & 0x3FF
+            after = (mark >> (10 * k)) & 0x3FF
+            assert after == before or after == MAP_MARKER
+            assert before % 4 == 0 or after == MAP_MARKER
+    assert [(r.sequence, r.corrected) for r in result["reports"]][2] == (3, reports[0][1]) == (3, marker_pixels(marked))
 
     # a line whose data enable is high at its hsync leading edge is blank
     records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 40))]
@@ -1079,6 +1211,11 @@ def main():
     parser.add_argument("stimulus", nargs="?", help="a case's .in file; the expected .out goes to stdout")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--width", type=int, help="window width, default from the stimulus")
+    parser.add_argument("--revision", choices=list(REVISIONS), default=DEFAULT_REVISION,
+                        help=f"release whose registers and output the model follows (default {DEFAULT_REVISION})")
+    parser.add_argument("--either", type=lambda text: [int(n) for n in text.split(",")], default=(),
+                        metavar="LINE,...", help="input lines (hsync leading edges from 0) that start a frame "
+                                                 "which may take the set of either timing corner")
     arguments = parser.parse_args()
     if arguments.self_test:
         self_test()
@@ -1086,8 +1223,8 @@ def main():
     if not arguments.stimulus:
         parser.error("give a stimulus file or --self-test")
     records = parse_records(Path(arguments.stimulus).read_text().splitlines())
-    model = Model(records, arguments.width)
-    result = model.run()
+    model = Model(records, arguments.width, arguments.revision)
+    result = model.run(arguments.either)
     for line in stream_text(result["stream"]):
         print(line)
     failures = 0
