@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
 	BDE_DESIGN=$(CURDIR)/$(DESIGN)
 
-.PHONY: all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
+.PHONY: functional all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
 all: place
 
@@ -66,9 +66,23 @@ FUNCTIONAL_BASE = $(CURDIR)/build/flow/base-$(FUNCTIONAL_FROM)
 FUNCTIONAL = $(WORK)/functional
 FUNCTIONAL_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FUNCTIONAL_HOLD_TARGET = 0.05
+FUNCTIONAL_INPUTS = $(RESULTS)/1_2_yosys.v $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
+	$(FUNCTIONAL_BASE)/scan_chains.txt scripts/eco_patch.py eco/functional.tcl eco/common.tcl eco/spares.tcl eco/round.tcl \
+	eco/timing.tcl eco/extract.tcl flow/global_route.tcl flow/tie_padding.tcl flow/final_fill.tcl
 ifeq ($(REV),1.2)
+# The stage runs again only when the content of one of its inputs changed.
 finish: synth
 	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
+	mkdir -p $(FUNCTIONAL)
+	cat $(FUNCTIONAL_INPUTS) | sha1sum > $(FUNCTIONAL)/inputs.new
+	if cmp -s $(FUNCTIONAL)/inputs.new $(FUNCTIONAL)/inputs.sha1 && [ -f $(RESULTS)/6_final.gds ]; then \
+		echo "functional ECO: inputs unchanged, $(RESULTS)/6_final.odb kept"; \
+	else \
+		rm -f $(FUNCTIONAL)/inputs.sha1 && $(MAKE) --no-print-directory functional && \
+		mv $(FUNCTIONAL)/inputs.new $(FUNCTIONAL)/inputs.sha1; \
+	fi
+
+functional:
 	mkdir -p $(FUNCTIONAL)
 	yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib; \
 		read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
@@ -79,6 +93,7 @@ finish: synth
 	ECO_START_ODB=$(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb ECO_OUT=$(FUNCTIONAL) \
 	ECO_PATCH_TCL=$(FUNCTIONAL)/patch.tcl ECO_PATCH_CELLS=$(FUNCTIONAL)/patch_cells.txt \
 	ECO_CHAINS_IN=$(FUNCTIONAL_BASE)/scan_chains.txt ECO_FILL_CELLS="$(ECO_FILL_CELLS)" BDE_ROOT=$(CURDIR) \
+	ECO_CELL_LIBS=$(CELL_LIBS) ECO_KIT=$(KIT) ECO_PERIOD=$(CLK_PIX_PERIOD) ECO_DONT_USE="$(ECO_DONT_USE)" \
 	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(FUNCTIONAL)/functional.log -exit eco/functional.tcl > /dev/null
 	cp $(FUNCTIONAL)/scan_chains.txt $(WORK)/scan_chains.txt
 	$(call eco_round,$(FUNCTIONAL)/patched.odb,$(RESULTS),$(CLK_PIX_PERIOD),$(FUNCTIONAL_HOLD_TARGET))
@@ -107,6 +122,13 @@ OWN_CHECKS = tests/scan_shift.sh --chains $(WORK)/scan_chains.txt --out build/sc
 	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb --placed $(1) \
 		--config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt || status=1
 
+# Release 1.2: the functional ECO's touched share against release 1.1's base (1%, removed cells included, spare cells
+# apart) and its unchanged parts, the new flops taken out of the chains
+FUNCTIONAL_CHECKS = openroad -python -no_splash -exit scripts/eco_touched.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
+		--final $(RESULTS)/6_final.odb --limit 0.01 --with-removed || status=1; \
+	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
+		--final $(RESULTS)/6_final.odb --new-flops || status=1;
+
 # Sign-off of both revisions from the rebuilt layouts, then the project's own checks on each, and for the ECO revision
 # the touched-instance share and the frozen scan chains, macros, pins and grid against the base. From release 1.1 on,
 # the repair buffers of both revisions are counted, the ECO headroom of the base is estimated, and the figures are
@@ -131,6 +153,7 @@ signoff: finish eco $(ECO_DESIGN)
 		|| status=1; \
 	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
 		|| status=1; \
+	$(if $(filter 1.2,$(REV)),$(FUNCTIONAL_CHECKS)) \
 	$(REPAIR_BUFFERS) --odb $(RESULTS)/6_final.odb > build/aims/base-$(REV)_buffers.txt || status=1; \
 	$(REPAIR_BUFFERS) --odb $(ECO_RESULTS)/6_final.odb > build/aims/eco-$(REV)_buffers.txt || status=1; \
 	cat build/aims/base-$(REV)_buffers.txt build/aims/eco-$(REV)_buffers.txt; \

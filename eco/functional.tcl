@@ -11,8 +11,15 @@ file mkdir $out
 source eco/common.tcl
 source eco/spares.tcl
 
+# the slow corner, for the slew, capacitance and wire length of the patch's nets
+read_liberty $::env(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(ECO_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib
 read_db $start
 set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set ::env(CLK_PIX_PERIOD) $::env(ECO_PERIOD)
+set ::clock_tree_built 1
+read_sdc flow/constraints/bde_func.sdc
 record_start $block
 set started [clock seconds]
 
@@ -39,6 +46,23 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   utl::error FLW 982 "$moved cells of the start moved in legalization"
 }
+
+# Nets that the patch's cells drive are buffered where they break the slew or capacitance limit or run over 300 um,
+# since a crossing from the register file to the reconstruction spans the die. Only these nets are repaired, without
+# margins, and the new buffers are legalized like the patch.
+estimate_parasitics -placement
+set_dont_use $::env(ECO_DONT_USE)
+set before [llength [$block getInsts]]
+foreach name $patch_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      rsz::repair_net_cmd [sta::find_net [$net getName]] [sta::distance_ui_sta 300] 0 0
+    }
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $before}] buffers on the patch's nets"
+legalize_changed $block
 
 # spare cells in the free sites that remain
 place_spare_groups -prefix spare_

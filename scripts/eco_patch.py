@@ -30,6 +30,8 @@ WORDS = 1024
 SEED = "bde"
 SCAN_TWINS = {"dfxtp": "sdfxtp", "dfrtp": "sdfrbp", "dfstp": "sdfstp", "edfxtp": "sedfxbp"}
 SCAN_ONLY_PINS = {"SCD", "SCE"}
+# pins whose nets span a unit or the die: they neither place a new cell nor take the nearest copy before it is placed
+GLOBAL_PINS = {"CLK", "SCD", "SCE", "RESET_B", "SET_B"}
 
 
 def fail(message):
@@ -785,27 +787,45 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
                     tcl.append(f"odb::dbNet_destroy [$block findNet {{{net.getName()}}}]")
                     odb.dbNet_destroy(net)
 
-    # places: each new cell at the mean of the database cells it connects, new neighbours followed a few times
+    # Places: a new cell with database cells on its nets (of up to 40 pins) goes to their median place, so that a
+    # crossing's far end does not pull it along; a cell among new cells only goes to the mean of its new neighbours.
     created = set(inst.getName() for inst in created_cells)
     place = {}
+    for inst in created_cells:
+        xs, ys = [], []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial() or len(net.getITerms()) > 40 or iterm.getMTerm().getName() in GLOBAL_PINS:
+                continue
+            for other in net.getITerms():
+                if other.getInst().getName() not in created:
+                    x, y = location(other.getInst())
+                    xs.append(x)
+                    ys.append(y)
+        if xs:
+            place[inst.getName()] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
+        elif inst.getName() in wanted:
+            place[inst.getName()] = wanted[inst.getName()]
+    anchored = set(place)
+    register_names = {inst.getName() for inst, _ in new_registers.values()}
     for _ in range(20):
         for inst in created_cells:
+            if inst.getName() in anchored:
+                continue
             points = []
-            for iterm in inst.getITerms():
+            # a new register sits beside the new gate that drives its data input
+            if inst.getName() in register_names:
+                pins = [inst.findITerm("D")] if inst.findITerm("D") is not None else []
+            else:
+                pins = inst.getITerms()
+            for iterm in pins:
                 net = iterm.getNet()
                 if net is None or net.isSpecial():
                     continue
                 for other in net.getITerms():
-                    neighbour = other.getInst()
-                    if neighbour.getName() == inst.getName():
-                        continue
-                    if neighbour.getName() in created:
-                        if neighbour.getName() in place:
-                            points.append(place[neighbour.getName()])
-                    elif len(net.getITerms()) < 40:
-                        points.append(location(neighbour))
-            if not points and inst.getName() in wanted:
-                points.append(wanted[inst.getName()])
+                    neighbour = other.getInst().getName()
+                    if neighbour != inst.getName() and neighbour in place:
+                        points.append(place[neighbour])
             if points:
                 place[inst.getName()] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
     for inst in created_cells:
@@ -818,7 +838,22 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
         tcl.append(f"[$block findInst {{{inst.getName()}}}] setLocation {x} {y}")
         tcl.append(f"[$block findInst {{{inst.getName()}}}] setPlacementStatus PLACED")
 
-    # new registers: clock from the nearest register on the same root, scan before the nearest scan flop of that root
+    # The set and reset nets of new registers: the copy nearest to the register's place.
+    for name, (inst, output) in new_registers.items():
+        for pin in ("RESET_B", "SET_B"):
+            iterm = inst.findITerm(pin)
+            bit = new.cells[name][1].get(pin)
+            if iterm is None or bit is None:
+                continue
+            key = signature(new.value.get(bit, ZERO))
+            if key in by_value:
+                nearest_net = nearest(by_value[key], place[inst.getName()])
+                if nearest_net.getName() != iterm.getNet().getName():
+                    disconnect(iterm)
+                    connect(iterm, nearest_net)
+
+    # New registers: clock and scan from the nearest scan flop on the same clock root, one of the same unit where one
+    # lies within 150 um; the new flop goes into the chain just ahead of it.
     scan_flops = []
     for name in old.cells:
         inst = old.inst_of.get(name)
@@ -828,8 +863,10 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
     for name, (inst, output) in new_registers.items():
         root = clock_root(new, new.cells[name][1]["CLK"])
         here = place[inst.getName()]
-        candidates = [(abs(location(old.inst_of[other])[0] - here[0]) + abs(location(old.inst_of[other])[1] - here[1]), other)
-                      for other, other_root in scan_flops if other_root == root]
+        unit = name.rsplit("/", 1)[0] if "/" in name else ""
+        candidates = [(abs(location(old.inst_of[other])[0] - here[0]) + abs(location(old.inst_of[other])[1] - here[1])
+                       + (0 if other.startswith(unit + "/") else 150000), other)
+                      for other, other_root in scan_flops if other_root == root and other not in new_registers]
         if not candidates:
             fail(f"no scan flop of the database on the clock root {root} of {name}")
         distance, neighbour = min(candidates)
@@ -840,9 +877,8 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
         disconnect(neighbour_inst.findITerm("SCD"))
         connect(inst.findITerm("SCD"), scan_in)
         connect(neighbour_inst.findITerm("SCD"), output)
+        distance = abs(location(neighbour_inst)[0] - here[0]) + abs(location(neighbour_inst)[1] - here[1])
         stitched.append((name, root, neighbour, plain(neighbour_inst.findITerm("CLK").getNet().getName()), distance / 1000))
-        scan_flops.append((name, root))
-        old.inst_of[name] = inst
 
     say(f"cells added: {len(created_cells)} ({len(new_registers)} registers), cells removed: {len(removed)}, "
         f"endpoints reconnected: {len(reconnected)}, {rectified} of them behind one gate on a select net")

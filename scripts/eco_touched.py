@@ -80,6 +80,7 @@ parser.add_argument("--final", required=True)
 parser.add_argument("--limit", type=float, default=0.04)
 parser.add_argument("--list")
 parser.add_argument("--spare-prefix", default="spare_", help="spare cells, counted apart from the touched cells")
+parser.add_argument("--with-removed", action="store_true", help="hold removed cells to the limit too (functional ECO)")
 arguments = parser.parse_args()
 
 base_block = read_block(arguments.base)
@@ -139,7 +140,8 @@ if arguments.list:
                 handle.write(f"{name}\t{instance}{suffix}\n")
 
 # held to the limit: added, resized or moved logic cells over the base's logic cells
-verdict = "PASS" if len(changed) <= arguments.limit * base_logic else "FAIL"
-print(f"eco_touched: {verdict} {share(len(changed), base_logic)} added, resized or moved, "
-      f"limit {share(arguments.limit, 1)}")
+held = total if arguments.with_removed else len(changed)
+verdict = "PASS" if held <= arguments.limit * base_logic else "FAIL"
+print(f"eco_touched: {verdict} {share(held, base_logic)} added, resized or moved"
+      f"{', or removed' if arguments.with_removed else ''}, limit {share(arguments.limit, 1)}")
 sys.exit(0 if verdict == "PASS" else 1)

@@ -1,5 +1,6 @@
-# Picture of the routed bde for the README: the routing on metal 2 to 4 and the macro outlines
-# (klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd out=PICTURE.png)
+# Picture of the routed bde for the README: the routing on metal 2 to 4 and the macro outlines, and for an ECO the
+# changed cells in red and the spare cells in blue, each as a 12 um square so that it shows at this scale
+# (klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd out=PICTURE.png [-rd marks=MARKS.txt])
 
 import os
 import pya
@@ -13,6 +14,8 @@ SHOWN = [
     (70, 20, 0x40a040),   # met3
     (71, 20, 0xd0a030),   # met4
     (1000, 0, 0x000000),  # macro outlines
+    (1002, 0, 0x2050e0),  # spare cells
+    (1003, 0, 0xe01010),  # changed cells
 ]
 
 view = pya.LayoutView()
@@ -34,6 +37,18 @@ for instance in top.each_inst():
         top.shapes(outline).insert(instance.bbox())
         macros += 1
 top.shapes(layout.layer(1001, 0)).insert(top.bbox())
+
+# cells of an ECO
+marks = globals().get("marks", "")
+if marks:
+    scale = layout.dbu
+    half = 6.0
+    for line in open(marks):
+        kind, x0, y0, x1, y1 = line.split()
+        x = (float(x0) + float(x1)) / 2
+        y = (float(y0) + float(y1)) / 2
+        box = pya.Box(int((x - half) / scale), int((y - half) / scale), int((x + half) / scale), int((y + half) / scale))
+        top.shapes(layout.layer(1003 if kind == "changed" else 1002, 0)).insert(box)
 if macros != 8:
     print(f"layout_picture: FAIL, {macros} macros in {gds}, expected 8")
     raise SystemExit(1)

@@ -1,0 +1,52 @@
+"""Places of the cells that an ECO added or resized, and of its spare cells, for the layout picture (openroad -python).
+
+    openroad -python -no_splash -exit scripts/eco_marks.py --base BASE.odb --final FINAL.odb --out MARKS.txt
+
+Each line of the output is 'changed' or 'spare' and the cell's box in um.
+"""
+import argparse
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--base", required=True)
+parser.add_argument("--final", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--spare-prefix", default="spare_")
+arguments = parser.parse_args()
+
+
+def cells(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        sys.exit(f"eco_marks: FAIL, no block in {path}")
+    found = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        box = inst.getBBox()
+        found[inst.getName()] = (master.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                 block.getDbUnitsPerMicron())
+    return found
+
+
+base = cells(arguments.base)
+final = cells(arguments.final)
+counts = {"changed": 0, "spare": 0}
+with open(arguments.out, "w") as out:
+    for name, (master, x0, y0, x1, y1, dbu) in sorted(final.items()):
+        if name.startswith(arguments.spare_prefix):
+            kind = "spare"
+        elif name not in base or base[name][0] != master:
+            kind = "changed"
+        else:
+            continue
+        counts[kind] += 1
+        out.write(f"{kind} {x0 / dbu:.3f} {y0 / dbu:.3f} {x1 / dbu:.3f} {y1 / dbu:.3f}\n")
+print(f"eco_marks: {counts['changed']} added or resized cells, {counts['spare']} spare cells")
+if counts["changed"] == 0:
+    sys.exit("eco_marks: FAIL, no changed cell")
