@@ -272,6 +272,7 @@ early:
 CI_SIGNOFF_JOBS ?= 4
 CI_REV ?= 1.1
 CI_BENCH_REV ?= 1.2
+CI_BENCH_DESIGN = $(if $(filter 1.0 1.1,$(CI_BENCH_REV)),design.json,design-$(CI_BENCH_REV).json)
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
@@ -290,11 +291,11 @@ ci:
 	exit $$status
 
 ci-signoff:
-	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_BENCH_REV) -D design=$(if $(filter 1.0 1.1,$(CI_BENCH_REV)),design.json,design-$(CI_BENCH_REV).json) \
+	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_BENCH_REV) -D design=$(CI_BENCH_DESIGN) \
 		--out build/signoff/ci --only lock,design,bench,coverage,mutants
 
 four-state:
-	tests/four_state.sh
+	tests/four_state.sh --design $(CI_BENCH_DESIGN) --out build/verif/four_state_$(CI_BENCH_REV)
 
 # synthesis at each accepted window width, from copies of rtl/ under build/
 WIDTHS = 24 32 40 48

@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test`` argument. Rows R-1 and R-2 come from a
-second review of the plan, and rows P-1 to P-5 from the review of the plan of
-release 1.1 (power and area recovery).
+second review of the plan, rows P-1 to P-5 from the review of the plan of
+release 1.1 (power and area recovery), and rows M-1 to M-5 from the review of
+the plan of release 1.2 (the correction map as a functional ECO).
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,55 @@ release 1.1 (power and area recovery).
        ECO pair).
      - Sign-off ``record`` of the 1.0 rebuild and of the 1.1 release, each
        against its own rows.
+   * - M-1
+     - The locked cases read ``CTRL`` back as 0 after the write of
+       ``fffffff8`` in ``enables`` and ``PARAM`` as version 1, so the 1.2 RTL
+       fails them, and the locked cases cannot change.
+     - serious
+     - ``tests/cases`` stays as locked and serves releases 1.0 and 1.1. The
+       1.2 model writes its own set into ``tests/cases-1.2`` from the same
+       stimuli, and the 1.2 design file hands the bench that folder with
+       ``+case_dir``. Every difference between the two sets is listed in the
+       verification notes.
+     - Sign-off ``lock`` and ``bench`` of ``bde-1.2`` (12 runs on
+       ``tests/cases-1.2``); the 1.2 cases fail on the 1.1 RTL in exactly
+       ``enables``, ``settings``, ``pixel_reset`` and ``apb_reset``.
+   * - M-2
+     - The bench holds twelve runs and all are taken, and an extra bench does
+       not count at a release, so a new MAP case has no place.
+     - moderate
+     - The MAP frames are appended to ``enables``, ``settings``,
+       ``pixel_reset`` and ``apb_reset`` (not the workload), each with the
+       same frames without MAP for the count.
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` of ``bde-1.2``; the
+       survivor in the received map bit is caught by the ``enables`` sweep.
+   * - M-3
+     - Spare scan flops are in no chain, so the project's scan and floorplan
+       checks would fail on them, or pass a real flop left out of a chain if
+       they were skipped by cell type.
+     - serious
+     - Spares carry the prefix ``spare_``. The scan, floorplan, touched and
+       unchanged-parts scripts leave out only cells with the prefix, report
+       their count, and fail where a prefixed cell shares a net with any
+       other cell.
+     - ``tests/scan_shift.sh`` and ``scripts/check_floorplan.py`` on base
+       1.2; both seen failing on a copy with one spare flop renamed.
+   * - M-4
+     - The aims script holds every figure below the previous release's, so it
+       cannot judge a release that adds cells, and it has no hold figure.
+     - moderate
+     - Each aim in ``flow/aims-1.2.toml`` carries its direction and the 1.1
+       figure it is reported against; the worst hold slack is an aim.
+     - ``scripts/release_aims.py flow/aims-1.2.toml`` in ``make signoff``;
+       seen failing on a copy of 1.1's reports with the hold set to
+       0.031 ns.
+   * - M-5
+     - The marker 1018 equals a clamped output of full-scale white
+       (4 x 254 + 2), so on a white frame the map cannot be told from the
+       picture by its code alone.
+     - moderate
+     - The specification says so, and the corrected-pixel count of a frame
+       stays the figure that tells the two apart.
+     - ``settings``: a frame of 255 everywhere under MAP, and bands of 254
+       and 255 with and without MAP (473 samples leave at 1018 without MAP),
+       each count compared with the frame without MAP.

@@ -67,14 +67,19 @@ if {$failing_setup == 0 && $failing_hold == 0} {
   }
   set_dont_use $::env(ECO_DONT_USE)
 
-  # The clock nets, with the registers, gates and buffers on them, keep their cells and wires. The clock roots are
-  # frozen, and the resizer journal cannot undo a change on a net with a non-default rule (ODB-0445).
+  # The clock nets, with the gates and buffers on them, keep their cells and wires. The clock roots are frozen, and the
+  # resizer journal cannot undo a change on a net with a non-default rule (ODB-0445). The registers stay free: held,
+  # they take no hold buffer at their data or scan inputs (RSZ-3009). A clock gate is held through its output.
   set clock_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} continue
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 1
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([[$inst getMaster] isSequential] || [[$inst getMaster] isBlock])} {
+        continue
+      }
+      $inst setDoNotTouch 1
     }
     incr clock_nets
   }
