@@ -3,9 +3,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release: 1.1 (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each
-# release builds in its own folder
-REV ?= 1.1
+# Release: 1.2 (a functional ECO on release 1.1's layout), 1.1 (flow/config.mk with flow/release-1.1.mk) or 1.0
+# (flow/config.mk alone, make ... REV=1.0); each release builds in its own folder
+REV ?= 1.2
 RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(REV))
 NUM_CORES ?= 8
 CLK_PIX_PERIOD ?= 12.987
@@ -114,12 +114,15 @@ $(ECO_DESIGN): $(DESIGN)
 		[c.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for c in d['clocks'] if c['port'] == 'clk_pix']; \
 		json.dump(d, open('$@', 'w'), indent=2)"
 
+# the floorplan that a release's layout was built on: release 1.2's is release 1.1's
+FLOORPLAN_ODB = $(if $(filter 1.2,$(REV)),$(FUNCTIONAL_BASE),$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
+
 # The project's own checks of one revision's routed database: scan shift through every chain, clock skew and insertion
 # at every corner and mode, and the floorplan targets. Arguments: database, name, clk_pix period.
 OWN_CHECKS = tests/scan_shift.sh --chains $(WORK)/scan_chains.txt --out build/scan/$(2) $(1) || status=1; \
 	CLK_PIX_PERIOD=$(3) python3 scripts/clock_skew.py --odb $(1) --kit $(KIT) --out build/clock_skew/$(2) --threads 2 --jobs 3 \
 		| tee build/clock_skew/$(2).txt || status=1; \
-	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb --placed $(1) \
+	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(FLOORPLAN_ODB) --placed $(1) \
 		--config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt || status=1
 
 # Release 1.2: the functional ECO's touched share against release 1.1's base (1%, removed cells included, spare cells

@@ -48,8 +48,9 @@ if {$moved > 0} {
 }
 
 # Nets that the patch's cells drive are buffered where they break the slew or capacitance limit or run over 300 um,
-# since a crossing from the register file to the reconstruction spans the die. Only these nets are repaired, without
-# margins, and the new buffers are legalized like the patch.
+# since a crossing from the register file to the reconstruction spans the die. Only these nets are repaired, with the
+# flow's 20% margins on slew and capacitance (without them a select net of ten loads read 0.511 ns at sign-off), and
+# the new buffers are legalized like the patch.
 estimate_parasitics -placement
 set_dont_use $::env(ECO_DONT_USE)
 set before [llength [$block getInsts]]
@@ -57,7 +58,7 @@ foreach name $patch_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      rsz::repair_net_cmd [sta::find_net [$net getName]] [sta::distance_ui_sta 300] 0 0
+      rsz::repair_net_cmd [sta::find_net [$net getName]] [sta::distance_ui_sta 300] 20 20
     }
   }
 }
