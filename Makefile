@@ -246,9 +246,16 @@ picture:
 		openroad -no_init -no_splash -exit flow/place_boxes.tcl > /dev/null
 	klayout -zz -r scripts/place_picture.py -rd boxes=$(WORK)/report/place_boxes.txt -rd out=$(WORK)/report/placement.png
 
-# picture of the routed layout for the README
+# picture of the routed layout for the README; for release 1.2 with the cells that the functional ECO added or
+# resized against release 1.1's base, and the spare cells
 layout-picture:
+ifeq ($(REV),1.2)
+	openroad -python -no_splash -exit scripts/eco_marks.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
+		--final $(RESULTS)/6_final.odb --out $(WORK)/marks.txt
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png -rd marks=$(WORK)/marks.txt
+else
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png
+endif
 
 # ECO headroom on the routed base: endpoints failing 12.5 ns at the slow corner and the cells their repair would touch
 HEADROOM_PERIOD ?= 12.5
