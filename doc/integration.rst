@@ -22,11 +22,20 @@ placement, clock tree and routing. Its pins and timing budgets are those of
 release 1.0, so it replaces 1.0 in the chip without a change around it; its
 clock insertion delay and the Liberty views differ and come with it.
 
+Release 1.2 adds the correction map (``CTRL[3]``) and reads version 2 in
+``PARAM``. Its layout is release 1.1's routed base with the patch, its buffers
+and hold delay cells and the spare-cell groups added by a functional ECO, so
+the pins, their order, the outline, the macros, the power grid and the clock
+tree's buffers are release 1.1's and the chip around the block does not
+change. The scan chains keep their ports and order, with five new flops in
+chains 5 and 7, so the tester's chain lengths change to 557 and 129. The
+variants are ``bde-1.2`` and ``bde_eco-1.2``.
+
 ======== ===================== =========== ============ ====================================
 Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration (variant)
 ======== ===================== =========== ============ ====================================
-base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.1``)
-ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.1``)
+base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.2``)
+ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.2``)
 ======== ===================== =========== ============ ====================================
 
 ``make views`` writes each revision's hand-off views under

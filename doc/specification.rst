@@ -585,3 +585,25 @@ No port, clock, memory, mode, budget or limit changes. The register file, the
 frame control and the reconstruction carry the bit, and the changed modules
 stand in ``rtl/rev1.2`` beside the unchanged ones, which ``design-1.2.json``
 lists. Its bench runs read the cases of release 1.2, ``tests/cases-1.2``.
+
+The layout of release 1.2 is not a new run of the flow. It is a functional ECO
+on the routed base of release 1.1: the 1.2 RTL is synthesized with 1.1's
+script, and only the logic that the change reaches is added to 1.1's database
+(``scripts/eco_patch.py``, ``eco/functional.tcl``). Five registers are new
+(``ctrl_q[3]`` and ``held_map`` on ``pclk``, ``received_map``,
+``pending_map`` and ``set_map`` on ``clk_pix``). Each is a scan flop on an
+existing leaf net of its clock, next to the register of the same set, and is
+stitched into the chain of its clock domain next to it, so chain 5 holds 557
+flops and chain 7 holds 129. Every sample output register of the
+reconstruction keeps its logic and gains one gate behind it, an OR for the
+marker's one bits and an AND with an inverted input for its zero bits, driven
+by the AND of the sample's ``use_average`` and ``set_map``.
+
+The same stage places spare cells for later metal-only fixes: 61 groups, each
+of one ``sdfxtp_1``, ``mux2_1``, ``a21oi_1``, ``buf_2``, ``inv_2``, ``inv_1``,
+``nand2_1`` and ``nor2_1`` with every input on the group's own ``conb_1``
+tie-low output and every output open. They lie over the datapath channel, the
+register file and the two south spines, so that every logic cell is within
+150 um of a group's centre, and every instance and net of them is named
+``spare_gNN_...``. The spare flops are in no scan chain and their clock is tied
+low.

@@ -293,4 +293,50 @@ the map of the old one give four times the sample on the compared words, as
 both sets do, so that mix would not show. The counts of all 14 sweep frames
 are masked, although in 5 of them both corners take the old set. Not run for
 release 1.2: the gate simulation, the random-start runs, the other window
-widths and the four-state simulation.
+widths. The gate simulation (24 runs on the synthesized and the final
+netlist) and the four-state simulation run in ``make signoff`` on 1.2.
+
+Checks of the functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layout is made by a functional ECO on release 1.1's routed base
+(``eco/functional.tcl``), so the project's own checks gained these parts, each
+seen failing once on a bad input:
+
+============================ ==================================================
+Check                        Seen failing
+============================ ==================================================
+``scripts/eco_patch.py``     After applying the patch, it simulates the patched
+final check                  database against the new netlist on other random
+                             values and fails on any endpoint that differs. With
+                             ``--leave-out 'u_regfile/prdata[9]$_DFFE_PN0P_/D'``
+                             it printed ``check: 1 endpoints of the patched
+                             database differ`` and stopped.
+``scripts/eco_touched.py``   Holds added, resized, moved and removed cells to
+``--with-removed``           1% of base 1.1's and counts the spares apart. With
+                             ``--limit 0.003`` on base 1.2 it printed ``FAIL
+                             0.398% ... limit 0.300%``.
+``scripts/eco_unchanged.py`` Takes the new flops out of the chains and then
+``--new-flops``              compares every scan link with base 1.1. Without
+                             the option it failed on base 1.2 with 10 of 4,003
+                             links changed, the ten links around the five new
+                             flops.
+Spare cells in the scan and  ``tests/scan_chains.py`` (through
+floorplan checks             ``tests/scan_shift.sh``) and
+                             ``scripts/check_floorplan.py`` leave out cells
+                             named ``spare_``, print their count and fail where
+                             a spare shares a net with any other cell. On a copy
+                             of the spares database with one spare flop renamed
+                             ``stray_sdfxtp_1`` both failed: the chains held
+                             3,995 flops against 3,996 in the netlist, and the
+                             renamed flop shared the group's tie net.
+``scripts/release_aims.py``  Each aim has a direction and the 1.1 figure it is
+with directions              reported against. On copies of 1.1's reports with
+                             the base's hold set to 0.031 ns it printed
+                             ``aims 1.2 base: FAIL hold_slack_ns 0.031 (aim at
+                             least 0.05 ...)`` and ``release aims: FAIL``.
+============================ ==================================================
+
+The patch simulation only finds cut points and proves nothing; the sign-off's
+``equiv`` proves the final netlist of base 1.2 equal to the synthesized 1.2 RTL,
+and ``rtl`` compares it with the 1.2 RTL.

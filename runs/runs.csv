@@ -36,3 +36,4 @@ base-1.1 (working),sign-off,12.987,3.309,0.000,0.014,0,0,273941,6a56e83,clkbuf_8
 release_base-1.1,sign-off,12.987,3.317,0.000,0.006,0,0,274242,92b7936,make signoff from a fresh clone in 52 min on 8 threads: 25.11 mW standard cells; 8.43 mW clock; 3471 repair buffers; all checks but record passed before the 1.1 rows were recorded
 release_eco-1.1,sign-off,12.5,2.830,0.000,0.006,0,0,274242,92b7936,same run: ECO round 1 changed nothing (0 of 29682 touched); 26.07 mW standard cells; 8.75 mW clock
 rebuild_1.0,flow,12.987,,,,0,0,287974,1dd7b2d,make signoff REV=1.0 from a fresh clone after the switch to 1.1: 6_final.odb/.v/.def byte for byte release 1.0's; sign-off passed all but record (the new goal figure not yet recorded)
+rebuild_1.1,sign-off,12.987,3.317,0.000,0.006,0,0,274242,f1f8072,make signoff REV=1.1 from a fresh clone after the switch to 1.2 (53 min on 7 threads): 6_final.odb/.v/.def byte for byte release 1.1's; SIGNOFF PASS bde-1.1 (30) and bde_eco-1.1 (31) with record
