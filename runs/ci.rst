@@ -85,3 +85,18 @@ The early sign-off on the legal placement passed lock, constrained, sdc, excepti
 cells on a row). A first clean-clone run of commit 744bba5 failed its sign-off groups with "build/signoff/ci holds
 files that signoff did not write": a killed earlier run in the same clone had left tracebacks there; the same groups
 then passed in a clean folder.
+
+Release 1.2 in CI
+-----------------
+
+From commit 849d596 the sign-off groups of CI run as the variant ``bde-1.2`` on ``design-1.2.json``: the 1.2 RTL and
+its bench runs on ``tests/cases-1.2`` (``CI_BENCH_REV = 1.2``), with lock, design, bench, coverage and mutants, and
+the four-state simulation runs the 1.2 RTL. Release 1.2 has no flow of its own, so the flow part still builds
+release 1.1's through detailed placement (``CI_REV = 1.1``) with its checks and the early sign-off. ``.ci/run`` from
+a clean clone of commit 849d596 with an empty HOME, beside the release 1.2 rebuild::
+
+    SIGNOFF PARTIAL bde-1.2 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    FOUR-STATE PASS
+    make ci: PASS
+    4 passed, 0 failed
+    real    8m45.743s

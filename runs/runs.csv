@@ -37,3 +37,5 @@ release_base-1.1,sign-off,12.987,3.317,0.000,0.006,0,0,274242,92b7936,make signo
 release_eco-1.1,sign-off,12.5,2.830,0.000,0.006,0,0,274242,92b7936,same run: ECO round 1 changed nothing (0 of 29682 touched); 26.07 mW standard cells; 8.75 mW clock
 rebuild_1.0,flow,12.987,,,,0,0,287974,1dd7b2d,make signoff REV=1.0 from a fresh clone after the switch to 1.1: 6_final.odb/.v/.def byte for byte release 1.0's; sign-off passed all but record (the new goal figure not yet recorded)
 rebuild_1.1,sign-off,12.987,3.317,0.000,0.006,0,0,274242,f1f8072,make signoff REV=1.1 from a fresh clone after the switch to 1.2 (53 min on 7 threads): 6_final.odb/.v/.def byte for byte release 1.1's; SIGNOFF PASS bde-1.1 (30) and bde_eco-1.1 (31) with record
+release_base-1.2,sign-off,12.987,3.316,0.000,0.068,0,0,279342,dd0644d,make signoff from a fresh clone in 69 min on 7 threads: functional ECO on base 1.1 (76 patch cells; 19 buffers; 27 delay cells; 122 of 29682 touched; 549 spare cells); 25.14 mW standard cells; 8.44 mW clock; 3517 repair buffers; all checks but record passed before the 1.2 rows were recorded
+release_eco-1.2,sign-off,12.5,2.829,0.000,0.068,0,0,279342,dd0644d,same run: ECO round 1 at 12.5 ns changed nothing (0 of 30353 touched); 26.10 mW standard cells; 8.76 mW clock

@@ -31,6 +31,22 @@ bde-1.1,standard_cell_power_mw,25.1074
 bde-1.1,synth_cells,25649
 bde-1.1,timed_endpoints,18150
 bde-1.1,wire_length_um,1.34003e+06
+bde-1.2,bench_latency_over_two_lines,27
+bde-1.2,bench_pixels_per_cycle,2
+bde-1.2,cell_area_um2,279342
+bde-1.2,core_area_um2,5.51756e+06
+bde-1.2,die_area_um2,5.57308e+06
+bde-1.2,excepted_endpoints,1486
+bde-1.2,exceptions,12
+bde-1.2,hold_slack_ns,0.067808
+bde-1.2,max_delays_ns,72.987
+bde-1.2,period_ns,12.987
+bde-1.2,power_mw,82.3302
+bde-1.2,setup_slack_ns,3.31585
+bde-1.2,standard_cell_power_mw,25.1396
+bde-1.2,synth_cells,25538
+bde-1.2,timed_endpoints,18180
+bde-1.2,wire_length_um,1.34686e+06
 bde_eco-1.0,bench_latency_over_two_lines,27
 bde_eco-1.0,bench_pixels_per_cycle,2
 bde_eco-1.0,cell_area_um2,287974
@@ -63,3 +79,19 @@ bde_eco-1.1,standard_cell_power_mw,26.0687
 bde_eco-1.1,synth_cells,25649
 bde_eco-1.1,timed_endpoints,18150
 bde_eco-1.1,wire_length_um,1.34003e+06
+bde_eco-1.2,bench_latency_over_two_lines,27
+bde_eco-1.2,bench_pixels_per_cycle,2
+bde_eco-1.2,cell_area_um2,279342
+bde_eco-1.2,core_area_um2,5.51756e+06
+bde_eco-1.2,die_area_um2,5.57308e+06
+bde_eco-1.2,excepted_endpoints,1486
+bde_eco-1.2,exceptions,12
+bde_eco-1.2,hold_slack_ns,0.067808
+bde_eco-1.2,max_delays_ns,72.5
+bde_eco-1.2,period_ns,12.5
+bde_eco-1.2,power_mw,83.9581
+bde_eco-1.2,setup_slack_ns,2.82885
+bde_eco-1.2,standard_cell_power_mw,26.102
+bde_eco-1.2,synth_cells,25538
+bde_eco-1.2,timed_endpoints,18180
+bde_eco-1.2,wire_length_um,1.34686e+06
