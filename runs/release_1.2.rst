@@ -3,9 +3,9 @@ Release 1.2: the correction map as a functional ECO on release 1.1 (commit dd064
 
 ``make signoff`` (release 1.2, the default) ran from a fresh clone of commit dd0644d in an empty build folder, with
 an empty HOME, on 7 threads (``NUM_CORES=7``), beside the rebuild of release 1.1 (runs/rebuild_1.1.rst) for its first
-50 minutes. It built release 1.1's base to GDS, synthesized the 1.2 RTL with release 1.1's script, made base 1.2 by the
-functional ECO, ran ECO round 1 at 12.5 ns on it, signed off both revisions and ran every own check. It took 69 minutes 3 seconds, 35 of them
-for release 1.1's flow. Both sign-off runs passed every check but ``record``, since ``runs/signoff.csv`` held no row of
+44 minutes. It built release 1.1's base to GDS, synthesized the 1.2 RTL with release 1.1's script, made base 1.2 by the
+functional ECO, ran ECO round 1 at 12.5 ns on it, signed off both revisions and ran every own check. It took 69 minutes 3 seconds, the first 32 of
+them for release 1.1's flow and the 1.2 synthesis. Both sign-off runs passed every check but ``record``, since ``runs/signoff.csv`` held no row of
 the 1.2 variants yet, and every own check passed::
 
     SIGNOFF FAIL bde-1.2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
