@@ -95,8 +95,10 @@ Offset  Name        Access Reset       Fields
 0x014   CORRECTED   RO     0x00000000  [31:0] corrected pixels of the last reported frame
 0x018   FRAME       RO     0x00000000  [15:0] sequence number of the last reported frame
 0x01C   PARAM       RO     W | 0x100,  [7:0] window width W, [15:8] version: 1 in releases
-                           W | 0x200   1.0 and 1.1, 2 in release 1.2
-                           (1.2)
+                           W | 0x200   1.0 and 1.1, 2 in release 1.2, 3 in release 1.3
+                           (1.2),
+                           W | 0x300
+                           (1.3)
 ======= =========== ====== =========== ==================================================
 
 ``CTRL``, ``MIN_SPACING`` and ``FLATNESS`` are staging registers. Reading one
@@ -110,6 +112,13 @@ as four times its input. So with the map applied, the samples at 1018 are
 exactly the reconstructed ones, and the pixels that own them are the ones
 that ``CORRECTED`` counts. The count, the reports, the timing at the video
 ports and the throughput are the same as without the map.
+
+From release 1.3 a reconstructed chroma sample (Cb or Cr) reads 514 under the
+map, and a reconstructed luma sample still reads 1018. A pixel whose luma was
+corrected then shows near white, and one whose chroma alone was corrected
+shows neutral gray at its own brightness. Neither 514 nor 1018 is a multiple
+of four, so each still marks exactly the reconstructed samples of its
+component.
 
 ``OVERLONG`` is set when a line of the frame was longer than 1920 pixels, and
 ``OFFSET`` when a line's data enable offset differed from that of the frame's

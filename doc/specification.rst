@@ -186,6 +186,13 @@ is a multiple of four and so never 1018. With the map applied, a sample reads
 are the frame's corrected pixels. The formatter sees no new code, since 1018
 is also a clamped output (4 x 254 + 2).
 
+From release 1.3 a reconstructed chroma sample (Cb or Cr) leaves as 514 under
+the map, and a reconstructed luma sample still leaves as 1018. 514 is
+4 x 128 + 2, also not a multiple of four, so the rule holds for each component
+with its own code: with the map applied, a luma sample reads 1018 and a chroma
+sample reads 514 exactly when it was reconstructed. 514 is a clamped output
+too, so the formatter still sees no new code.
+
 The map changes neither the corrected-pixel count nor the frame reports, the
 latency or the throughput. A component that is disabled (``CTRL.ENABLE`` or
 its own enable clear) has no reconstructed samples, so the map changes nothing
@@ -196,7 +203,10 @@ without the map too. A luma sample of 255 next to a band of 254 has a box
 average between 1016 and 1020, which the clamp raises to at least 1018, and a
 sample of 254 next to a band of 255 is clamped to at most 1018. Such a sample
 looks the same with and without the map, and only the corrected-pixel count
-of the frame shows whether it was reconstructed.
+of the frame shows whether it was reconstructed. From release 1.3 the same
+can happen to chroma around 128: a sample of 128 whose box average is 514 or
+more leaves as 514 (4 x 128 + 2), and so does a sample of 129 whose average is
+514 or less (4 x 129 - 2).
 
 Settings, frames and the corrected-pixel count
 ----------------------------------------------
@@ -607,3 +617,19 @@ register file and the two south spines, so that every logic cell is within
 150 um of a group's centre, and every instance and net of them is named
 ``spare_gNN_...``. The spare flops are in no scan chain and their clock is tied
 low.
+
+Release 1.3: chroma marker
+--------------------------
+
+Release 1.3 changes one output code of the correction map. A reconstructed
+chroma sample leaves as 514 instead of 1018 while the map is applied, and a
+reconstructed luma sample keeps 1018 (see the correction map under the
+reconstruction). ``PARAM[15:8]`` reads 3, so ``PARAM`` reads W | 0x300 (0x328
+at W = 40).
+
+Nothing else changes: the map's staging, reset and timing, the corrected-pixel
+count, the frame reports, the latency, the throughput, the ports and the
+clocks are those of release 1.2. The package and the reconstruction of one
+sample carry the change, and the two changed files stand in ``rtl/rev1.3``
+over those of ``rtl/rev1.2`` and ``rtl``, which ``design-1.3.json`` lists. Its
+bench runs read the cases of release 1.3, ``tests/cases-1.3``.

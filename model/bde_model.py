@@ -30,8 +30,10 @@ REGISTER = {
 }
 STAGING_RESET = {"CTRL": 7, "MIN_SPACING": 4, "FLATNESS": 2}
 
-# output code of a reconstructed sample while CTRL.MAP is applied (release 1.2)
+# output codes of a reconstructed sample while CTRL.MAP is applied: 1018 for every component in release 1.2,
+# 514 for chroma from release 1.3
 MAP_MARKER = 1018
+CHROMA_MARKER = 514
 
 
 @dataclass(frozen=True)
@@ -39,16 +41,22 @@ class Revision:
     name: str
     version: int
     ctrl_mask: int
+    chroma_marker: int = MAP_MARKER
 
     @property
     def staging_mask(self):
         return {"CTRL": self.ctrl_mask, "MIN_SPACING": 0x7F, "FLATNESS": 0xF}
+
+    @property
+    def markers(self):
+        return MAP_MARKER, self.chroma_marker
 
 
 REVISIONS = {
     "1.0": Revision("1.0", 1, 0x7),
     "1.1": Revision("1.1", 1, 0x7),
     "1.2": Revision("1.2", 2, 0xF),
+    "1.3": Revision("1.3", 3, 0xF, CHROMA_MARKER),
 }
 DEFAULT_REVISION = "1.1"
 
@@ -114,7 +122,8 @@ class Window:
         self.luma = Component("luma", width // 2, (width // 4, width // 2, width), 1)
         self.chroma = Component("chroma", width // 4, (width // 8, width // 4, width // 2), 2)
 
-    def reconstruct(self, component, centre, column_sum, missing, flat, enabled, min_spacing, stats, marked=False):
+    def reconstruct(self, component, centre, column_sum, missing, flat, enabled, min_spacing, stats, marked=False,
+                    marker=MAP_MARKER):
         """Output samples (10 bits) and corrected flags of one component of one line."""
         count = len(centre)
         reach = component.reach
@@ -182,7 +191,7 @@ class Window:
         average = (wide_sum * reciprocal(component.wide) + (1 << (ROUND_SHIFT - 1))) >> ROUND_SHIFT
         original = 4 * np.asarray(centre, dtype=np.int64)
         clamped = np.minimum(np.maximum(average, original - 2), original + 2)
-        output = np.where(corrected, MAP_MARKER if marked else clamped, original)
+        output = np.where(corrected, marker if marked else clamped, original)
 
         # outcome counts
         if stats is not None:
@@ -209,7 +218,7 @@ class Window:
             stats[f"{name} one side none"] += int((corrected & ((left_kind == NONE) | (right_kind == NONE))).sum())
             if marked:
                 stats[f"{name} marker"] += int(corrected.sum())
-                stats[f"{name} marker over clamp 1018"] += int((corrected & (clamped == MAP_MARKER)).sum())
+                stats[f"{name} marker over clamp {marker}"] += int((corrected & (clamped == marker)).sum())
         return output, corrected
 
 
@@ -225,18 +234,19 @@ def unpack(words):
     return {"luma": luma, "cb": cb, "cr": cr}
 
 
-def process_line(window, settings, centre_words, neighbours, stats=None):
+def process_line(window, settings, centre_words, neighbours, stats=None, markers=(MAP_MARKER, MAP_MARKER)):
     """Output words and corrected-pixel count of one centre line.
 
     neighbours holds the words of lines c-2, c-1, c+1 and c+2, or None for a
-    line whose samples are all missing.
+    line whose samples are all missing. markers holds the luma and chroma
+    codes of a reconstructed sample under CTRL.MAP.
     """
     centre = unpack(centre_words)
     others = [None if n is None else unpack(n) for n in neighbours]
     results = {}
-    for key, component, enabled in (("luma", window.luma, settings.luma_enabled),
-                                    ("cb", window.chroma, settings.chroma_enabled),
-                                    ("cr", window.chroma, settings.chroma_enabled)):
+    for key, component, enabled, marker in (("luma", window.luma, settings.luma_enabled, markers[0]),
+                                            ("cb", window.chroma, settings.chroma_enabled, markers[1]),
+                                            ("cr", window.chroma, settings.chroma_enabled, markers[1])):
         samples = centre[key]
         count = len(samples)
         column_sum = samples.copy()
@@ -254,7 +264,7 @@ def process_line(window, settings, centre_words, neighbours, stats=None):
             missing |= ~present
             flat |= present & (np.abs(values - samples) > settings.flatness)
         results[key] = window.reconstruct(component, samples, column_sum, missing, flat,
-                                          enabled, settings.min_spacing, stats, settings.map)
+                                          enabled, settings.min_spacing, stats, settings.map, marker)
     luma, luma_corrected = results["luma"]
     cb, cb_corrected = results["cb"]
     cr, cr_corrected = results["cr"]
@@ -269,12 +279,20 @@ def process_line(window, settings, centre_words, neighbours, stats=None):
     return words, int(pixels.sum())
 
 
-def marker_pixels(words):
-    """Pixels that own a sample at the marker code; with CTRL.MAP applied, the corrected pixels of the words."""
+def marker_pixels(words, markers=(MAP_MARKER, MAP_MARKER)):
+    """Pixels that own a sample at its marker code; with CTRL.MAP applied, the corrected pixels of the words."""
     words = np.asarray(words, dtype=np.int64)
-    y0, cb, y1, cr = ((words >> shift) & 0x3FF == MAP_MARKER for shift in (0, 10, 20, 30))
+    codes = (markers[0], markers[1], markers[0], markers[1])
+    y0, cb, y1, cr = ((words >> shift) & 0x3FF == code for shift, code in zip((0, 10, 20, 30), codes))
     chroma = cb | cr
     return int((y0 | chroma).sum() + (y1 | chroma).sum())
+
+
+def marker_samples(words, markers=(MAP_MARKER, MAP_MARKER)):
+    """Luma, Cb and Cr samples of the words at their marker code."""
+    words = np.asarray(words, dtype=np.int64)
+    luma = int(((words & 0x3FF) == markers[0]).sum() + (((words >> 20) & 0x3FF) == markers[0]).sum())
+    return luma, int((((words >> 10) & 0x3FF) == markers[1]).sum()), int((((words >> 30) & 0x3FF) == markers[1]).sum())
 
 
 # Stimulus records
@@ -376,6 +394,7 @@ class Frame:
     offset_error: bool = False
     reference_offset: object = None
     other: object = None
+    reconstructed: Counter = field(default_factory=Counter)
 
 
 @dataclass
@@ -652,7 +671,8 @@ class Model:
             neighbours = [lines[k].words if usable else None
                           for k, usable in zip((centre - 2, centre - 1, centre + 1, centre + 2), present)]
             line_stats = Counter()
-            words, pixels = process_line(self.window, settings, line.words, neighbours, line_stats)
+            words, pixels = process_line(self.window, settings, line.words, neighbours, line_stats,
+                                         self.revision.markers)
             self.line_cache[key] = (words, pixels, line_stats)
         if stats is not None:
             stats.update(line_stats)
@@ -698,7 +718,12 @@ class Model:
         output = {}
         for c in replayed:
             frame = lines[c].frame
-            words, pixels = self.compute_line(lines, c, frame.settings, stats)
+            line_stats = Counter()
+            words, pixels = self.compute_line(lines, c, frame.settings, line_stats)
+            if stats is not None:
+                stats.update(line_stats)
+            for name in ("luma", "chroma"):
+                frame.reconstructed[name] += sum(line_stats[f"{name} box {b}"] for b in self.window.box_pixels)
             if c in undefined:
                 frame.corrected = None
             elif frame.corrected is not None:
@@ -869,7 +894,7 @@ def luma_words(luma, chroma=None):
     return luma[0::2] | chroma << 8 | luma[1::2] << 16 | chroma << 24
 
 
-def scalar_line(width, settings, centre_words, neighbours):
+def scalar_line(width, settings, centre_words, neighbours, markers=(MAP_MARKER, MAP_MARKER)):
     """Sample-by-sample form of process_line, written separately for the self-test."""
 
     def components(words):
@@ -943,7 +968,7 @@ def scalar_line(width, settings, centre_words, neighbours):
                     average = (box_sum * (wide // n) * factor + (1 << 19)) >> 20
                     value = min(max(average, 4 * s[i] - 2), 4 * s[i] + 2)
                     if settings.map:
-                        value = MAP_MARKER
+                        value = markers[0] if luma else markers[1]
                 else:
                     good = False
             out.append(value)
@@ -1088,12 +1113,33 @@ def self_test():
             assert ((after == before) | (after == MAP_MARKER)).all() and (after[before % 4 != 0] == MAP_MARKER).all()
         assert ((ctrl & 1) == 1 and ctrl != 1) == (plain_pixels > 0), ctrl
 
+        # release 1.3: the same words with every chroma marker at 514
+        chroma_marked, chroma_pixels = process_line(window, Settings(ctrl | 8, 4, 2), words, [words] * 4,
+                                                    markers=REVISIONS["1.3"].markers)
+        expected = marked.copy()
+        for shift in (10, 30):
+            expected += np.where((marked >> shift) & 0x3FF == MAP_MARKER, CHROMA_MARKER - MAP_MARKER, 0) << shift
+        assert (chroma_marked == expected).all() and chroma_pixels == plain_pixels, ctrl
+        assert chroma_pixels == marker_pixels(chroma_marked, REVISIONS["1.3"].markers), ctrl
+        luma, blue, red = marker_samples(chroma_marked, REVISIONS["1.3"].markers)
+        assert (luma, blue, red) == marker_samples(marked), ctrl
+        assert (blue > 0 and red > 0) == ((ctrl & 5) == 5), ctrl
+
     # near white the clamped output can itself be the marker code, 4 x 254 + 2
     luma = 255 - (np.arange(320) // 20) % 2
     words = luma_words(luma, np.full(160, 255))
     plain, plain_pixels = process_line(window, RESET_SETTINGS, words, [words] * 4)
     marked, marked_pixels = process_line(window, Settings(15, 4, 2), words, [words] * 4)
     assert (plain & 0x3FF == MAP_MARKER).any() and marked_pixels == plain_pixels == marker_pixels(marked) > 0
+
+    # from release 1.3 the chroma marker 514 is a clamped output too, 4 x 128 + 2 or 4 x 129 - 2
+    markers = REVISIONS["1.3"].markers
+    words = luma_words(np.full(320, 90), 128 + (np.arange(160) // 10) % 2)
+    plain, plain_pixels = process_line(window, RESET_SETTINGS, words, [words] * 4, markers=markers)
+    marked, marked_pixels = process_line(window, Settings(15, 4, 2), words, [words] * 4, markers=markers)
+    assert ((plain >> 10) & 0x3FF == CHROMA_MARKER).any() and ((plain >> 30) & 0x3FF == CHROMA_MARKER).any()
+    assert marked_pixels == plain_pixels == marker_pixels(marked, markers) > 0
+    assert not ((marked >> 10) & 0x3FF == MAP_MARKER).any() and not ((marked >> 30) & 0x3FF == MAP_MARKER).any()
 
     # vector and sample-by-sample forms agree on random lines, widths and settings
     random = np.random.default_rng(7)
@@ -1119,8 +1165,9 @@ def self_test():
                             int(random.integers(0, 4)))
         if trial % 3 == 0:
             settings = Settings(settings.ctrl | 8, settings.min_spacing, settings.flatness)
-        vector_words, vector_pixels = process_line(Window(width), settings, centre, neighbours)
-        scalar_words, scalar_pixels = scalar_line(width, settings, centre, neighbours)
+        markers = REVISIONS["1.3" if trial % 6 == 3 else "1.2"].markers
+        vector_words, vector_pixels = process_line(Window(width), settings, centre, neighbours, markers=markers)
+        scalar_words, scalar_pixels = scalar_line(width, settings, centre, neighbours, markers)
         assert [int(w) for w in vector_words] == scalar_words, (trial, width)
         assert vector_pixels == scalar_pixels, (trial, width)
         corrected += scalar_pixels
@@ -1193,6 +1240,11 @@ def self_test():
             assert after == before or after == MAP_MARKER
             assert before % 4 == 0 or after == MAP_MARKER
     assert [(r.sequence, r.corrected) for r in result["reports"]][2] == (3, reports[0][1]) == (3, marker_pixels(marked))
+
+    # release 1.3 reads version 3; the chroma of these frames is flat, so the words are those of release 1.2
+    later = Model(frame_records(0xF), 32, revision="1.3").run()
+    assert later["reads"][:2] == [15, 0x320] and later["reads"][2:] == result["reads"][2:]
+    assert stream_text(later["stream"]) == stream_text(result["stream"])
 
     # a line whose data enable is high at its hsync leading edge is blank
     records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 40))]
