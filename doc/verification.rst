@@ -467,8 +467,10 @@ The cases of release 1.2 on the 1.3 RTL, and those of 1.3 on the 1.2 RTL, fail
 in the same four runs and pass in the other eight, as the list of differences
 predicts.
 
-Not run for release 1.3: the gate simulation, the four-state simulation, the
-random-start runs and the other window widths. The marker is checked on the
+The four-state simulation of the 1.3 RTL passed (``tests/four_state.sh
+--design design-1.3.json``). Not run for release 1.3: the gate simulation,
+since release 1.3 has no layout, the random-start runs and the other window
+widths. The marker is checked on the
 chroma of the appended map frames only, and no frame under the map has a
 reconstructed chroma sample that the clamp would also have left at 514. The
 ``pixel_reset`` map frames reconstruct no Cb sample, so Cb under the map is
