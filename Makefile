@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 # Release: 1.2 (a functional ECO on release 1.1's layout), 1.1 (flow/config.mk with flow/release-1.1.mk) or 1.0
-# (flow/config.mk alone, make ... REV=1.0); each release builds in its own folder
+# (flow/config.mk alone, make ... REV=1.0); each release builds in its own folder. Release 1.3 (a metal-only change
+# on 1.2's spare cells) stops at its mapping onto the spares, so 1.2 stays the default.
 REV ?= 1.2
 RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(REV))
 NUM_CORES ?= 8
@@ -13,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# release 1.2 has RTL of its own (rtl/rev1.2 over rtl/), named in its design file
+# releases 1.2 and 1.3 have RTL of their own (rtl/rev1.2, rtl/rev1.3 over rtl/), named in their design files
 DESIGN = $(if $(filter 1.0 1.1,$(REV)),design.json,design-$(REV).json)
 
 WORK = $(CURDIR)/build/flow/$(RUN)
@@ -26,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
 	BDE_DESIGN=$(CURDIR)/$(DESIGN)
 
-.PHONY: functional all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
+.PHONY: functional metal metal-change metal-trial metal-trial-route all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
 all: place
 
@@ -69,7 +70,58 @@ FUNCTIONAL_HOLD_TARGET = 0.05
 FUNCTIONAL_INPUTS = $(RESULTS)/1_2_yosys.v $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 	$(FUNCTIONAL_BASE)/scan_chains.txt scripts/eco_patch.py eco/functional.tcl eco/common.tcl eco/spares.tcl eco/round.tcl \
 	eco/timing.tcl eco/extract.tcl flow/global_route.tcl flow/tie_padding.tcl flow/final_fill.tcl
-ifeq ($(REV),1.2)
+# the reference netlist flattened for the ECO scripts, names joined with '/' as in the database
+FLAT_JSON = yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib; \
+	read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
+	write_json $(1)"
+
+# Release 1.3 is a metal-only change on release 1.2's spare cells. scripts/eco_patch.py derives the change against
+# base 1.2's database, and scripts/spare_map.py maps it onto free spares within reach, estimating every changed net
+# at the slow corner before routing. The mapping stops when the spares cannot carry the change, which they cannot in
+# base 1.2 (runs/release_1.3.rst), so the stage ends there and release 1.3 has no layout.
+METAL_FROM = 1.2
+METAL_BASE = $(CURDIR)/build/flow/base-$(METAL_FROM)/results/sky130hd/bde/base
+METAL = $(WORK)/metal
+METAL_TRIAL = $(WORK)/metal_trial
+METAL_MAP = openroad -python -no_splash -exit scripts/spare_map.py --odb $(METAL_BASE)/6_final.odb \
+	--change $(METAL)/change.json --json $(METAL)/new.json --lib $(FUNCTIONAL_LIB)
+
+metal-change: synth
+	mkdir -p $(METAL)
+	$(call FLAT_JSON,$(METAL)/new.json)
+	openroad -python -no_splash -exit scripts/eco_patch.py --odb $(METAL_BASE)/6_final.odb --json $(METAL)/new.json \
+		--lib $(FUNCTIONAL_LIB) --prefix eco13_ --metal-json $(METAL)/change.json --report $(METAL)/change.txt
+
+# the changed nets routed on met1 to met3 with every other net held, and spliced into the patched DEF
+METAL_ROUTE = METAL_PATCHED_ODB=$(1)/mapped.odb METAL_NETS=$(1)/nets.txt METAL_OUT=$(1)/route \
+	METAL_BASE_DEF=$(METAL_BASE)/6_final.def METAL_KIT=$(KIT) METAL_THREADS=$(NUM_CORES) \
+	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(1)/route/metal_route.log -exit eco/metal_route.tcl > /dev/null
+
+metal: metal-change
+	$(METAL_MAP) --out-odb $(METAL)/mapped.odb --out-nets $(METAL)/nets.txt --report $(METAL)/map.txt
+	mkdir -p $(METAL)/route
+	$(call METAL_ROUTE,$(METAL))
+
+# Not a release: the mapping with the slew limit lifted, to time a mapping that the estimates reject with the
+# flow's own placement estimate. Its mapping check is seen failing once with --fault polarity.
+metal-trial: metal-change
+	mkdir -p $(METAL_TRIAL)
+	$(METAL_MAP) --reach 250 --max-slew 10 --out-odb $(METAL_TRIAL)/mapped.odb --out-nets $(METAL_TRIAL)/nets.txt \
+		--report $(METAL_TRIAL)/map.txt
+	METAL_ODB=$(METAL_TRIAL)/mapped.odb METAL_NETS=$(METAL_TRIAL)/nets.txt METAL_REPORT=$(METAL_TRIAL)/estimate.txt \
+		METAL_LIBS="$(SLOW_LIBS)" CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(METAL_TRIAL)/estimate.log -exit eco/metal_estimate.tcl > /dev/null
+	cat $(METAL_TRIAL)/estimate.txt
+
+metal-trial-route:
+	mkdir -p $(METAL_TRIAL)/route
+	$(call METAL_ROUTE,$(METAL_TRIAL))
+
+ifeq ($(REV),1.3)
+finish: synth
+	$(MAKE) --no-print-directory finish REV=$(METAL_FROM)
+	$(MAKE) --no-print-directory metal
+else ifeq ($(REV),1.2)
 # The stage runs again only when the content of one of its inputs changed.
 finish: synth
 	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
@@ -84,9 +136,7 @@ finish: synth
 
 functional:
 	mkdir -p $(FUNCTIONAL)
-	yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib; \
-		read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
-		write_json $(FUNCTIONAL)/new.json"
+	$(call FLAT_JSON,$(FUNCTIONAL)/new.json)
 	openroad -python -no_splash -exit scripts/eco_patch.py --odb $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 		--json $(FUNCTIONAL)/new.json --lib $(FUNCTIONAL_LIB) --prefix eco12_ --out-tcl $(FUNCTIONAL)/patch.tcl \
 		--out-cells $(FUNCTIONAL)/patch_cells.txt --report $(FUNCTIONAL)/patch.txt
@@ -277,12 +327,12 @@ early:
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 # The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
-# CI runs the latest release's bench, coverage and mutants (1.2, on its own RTL and cases) and the flow of the latest
-# release that runs the flow (1.1; release 1.2 is a functional ECO on 1.1's layout).
+# CI runs the bench, coverage and mutants of the latest release (1.2) and of the 1.3 RTL, each on its own RTL and
+# cases, and the flow of the latest release that runs the flow (1.1; release 1.2 is a functional ECO on 1.1's layout).
 CI_SIGNOFF_JOBS ?= 4
 CI_REV ?= 1.1
-CI_BENCH_REV ?= 1.2
-CI_BENCH_DESIGN = $(if $(filter 1.0 1.1,$(CI_BENCH_REV)),design.json,design-$(CI_BENCH_REV).json)
+# releases with a design file of their own
+CI_BENCH_REVS ?= 1.2 1.3
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
@@ -301,11 +351,15 @@ ci:
 	exit $$status
 
 ci-signoff:
-	signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_BENCH_REV) -D design=$(CI_BENCH_DESIGN) \
-		--out build/signoff/ci --only lock,design,bench,coverage,mutants
+	status=0; for rev in $(CI_BENCH_REVS); do \
+		signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$$rev -D design=design-$$rev.json \
+			--out build/signoff/ci-$$rev --only lock,design,bench,coverage,mutants || status=1; \
+	done; exit $$status
 
 four-state:
-	tests/four_state.sh --design $(CI_BENCH_DESIGN) --out build/verif/four_state_$(CI_BENCH_REV)
+	status=0; for rev in $(CI_BENCH_REVS); do \
+		tests/four_state.sh --design design-$$rev.json --out build/verif/four_state_$$rev || status=1; \
+	done; exit $$status
 
 # synthesis at each accepted window width, from copies of rtl/ under build/
 WIDTHS = 24 32 40 48

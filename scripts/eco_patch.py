@@ -14,6 +14,11 @@ changed endpoints leave without loads are removed. New cells start at the mean p
 
 The sign-off's equiv check proves the patched netlist equal to the new one; the simulation here only finds the
 cut points, with 65,536 random patterns in blocks of different bias.
+
+For a metal-only change, --metal-json writes the change instead of a patch: each changed endpoint either takes a
+database net that already carries its new value, or keeps its present net behind one gate on a select net of the
+database, found in the endpoint's fan-in (scripts/spare_map.py maps these gates onto spare cells). The database's free
+spare flops (--spare-prefix) are left out of the register matching.
 """
 import argparse
 import fnmatch
@@ -380,34 +385,9 @@ def changed_endpoints(old, new, match, new_state, inserted):
     return changed
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--json", required=True)
-    parser.add_argument("--lib", required=True)
-    parser.add_argument("--prefix", default="eco12_")
-    parser.add_argument("--out-tcl", required=True, help="the patch as Tcl commands")
-    parser.add_argument("--out-cells", required=True, help="names of the cells that the patch adds")
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="output ports that scan drives")
-    parser.add_argument("--analyse-only", action="store_true")
-    parser.add_argument("--leave-out", nargs="*", default=[],
-                        help="changed endpoints (CELL/PIN) to leave unpatched, to see the final check fail")
-    args = parser.parse_args()
-
-    library = read_liberty(args.lib)
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
-    block = db.getChip().getBlock()
-    old = read_database(block, library)
-    new = read_new(args.json, library)
-    report = open(args.report, "w")
-
-    def say(line):
-        print(f"eco_patch: {line}")
-        report.write(line + "\n")
-
-    # registers by name; a register that Yosys named by number matches by the name of its output net
+def match_registers(old, new, spare_prefix):
+    """Registers by name; a register that Yosys named by number matches by the name of its output net. The database's
+    free spare flops have no counterpart."""
     old_state = {name for name in old.cells if old.kind(name) in ("register", "latch")}
     new_state = {name for name in new.cells if new.kind(name) in ("register", "latch")}
     match = {name: name for name in new_state if name in old_state}
@@ -422,7 +402,44 @@ def main():
             if label and new.driver.get(net) == (name, pin) and label in old_by_output:
                 match[name] = old_by_output[label]
     added = sorted(new_state - set(match))
-    removed = sorted(old_state - set(match.values()))
+    removed = sorted(name for name in old_state - set(match.values()) if not name.startswith(spare_prefix))
+    return match, added, removed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--lib", required=True)
+    parser.add_argument("--prefix", default="eco12_")
+    parser.add_argument("--out-tcl", help="the patch as Tcl commands")
+    parser.add_argument("--out-cells", help="names of the cells that the patch adds")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="output ports that scan drives")
+    parser.add_argument("--analyse-only", action="store_true")
+    parser.add_argument("--metal-json", help="write the change as reconnections and select gates for the spare-cell "
+                        "mapping (scripts/spare_map.py) instead of a patch")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare cells of the database, left out of the matching")
+    parser.add_argument("--leave-out", nargs="*", default=[],
+                        help="changed endpoints (CELL/PIN) to leave unpatched, to see the final check fail")
+    args = parser.parse_args()
+    if not (args.analyse_only or args.metal_json) and not (args.out_tcl and args.out_cells):
+        parser.error("--out-tcl and --out-cells are needed unless --analyse-only or --metal-json is given")
+
+    library = read_liberty(args.lib)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    old = read_database(block, library)
+    new = read_new(args.json, library)
+    report = open(args.report, "w")
+
+    def say(line):
+        print(f"eco_patch: {line}")
+        report.write(line + "\n")
+
+    match, added, removed = match_registers(old, new, args.spare_prefix)
+    new_state = {name for name in new.cells if new.kind(name) in ("register", "latch")}
     say(f"registers: {len(match)} matched, {len(added)} only in the new netlist, {len(removed)} only in the database")
     if removed:
         fail(f"registers the new netlist lacks: {removed[:5]}")
@@ -441,6 +458,9 @@ def main():
     for name, pin, old_name in changed:
         say(f"  {name}/{pin}" + ("" if old_name else " (new register)"))
     if args.analyse_only:
+        return
+    if args.metal_json:
+        metal_patch(args, old, new, added, changed, by_value, say)
         return
 
     tcl, cells = apply_patch(args, block, old, new, match, added, changed, by_value, say)
@@ -489,6 +509,155 @@ def clock_root(netlist, net):
             return name
         net = pins[lib["inputs"][0]]
     return None
+
+
+def cone(new, bit, depth):
+    """Nets of the new netlist within depth cells ahead of bit."""
+    nets = []
+    frontier = [bit]
+    seen = {bit}
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            driver = new.driver.get(net)
+            if driver is None or driver[0] in ("port", "const") or new.kind(driver[0]) != "logic":
+                continue
+            cell_type, pins = new.cells[driver[0]]
+            for input_pin in new.library[cell_type]["inputs"]:
+                other = pins[input_pin]
+                if other not in seen:
+                    seen.add(other)
+                    nets.append(other)
+                    following.append(other)
+        frontier = following
+    return nets
+
+
+def rectify(old, new, by_value, added, bit, old_net_name):
+    """A select net of the new netlist under which the new value is a constant and outside which it is the old one."""
+    new_words = new.value.get(bit, ZERO)
+    old_words = old.value.get(old_net_name, ZERO)
+    difference = new_words ^ old_words
+
+    def judge(select):
+        if (difference & ~select).any():
+            return None
+        if not (new_words & select).any():
+            return 0
+        if not (~new_words & select).any():
+            return 1
+        return None
+
+    # Candidates cost nothing where the database has the net or a new register drives it, one inverter where the
+    # database has its complement, and a copied cone otherwise.
+    def cost(candidate, polarity):
+        words = new.value.get(candidate, ZERO)
+        driver = new.driver.get(candidate)
+        if signature(words) in by_value or driver and driver[0] in added:
+            return 0 if polarity else 1
+        if signature(~words) in by_value:
+            return 1 if polarity else 0
+        return 10
+
+    singles = []
+    terms = []
+    for candidate in cone(new, bit, 8):
+        words = new.value.get(candidate, ZERO)
+        for polarity in (True, False):
+            select = words if polarity else ~words
+            value = judge(select)
+            if value is not None:
+                singles.append((cost(candidate, polarity), ((candidate, polarity),), value))
+            if not (difference & ~select).any():
+                terms.append((cost(candidate, polarity), (candidate, polarity), select))
+    if singles and min(singles)[0] == 0:
+        return min(singles, key=lambda item: item[0])[1:]
+    # the select as the AND of two nets, each of which covers every changed value
+    pairs = list(singles)
+    terms.sort(key=lambda item: item[0])
+    for first in range(len(terms)):
+        for second in range(first + 1, len(terms)):
+            total = 1 + terms[first][0] + terms[second][0]
+            if pairs and total >= min(item[0] for item in pairs):
+                continue
+            value = judge(terms[first][2] & terms[second][2])
+            if value is not None:
+                pairs.append((total, (terms[first][1], terms[second][1]), value))
+    if pairs:
+        return min(pairs, key=lambda item: item[0])[1:]
+    return None
+
+
+def database_select(old, new_words, data, depth=4):
+    """A net of the database, in the fan-in of the endpoint's present net, under which the new value is a constant
+    and outside which it is the present one: (net, constant) or None."""
+    old_words = old.value.get(data, ZERO)
+    difference = new_words ^ old_words
+    frontier, seen = [data], {data}
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            driver = old.driver.get(net)
+            if driver is None or driver[0] in ("port", "const") or old.kind(driver[0]) != "logic":
+                continue
+            cell_type, pins = old.cells[driver[0]]
+            for input_pin in old.library[cell_type]["inputs"]:
+                other = pins[input_pin]
+                if other is not None and other not in seen:
+                    seen.add(other)
+                    following.append(other)
+        for net in sorted(following):
+            select = old.value.get(net, ZERO)
+            if (difference & ~select).any() or not difference.any():
+                continue
+            if not (new_words & select).any():
+                return net, 0
+            if not (~new_words & select).any():
+                return net, 1
+        frontier = following
+    return None
+
+
+def metal_patch(args, old, new, added, changed, by_value, say):
+    """The change as existing nets only: an endpoint either takes a database net that already carries its new value,
+    or keeps its net behind one gate on an existing select net, to be built from spare cells."""
+    if added:
+        fail(f"new registers need base layers: {added[:5]}")
+
+    def nearest(candidates, inst):
+        here = location(inst)
+
+        def distance(name):
+            driver = old.driver.get(name)
+            if driver and driver[0] in old.inst_of:
+                there = location(old.inst_of[driver[0]])
+                return abs(there[0] - here[0]) + abs(there[1] - here[1])
+            return 0
+        return min(sorted(candidates), key=distance)
+
+    entries = []
+    for name, pin, old_name in changed:
+        if old_name in (None, "port"):
+            fail(f"{name}/{pin} is no register input of the database")
+        inst = old.inst_of[old_name]
+        data = plain(inst.findITerm(pin).getNet().getName())
+        bit = new.cells[name][1][pin]
+        key = signature(new.value.get(bit, ZERO))
+        if key in by_value:
+            net = nearest(by_value[key], inst)
+            entries.append({"endpoint": f"{old_name}/{pin}", "form": "net", "net": net, "before": data})
+            say(f"  {old_name}/{pin}: {data} -> {net} (an existing net)")
+            continue
+        found = database_select(old, new.value.get(bit, ZERO), data)
+        if found is None:
+            fail(f"{old_name}/{pin} needs more than one gate on one existing select net")
+        select, value = found
+        entries.append({"endpoint": f"{old_name}/{pin}", "form": "gate", "data": data, "select": select,
+                        "value": found[1]})
+        say(f"  {old_name}/{pin}: {'OR' if found[1] else 'AND NOT'} {select} behind {data}")
+    with open(args.metal_json, "w") as output:
+        json.dump(entries, output, indent=1)
+        output.write("\n")
 
 
 def apply_patch(args, block, old, new, match, added, changed, by_value, say):
@@ -623,81 +792,6 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
                 connect(inst.findITerm(pin), realize(pins[pin], near, name))
         return new_registers[name]
 
-    def cone(bit, depth):
-        """Nets of the new netlist within depth cells ahead of bit."""
-        nets = []
-        frontier = [bit]
-        seen = {bit}
-        for _ in range(depth):
-            following = []
-            for net in frontier:
-                driver = new.driver.get(net)
-                if driver is None or driver[0] in ("port", "const") or new.kind(driver[0]) != "logic":
-                    continue
-                cell_type, pins = new.cells[driver[0]]
-                for input_pin in new.library[cell_type]["inputs"]:
-                    other = pins[input_pin]
-                    if other not in seen:
-                        seen.add(other)
-                        nets.append(other)
-                        following.append(other)
-            frontier = following
-        return nets
-
-    def rectify(bit, old_net_name):
-        """A select net of the new netlist under which the new value is a constant and outside which it is the old one."""
-        new_words = new.value.get(bit, ZERO)
-        old_words = old.value.get(old_net_name, ZERO)
-        difference = new_words ^ old_words
-
-        def judge(select):
-            if (difference & ~select).any():
-                return None
-            if not (new_words & select).any():
-                return 0
-            if not (~new_words & select).any():
-                return 1
-            return None
-
-        # Candidates cost nothing where the database has the net or a new register drives it, one inverter where the
-        # database has its complement, and a copied cone otherwise.
-        def cost(candidate, polarity):
-            words = new.value.get(candidate, ZERO)
-            driver = new.driver.get(candidate)
-            if signature(words) in by_value or driver and driver[0] in added:
-                return 0 if polarity else 1
-            if signature(~words) in by_value:
-                return 1 if polarity else 0
-            return 10
-
-        singles = []
-        terms = []
-        for candidate in cone(bit, 8):
-            words = new.value.get(candidate, ZERO)
-            for polarity in (True, False):
-                select = words if polarity else ~words
-                value = judge(select)
-                if value is not None:
-                    singles.append((cost(candidate, polarity), ((candidate, polarity),), value))
-                if not (difference & ~select).any():
-                    terms.append((cost(candidate, polarity), (candidate, polarity), select))
-        if singles and min(singles)[0] == 0:
-            return min(singles, key=lambda item: item[0])[1:]
-        # the select as the AND of two nets, each of which covers every changed value
-        pairs = list(singles)
-        terms.sort(key=lambda item: item[0])
-        for first in range(len(terms)):
-            for second in range(first + 1, len(terms)):
-                total = 1 + terms[first][0] + terms[second][0]
-                if pairs and total >= min(item[0] for item in pairs):
-                    continue
-                value = judge(terms[first][2] & terms[second][2])
-                if value is not None:
-                    pairs.append((total, (terms[first][1], terms[second][1]), value))
-        if pairs:
-            return min(pairs, key=lambda item: item[0])[1:]
-        return None
-
     selects = {}
 
     def select_net(terms, near, unit):
@@ -739,7 +833,7 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
         inst = old.inst_of[old_name]
         iterm = inst.findITerm(pin)
         bit = new.cells[name][1][pin]
-        found = rectify(bit, plain(iterm.getNet().getName()))
+        found = rectify(old, new, by_value, added, bit, plain(iterm.getNet().getName()))
         if found:
             terms, value = found
             select = select_net(terms, location(inst), old_name)
