@@ -6,8 +6,11 @@ through it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test`` argument. Rows R-1 and R-2 come from a
 second review of the plan, rows P-1 to P-5 from the review of the plan of
-release 1.1 (power and area recovery), and rows M-1 to M-5 from the review of
-the plan of release 1.2 (the correction map as a functional ECO).
+release 1.1 (power and area recovery), rows M-1 to M-5 from the review of
+the plan of release 1.2 (the correction map as a functional ECO), and rows N-1
+to N-5 from the review of the plan of release 1.3 (the chroma marker as a
+metal-only change on the spare cells). Release 1.3 stopped at the mapping onto
+the spares, so N-2 to N-5 are covered by runs on test inputs only.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +287,61 @@ the plan of release 1.2 (the correction map as a functional ECO).
      - ``settings``: a frame of 255 everywhere under MAP, and bands of 254
        and 255 with and without MAP (473 samples leave at 1018 without MAP),
        each count compared with the frame without MAP.
+   * - N-1
+     - A spare group lies up to 150 um from a logic cell, and its cells are
+       single-strength, so the spares nearest a sample may be too few or too
+       far for the wires that the change adds, and a NAND2 or AOI21 at the end
+       of a long net breaks the transition limit.
+     - serious
+     - Each bit ends in a mux2_1 or in an inverter after a NAND2 or AOI21.
+       ``scripts/spare_map.py`` counts the free spares of each kind within
+       reach of each sample, estimates every new or extended net at the slow
+       corner before routing, and stops when either falls short.
+     - ``make metal REV=1.3``: the mapping stops, since the Cr sample has one
+       group within 150 um and no choice within 250 um keeps the estimates
+       within the limit (runs/release_1.3.rst). The mapping's own check is
+       seen failing on a mapping with one select of the wrong polarity.
+   * - N-2
+     - The incremental router re-lays neighbours and clock trunks, cannot
+       lower the top layer of a routed database, and cannot connect a
+       ``dont_touch`` spare, so the upper masks would change.
+     - serious
+     - ``dont_touch`` is cleared on the spares and tie nets used and set again
+       after. ``eco/metal_route.tcl`` routes the changed nets in a scratch
+       session from the DEF with every other net held as special wiring and
+       met3 as the top layer, and ``scripts/def_splice.py`` splices their
+       wiring into the patched DEF, failing on any other difference from the
+       base and on wiring above met3.
+     - A test edit of one spare inverter and buffer on base 1.2: every other
+       net and via3 to met5 unchanged, GDS streamed without warnings; the
+       splice seen failing on a met4 segment, a via3 and an edited other
+       net. Rerouting a whole tie net moves the access vias of pins that keep
+       it, which changed li1 at one pin (open). The trial mapping of 1.3,
+       with the slew limit lifted, routed its 46 nets on met1 to met3 with one
+       spacing violation left, so the stage stopped before the splice. Not
+       run on a release.
+   * - N-3
+     - An aim of at most 1.2's wire length plus a few hundred um cannot hold
+       a change whose new nets reach groups over 100 um away.
+     - moderate
+     - The wire-length aim of 1.3 is 1,353,600 um, 0.5% over 1.2's.
+     - ``flow/aims-1.3.toml``; not judged, since release 1.3 has no layout.
+   * - N-4
+     - The aims script judges only figures of the sign-off report, and the
+       masks that a metal-only change keeps are none of them.
+     - moderate
+     - ``scripts/mask_diff.py`` compares two GDS files layer by layer and
+       fails on any change below mcon or above met3, and on any moved,
+       added or removed cell.
+     - Test inputs made from base 1.2's GDS: itself (pass), one cell moved,
+       an added met4 and an added li1 shape (each fails), an added met2 shape
+       (pass); base 1.2 against ECO 1.2 (pass). Not run on a release.
+   * - N-5
+     - The ECO revision's frozen check starts from its own base, so on its
+       own it cannot show that ECO 1.3 is metal-only against ECO 1.2.
+     - moderate
+     - ``bde_eco-1.3`` is to be frozen against base 1.3's DEF with
+       ``base_layers`` and the four upper layers; base 1.2 equals ECO 1.2 byte
+       for byte, so with ``bde-1.3``'s check the chain holds.
+     - Not run: release 1.3 has no layout. Base 1.2 and ECO 1.2 carry the
+       same database (sha1 600744f3...) in the 1.2 build.

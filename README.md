@@ -7,7 +7,9 @@ flat bands with single-LSB steps, each banded sample is replaced by a five-line
 box average clamped to within half an input LSB; every other sample leaves as
 its value times four. From release 1.2 a correction map (`CTRL[3]`) shows where
 the block acts: with it set, every reconstructed sample leaves as the marker
-code 1018. The block holds four line delays in eight
+code 1018. Release 1.3 gives chroma its own marker, 514, in the RTL, model and
+cases, but has no layout: its metal-only change could not be mapped onto the
+spare cells (below). The block holds four line delays in eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, never stalls, and has a fixed
 latency of two lines plus 27 clocks. It is built in sky130hd in two revisions
 from one routed layout: the base at 77 MHz and the ECO revision at 80 MHz.
@@ -26,6 +28,21 @@ wide so that it shows at this scale. Release 1.1's layout is in
 runs/base-1.1_layout.png and release 1.0's in runs/base_layout.png.
 
 ## Status
+
+**Release 1.3** (RTL, model and cases; no layout). With the map applied, a
+reconstructed chroma sample leaves as 514 in place of 1018 and `PARAM` reads
+W | 0x300. The 1.3 RTL passes the bench (12 of 12), coverage (lines 559 of 559,
+branches 168 of 170), mutants (29 of 30, 19 of 20) and the four-state
+simulation, and CI runs them. The layout was to be a metal-only change on
+release 1.2's spare cells. `make metal REV=1.3` derives the change against
+base 1.2 (12 sample bits and one `PARAM` bit) and stops at the mapping onto the
+spares: the Cr sample has one spare group within 150 um for six bits, and with
+the reach widened to 250 um no choice keeps every new net within the 0.5 ns
+transition limit at the slow corner by the mapping's estimate. A trial with the
+limit lifted broke it on 7 of its 46 nets with the flow's own placement
+estimate, up to 0.83 ns (runs/release_1.3.rst). So release 1.3 is blocked at
+the mapping, and release 1.2 stays the latest signed-off release and the
+default of `make`.
 
 **Release 1.2**, figures from commit dd0644d. Release 1.2 adds the correction map (`CTRL[3]` MAP)
 and version 2 in `PARAM`, made as a functional ECO on release 1.1's routed base
@@ -140,6 +157,12 @@ byte. The 1.2 bench reads its own cases, `tests/cases-1.2`, written by the 1.2
 model from the same stimuli with the map frames appended; `tests/cases` stays
 as locked and serves 1.0 and 1.1.
 
+Release 1.3 changes two files, `bde_pkg.sv` (version 3, a marker for each
+component) and `bde_recon_sample.sv`, which stand in `rtl/rev1.3/` over those
+of `rtl/rev1.2/` and `rtl/`, listed by `design-1.3.json`. Its bench reads
+`tests/cases-1.3`, written by the 1.3 model from the 1.2 stimuli; the
+verification notes list every difference from the 1.2 cases.
+
 The base of release 1.2 is a functional ECO on release 1.1's routed base, not a
 new run of the flow (`make finish REV=1.2`, build/flow/base-1.2):
 
@@ -173,17 +196,45 @@ is the base's (runs/release_1.2.rst). The repair branch has run on a copy at
 8.5 ns (runs/eco_trial.rst), and its hold repair in the functional ECO of 1.2. The sign-off's `frozen` check of an ECO revision
 starts from its base's DEF, and that of base 1.2 from base 1.1's DEF.
 
+Release 1.3 was to be a metal-only change on base 1.2 (`make metal REV=1.3`,
+build/flow/base-1.3): base 1.2's cells, fill included, keep their masters and
+places, and the change's wires lie on met3 and below.
+
+1. The 1.3 RTL is synthesized with release 1.1's script.
+2. `scripts/eco_patch.py --metal-json` finds the changed endpoints against base
+   1.2's database and writes each as a reconnection to an existing net or as
+   an AND NOT of an existing select behind the present data.
+3. `scripts/spare_map.py` maps those gates onto free spares within reach: a
+   mux2_1, or a nand2_1 or a21oi_1 into an inverter, fed by one inverted
+   select a sample made from the select's inputs. It counts the free spares of
+   each kind within reach of each sample, estimates every new or extended net
+   at the slow corner, stops when either falls short, and simulates the mapped
+   database against the new netlist.
+4. `eco/metal_route.tcl` routes the changed nets in a scratch session from the
+   patched DEF, every other net held as special wiring and met3 the top layer,
+   and `scripts/def_splice.py` splices their wiring into the patched DEF,
+   failing on any other difference from the base; the final session writes the
+   database and streams the GDS.
+5. `scripts/mask_diff.py` compares two GDS files layer by layer and fails on
+   any change below mcon or above met3.
+
+On base 1.2 the stage stops at step 3 (runs/release_1.3.rst). Steps 4 and 5
+have run on test inputs only: step 4 on one spare inverter and buffer joined
+on base 1.2, and on the 1.3 trial mapping with the slew limit lifted, which it
+routed with one spacing violation left; step 5 on copies of base 1.2's GDS with
+one cell moved and with single shapes added.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of releases 1.0 and 1.1, one module per file; `bde_pkg.sv` holds W and the derived constants; `rtl/rev1.2/` holds the six files that release 1.2 changes |
+| `rtl/` | SystemVerilog RTL of releases 1.0 and 1.1, one module per file; `bde_pkg.sv` holds W and the derived constants; `rtl/rev1.2/` holds the six files that release 1.2 changes, `rtl/rev1.3/` the two that release 1.3 changes |
 | `tb/` | self-checking testbench (`bde_tb`) and a quiet simulation model of the SRAM macro |
 | `model/` | bit-exact reference model in Python, by release |
-| `tests/` | case generator (`gen_cases.py`), generated cases of 1.0 and 1.1 in `tests/cases/` and of 1.2 in `tests/cases-1.2/`, bench runner, four-state and scan shift simulations |
+| `tests/` | case generator (`gen_cases.py`), generated cases of 1.0 and 1.1 in `tests/cases/`, of 1.2 in `tests/cases-1.2/` and of 1.3 in `tests/cases-1.3/`, bench runner, four-state and scan shift simulations |
 | `flow/` | ORFS settings (release 1.0 in `config.mk`, 1.1 in `release-1.1.mk`, 1.2 in `release-1.2.mk`), the releases' aims, constraints by mode, floorplan, pins, power grid, scan, clock tree and hook scripts |
-| `eco/` | the functional ECO stage of 1.2 and its spare cells, the timing round, per-corner timing and extraction, shared procedures, make rules |
-| `scripts/` | floorplan generation, floorplan and scan check, clock skew, functional ECO patch, ECO touched share and frozen parts, weak drivers, repair buffer count, release aims, stage power estimate, hand-off views, pictures, timing triage |
+| `eco/` | the functional ECO stage of 1.2 and its spare cells, the metal-only routing of 1.3 and its estimate, the timing round, per-corner timing and extraction, shared procedures, make rules |
+| `scripts/` | floorplan generation, floorplan and scan check, clock skew, functional ECO patch, spare-cell mapping, DEF splice, mask comparison, ECO touched share and frozen parts, weak drivers, repair buffer count, release aims, stage power estimate, hand-off views, pictures, timing triage |
 | `signoff/` | sign-off configurations of both revisions (variants by release) with each release's own settings, their shared settings, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification |
 | `runs/` | run table, sign-off figures (`signoff.csv`) and a record of each run that decided something |
@@ -203,9 +254,9 @@ The test command, which CI runs from a clean clone:
     make ci
 
 It runs `signoff run signoff/bde.toml --only lock,design,bench,coverage,mutants`
-on release 1.2's RTL and cases and the four-state simulation of the 1.2 RTL
-beside release 1.1's flow through detailed placement (release 1.2 has no flow
-of its own), then the flow's checks in every mode, the floorplan and scan check
+on the RTL and cases of releases 1.2 and 1.3 and the four-state simulation of
+both beside release 1.1's flow through detailed placement (releases 1.2 and 1.3
+have no flow of its own), then the flow's checks in every mode, the floorplan and scan check
 and the early sign-off on the legal placement side by side (runs/ci.rst).
 
 The whole sign-off of release 1.2, from a clean checkout:
@@ -233,7 +284,11 @@ hand-off views under `build/views/REV/base` and `build/views/REV/eco` (GDS,
 abstract LEF, netlist, SDC of each mode, SPEF and Liberty of each corner, one
 corner a session); `make eco`; `make skew`; `make eco-headroom`;
 `make layout-picture`; `make synth`, `floorplan`, `place`, `cts`, `route`,
-`finish`, `report-place`, `picture`, `early`, `widths`.
+`finish`, `report-place`, `picture`, `early`, `widths`. For release 1.3,
+`make metal REV=1.3` runs the metal-only stage up to the mapping (where it
+stops), `make metal-trial REV=1.3` maps with the slew limit lifted and times
+that mapping with the flow's placement estimate, and `make metal-trial-route
+REV=1.3 NUM_CORES=4` routes the trial; neither trial is a release.
 `scripts/stage_power.tcl` estimates a stage database's power on the workload.
 `tests/run_bench.sh` runs the bench outside sign-off (`--width 24` or
 `--width 48` for the short benches at the other widths, `--random-start` from
@@ -248,6 +303,24 @@ base standard-cell power (25.11 mW against 25.0; the best layout, 24.85 mW with
 area of both 1.1 revisions (274,242 um2 against 265,000 and 267,000; the
 0.5 ns transition limit with the repair's 30% margin binds it). Release 1.2
 has no open aim.
+
+Release 1.3 is blocked at the mapping onto the spare cells: the spares within
+reach of the chroma sample registers cannot carry the change within the
+transition limit (runs/release_1.3.rst). It would take spare groups within
+about 100 um of those registers, or a base-layer change as in release 1.2.
+Its aims (`flow/aims-1.3.toml`) are not judged, and `bde-1.3` and `bde_eco-1.3`
+have no sign-off. Also open for a metal-only change:
+
+- The ECO revision's `frozen` settings for 1.3 (base 1.3's DEF with
+  `base_layers` and the upper layers) are not written, since there is no base
+  1.3.
+- `eco/metal_route.tcl` reroutes a changed net whole, so the tie net of a used
+  group moves the access vias of the spare pins that keep it; on the test edit
+  that changed li1 at one pin (a 5 nm sliver), which the mask comparison would
+  fail. Cutting only the branches to the moved pins is not written.
+- The project's scan, floorplan, touched and unchanged-parts scripts fail where
+  a `spare_` cell shares a net with another cell, so they cannot yet tell used
+  from free spares.
 
 Known weaknesses:
 
