@@ -100,3 +100,21 @@ a clean clone of commit 849d596 with an empty HOME, beside the release 1.2 rebui
     make ci: PASS
     4 passed, 0 failed
     real    8m45.743s
+
+Release 1.3 in CI
+-----------------
+
+From commit 1bb9dcd the sign-off groups of CI run for each release with a design file of its own
+(``CI_BENCH_REVS = 1.2 1.3``): the variants ``bde-1.2`` and ``bde-1.3`` one after the other, each with lock, design,
+bench, coverage and mutants on its RTL and cases, and the four-state simulation of both RTLs. The flow part is
+unchanged (release 1.1 through detailed placement). ``.ci/run`` from a clean clone of commit 1bb9dcd with an empty
+HOME::
+
+    SIGNOFF PARTIAL bde-1.1 (not signed off): 5 passed; not run: design, bench, ...
+    FOUR-STATE PASS
+    FOUR-STATE PASS
+    SIGNOFF PARTIAL bde-1.2 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    SIGNOFF PARTIAL bde-1.3 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    make ci: PASS
+    4 passed, 0 failed
+    real    7m47.220s
