@@ -41,3 +41,4 @@ release_base-1.2,sign-off,12.987,3.316,0.000,0.068,0,0,279342,dd0644d,make signo
 release_eco-1.2,sign-off,12.5,2.829,0.000,0.068,0,0,279342,dd0644d,same run: ECO round 1 at 12.5 ns changed nothing (0 of 30353 touched); 26.10 mW standard cells; 8.76 mW clock
 metal-1.3,spare mapping,12.987,,,,,,,1bb9dcd,make metal REV=1.3 on base 1.2: 13 changed endpoints (12 chroma bits behind an AND NOT of the select; PARAM bit 8 back to its 1.1 net); stopped: the Cr sample has 1 spare group within 150 um (3 slots for 6 bits and the inverted select); with 250 um none of 612 choices keeps every estimate within 0.45 ns at ss
 metal_trial-1.3,trial route,12.987,,,,0,1,,1bb9dcd,not a release: mapping with the slew limit lifted (22 spare cells in 6 groups; 46 nets); placement estimate at ss 7 of 46 nets over 0.5 ns (worst 0.828); scratch route on met1-met3 5459 um with 1 met1 spacing violation left after 64 iterations (4 threads; 8 min 34 s)
+rebuild_1.2,sign-off,12.987,3.316,0.000,0.068,0,0,279342,1bb9dcd,make signoff REV=1.2 from a fresh clone after the 1.3 work (69 min on 7 threads): 6_final.odb/.v/.def byte for byte release 1.2's; SIGNOFF PASS bde-1.2 (31) and bde_eco-1.2 (31) with record; release aims PASS

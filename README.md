@@ -58,6 +58,12 @@ and `release aims: PASS` (runs/release_1.2.rst). The change with its repair
 touches 122 of base 1.1's 29,682 standard cells (0.411%) and the 549 spare
 cells come on top (1.850%).
 
+Release 1.2 stays buildable from the same tree after the 1.3 work: a clean
+run of `make signoff REV=1.2` from a fresh clone of commit 1bb9dcd gave base
+1.2's database byte for byte and signed both 1.2 variants off again,
+`SIGNOFF PASS bde-1.2: 31 passed` and `SIGNOFF PASS bde_eco-1.2: 31 passed`,
+with every own check and the aims (runs/rebuild_1.2.rst).
+
 Release 1.1 stays buildable from the same tree (`make signoff REV=1.1`).
 After the switch to 1.2, a clean run of that target from a fresh clone of
 commit f1f8072 gave release 1.1's database byte for byte and signed it off
