@@ -126,7 +126,11 @@ splice was seen failing on a met4 segment, a via3, a missing net, an edited othe
 and a listed net whose base wiring uses met4. One finding stays open: the tie net was rerouted whole, and one of its
 access vias on a flop pin that kept the tie moved by 0.34 um; its li1 pad reaches 5 nm past the pin on both places,
 so li1 changed by a sliver of 0.0017 um2. In base 1.2, 8,833 of 97,777 li1 pads of the access vias reach past their
-pin, so rerouting whole nets will do this again. Cutting only the branches to the moved pins would keep the others.
+pin, so rerouting whole nets will do this again. A version of the stage that trims a net which only lost pins (the
+tie nets) to the branches that still serve, instead of rerouting it, kept li1 unchanged on the test edit (``masks:
+PASS``, 15 of the tie's 61 wiring statements removed); on the trial mapping below it trimmed four of the six ties,
+fell back to rerouting the other two, and the router then ended with five met1 violations beside the kept stubs
+against one with whole ties. It is not in the project; the finding stays open.
 
 ``scripts/mask_diff.py`` compares two GDS files layer by layer (flat shape counts, hierarchical XOR, labels as text
 and place, cell instances by name and transformation). Base 1.2 against ECO 1.2 of the release build passes in 55 s

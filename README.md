@@ -323,7 +323,9 @@ have no sign-off. Also open for a metal-only change:
 - `eco/metal_route.tcl` reroutes a changed net whole, so the tie net of a used
   group moves the access vias of the spare pins that keep it; on the test edit
   that changed li1 at one pin (a 5 nm sliver), which the mask comparison would
-  fail. Cutting only the branches to the moved pins is not written.
+  fail. Trimming such a net to the branches that still serve kept li1 on the
+  test edit but left five routing violations beside the kept stubs on the 1.3
+  trial (one with whole ties), so it is not in the project.
 - The project's scan, floorplan, touched and unchanged-parts scripts fail where
   a `spare_` cell shares a net with another cell, so they cannot yet tell used
   from free spares.
