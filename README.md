@@ -29,7 +29,8 @@ runs/base-1.1_layout.png and release 1.0's in runs/base_layout.png.
 
 ## Status
 
-**Release 1.3** (RTL, model and cases; no layout). With the map applied, a
+**Release 1.3** (RTL, model and cases; no layout), figures from commit 1bb9dcd
+(`make metal REV=1.3` and `make metal-trial REV=1.3`). With the map applied, a
 reconstructed chroma sample leaves as 514 in place of 1018 and `PARAM` reads
 W | 0x300. The 1.3 RTL passes the bench (12 of 12), coverage (lines 559 of 559,
 branches 168 of 170), mutants (29 of 30, 19 of 20) and the four-state
