@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
 	BDE_DESIGN=$(CURDIR)/$(DESIGN)
 
-.PHONY: functional metal metal-change metal-trial metal-trial-route all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
+.PHONY: functional functional-stage check-start capacity mask-diff metal metal-change metal-trial metal-trial-route all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
 
 all: place
 
@@ -62,14 +62,32 @@ route: cts
 # From release 1.2 the base is a functional ECO on release 1.1's routed base, not a run of the flow: the new RTL is
 # synthesized with 1.1's script, scripts/eco_patch.py derives the patch from it, eco/functional.tcl places it with the
 # spare cells and routes it, and eco/round.tcl repairs timing, hold up to 0.05 ns, on the extracted parasitics.
-FUNCTIONAL_FROM = 1.1
+# Release 1.3 is a functional ECO on release 1.2's routed base in the same way: the patch replaces 1.2's OR gates
+# behind the chroma bits and sweeps only the cells that it leaves without loads, and new spare groups are planned for
+# capacity beside the register banks (scripts/capacity_plan.py) instead of 1.2's groups for coverage.
+FUNCTIONAL_FROM = $(if $(filter 1.3,$(REV)),1.2,1.1)
 FUNCTIONAL_BASE = $(CURDIR)/build/flow/base-$(FUNCTIONAL_FROM)
+FUNCTIONAL_BASE_ODB = $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb
 FUNCTIONAL = $(WORK)/functional
 FUNCTIONAL_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FUNCTIONAL_HOLD_TARGET = 0.05
 FUNCTIONAL_INPUTS = $(RESULTS)/1_2_yosys.v $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 	$(FUNCTIONAL_BASE)/scan_chains.txt scripts/eco_patch.py eco/functional.tcl eco/common.tcl eco/spares.tcl eco/round.tcl \
-	eco/timing.tcl eco/extract.tcl flow/global_route.tcl flow/tie_padding.tcl flow/final_fill.tcl
+	eco/timing.tcl eco/extract.tcl flow/global_route.tcl flow/tie_padding.tcl flow/final_fill.tcl \
+	$(if $(filter 1.3,$(REV)),eco/capacity_groups.tcl scripts/capacity_plan.py scripts/spare_capacity.py scripts/spare_map.py)
+FUNCTIONAL_PREFIX = $(if $(filter 1.3,$(REV)),eco13_,eco12_)
+FUNCTIONAL_PATCH_OPTIONS = $(if $(filter 1.3,$(REV)),--replace-gates --prefer-nets --local-sweep)
+FUNCTIONAL_STAGE_OPTIONS = $(if $(filter 1.3,$(REV)),ECO_REPAIR_INPUT_NETS=1 \
+	ECO_SPARE_PLANNER="openroad -python -no_splash -exit $(CURDIR)/scripts/capacity_plan.py --lib $(FUNCTIONAL_LIB) \
+	--first 62 --most-cells 220")
+
+# The released base 1.2, which release 1.3 starts from: runs/rebuild_1.2.rst
+RELEASED_SHA1 = $(if $(filter 1.3,$(REV)),600744f302a899894fc49686da7f5f8177042cf7)
+START_ODB ?= $(FUNCTIONAL_BASE_ODB)
+check-start:
+	if ! echo "$(RELEASED_SHA1)  $(START_ODB)" | sha1sum --check --status; then \
+		echo "functional ECO: $(START_ODB) is not the released base $(FUNCTIONAL_FROM) (sha1 $(RELEASED_SHA1))"; exit 1; fi
+	echo "functional ECO: $(START_ODB) is the released base $(FUNCTIONAL_FROM)"
 # the reference netlist flattened for the ECO scripts, names joined with '/' as in the database
 FLAT_JSON = yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib; \
 	read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
@@ -118,13 +136,23 @@ metal-trial-route:
 	$(call METAL_ROUTE,$(METAL_TRIAL))
 
 ifeq ($(REV),1.3)
-finish: synth
-	$(MAKE) --no-print-directory finish REV=$(METAL_FROM)
-	$(MAKE) --no-print-directory metal
+# Base 1.2 is built or kept first, and nothing of 1.3 runs unless it is the released database.
+finish:
+	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
+	$(MAKE) --no-print-directory check-start
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory functional-stage
 else ifeq ($(REV),1.2)
-# The stage runs again only when the content of one of its inputs changed.
 finish: synth
 	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
+	$(MAKE) --no-print-directory functional-stage
+else
+finish: route
+	$(ORFS) finish
+endif
+
+# The stage runs again only when the content of one of its inputs changed.
+functional-stage:
 	mkdir -p $(FUNCTIONAL)
 	cat $(FUNCTIONAL_INPUTS) | sha1sum > $(FUNCTIONAL)/inputs.new
 	if cmp -s $(FUNCTIONAL)/inputs.new $(FUNCTIONAL)/inputs.sha1 && [ -f $(RESULTS)/6_final.gds ]; then \
@@ -138,19 +166,15 @@ functional:
 	mkdir -p $(FUNCTIONAL)
 	$(call FLAT_JSON,$(FUNCTIONAL)/new.json)
 	openroad -python -no_splash -exit scripts/eco_patch.py --odb $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
-		--json $(FUNCTIONAL)/new.json --lib $(FUNCTIONAL_LIB) --prefix eco12_ --out-tcl $(FUNCTIONAL)/patch.tcl \
-		--out-cells $(FUNCTIONAL)/patch_cells.txt --report $(FUNCTIONAL)/patch.txt
-	ECO_START_ODB=$(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb ECO_OUT=$(FUNCTIONAL) \
+		--json $(FUNCTIONAL)/new.json --lib $(FUNCTIONAL_LIB) --prefix $(FUNCTIONAL_PREFIX) --out-tcl $(FUNCTIONAL)/patch.tcl \
+		--out-cells $(FUNCTIONAL)/patch_cells.txt --report $(FUNCTIONAL)/patch.txt $(FUNCTIONAL_PATCH_OPTIONS)
+	$(FUNCTIONAL_STAGE_OPTIONS) ECO_START_ODB=$(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb ECO_OUT=$(FUNCTIONAL) \
 	ECO_PATCH_TCL=$(FUNCTIONAL)/patch.tcl ECO_PATCH_CELLS=$(FUNCTIONAL)/patch_cells.txt \
 	ECO_CHAINS_IN=$(FUNCTIONAL_BASE)/scan_chains.txt ECO_FILL_CELLS="$(ECO_FILL_CELLS)" BDE_ROOT=$(CURDIR) \
 	ECO_CELL_LIBS=$(CELL_LIBS) ECO_KIT=$(KIT) ECO_PERIOD=$(CLK_PIX_PERIOD) ECO_DONT_USE="$(ECO_DONT_USE)" \
 	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(FUNCTIONAL)/functional.log -exit eco/functional.tcl > /dev/null
 	cp $(FUNCTIONAL)/scan_chains.txt $(WORK)/scan_chains.txt
 	$(call eco_round,$(FUNCTIONAL)/patched.odb,$(RESULTS),$(CLK_PIX_PERIOD),$(FUNCTIONAL_HOLD_TARGET))
-else
-finish: route
-	$(ORFS) finish
-endif
 
 # ECO revision: rounds on the routed base at the raised clock, each in its own folder (eco/eco.mk)
 include eco/eco.mk
@@ -164,8 +188,8 @@ $(ECO_DESIGN): $(DESIGN)
 		[c.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for c in d['clocks'] if c['port'] == 'clk_pix']; \
 		json.dump(d, open('$@', 'w'), indent=2)"
 
-# the floorplan that a release's layout was built on: release 1.2's is release 1.1's
-FLOORPLAN_ODB = $(if $(filter 1.2,$(REV)),$(FUNCTIONAL_BASE),$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
+# the floorplan that a release's layout was built on: release 1.2's and 1.3's is release 1.1's
+FLOORPLAN_ODB = $(if $(filter 1.2 1.3,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
 
 # The project's own checks of one revision's routed database: scan shift through every chain, clock skew and insertion
 # at every corner and mode, and the floorplan targets. Arguments: database, name, clk_pix period.
@@ -175,12 +199,26 @@ OWN_CHECKS = tests/scan_shift.sh --chains $(WORK)/scan_chains.txt --out build/sc
 	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(FLOORPLAN_ODB) --placed $(1) \
 		--config flow/config.mk --plan flow/floorplan.toml --chains $(WORK)/scan_chains.txt || status=1
 
-# Release 1.2: the functional ECO's touched share against release 1.1's base (1%, removed cells included, spare cells
-# apart) and its unchanged parts, the new flops taken out of the chains
+# Releases 1.2 and 1.3: the functional ECO's touched share against the base it started from (1%, removed cells
+# included, spare cells apart) and its unchanged parts, the new flops taken out of the chains
 FUNCTIONAL_CHECKS = openroad -python -no_splash -exit scripts/eco_touched.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 		--final $(RESULTS)/6_final.odb --limit 0.01 --with-removed || status=1; \
 	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 		--final $(RESULTS)/6_final.odb --new-flops || status=1;
+
+# Release 1.3 on: spare capacity beside the register banks on both revisions, the masks of the ECO revision against
+# the base, and the masks of the base against the base it started from (recorded only)
+CAPACITY = openroad -python -no_splash -exit scripts/spare_capacity.py --lib $(FUNCTIONAL_LIB)
+MASK_DIFF = python3 scripts/mask_diff.py --threads 4
+CAPACITY_CHECKS = mkdir -p build/capacity build/masks; \
+	$(CAPACITY) --odb $(RESULTS)/6_final.odb | tee build/capacity/$(RUN).txt || status=1; \
+	$(CAPACITY) --odb $(ECO_RESULTS)/6_final.odb | tee build/capacity/$(ECO_NAME).txt || status=1; \
+	$(MASK_DIFF) $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --report build/masks/$(RUN)_$(ECO_NAME).txt || status=1; \
+	$(MASK_DIFF) $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.gds $(RESULTS)/6_final.gds \
+		--report build/masks/base-$(FUNCTIONAL_FROM)_$(RUN).txt > /dev/null || \
+		echo "masks of base $(FUNCTIONAL_FROM) against $(RUN) differ, as a functional ECO's do: build/masks/base-$(FUNCTIONAL_FROM)_$(RUN).txt";
+capacity:
+	$(CAPACITY) --odb $(RESULTS)/6_final.odb
 
 # Sign-off of both revisions from the rebuilt layouts, then the project's own checks on each, and for the ECO revision
 # the touched-instance share and the frozen scan chains, macros, pins and grid against the base. From release 1.1 on,
@@ -206,7 +244,8 @@ signoff: finish eco $(ECO_DESIGN)
 		|| status=1; \
 	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
 		|| status=1; \
-	$(if $(filter 1.2,$(REV)),$(FUNCTIONAL_CHECKS)) \
+	$(if $(filter 1.2 1.3,$(REV)),$(FUNCTIONAL_CHECKS)) \
+	$(if $(filter 1.3,$(REV)),$(CAPACITY_CHECKS)) \
 	$(REPAIR_BUFFERS) --odb $(RESULTS)/6_final.odb > build/aims/base-$(REV)_buffers.txt || status=1; \
 	$(REPAIR_BUFFERS) --odb $(ECO_RESULTS)/6_final.odb > build/aims/eco-$(REV)_buffers.txt || status=1; \
 	cat build/aims/base-$(REV)_buffers.txt build/aims/eco-$(REV)_buffers.txt; \
@@ -299,9 +338,9 @@ picture:
 # picture of the routed layout for the README; for release 1.2 with the cells that the functional ECO added or
 # resized against release 1.1's base, and the spare cells
 layout-picture:
-ifeq ($(REV),1.2)
+ifneq ($(filter 1.2 1.3,$(REV)),)
 	openroad -python -no_splash -exit scripts/eco_marks.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
-		--final $(RESULTS)/6_final.odb --out $(WORK)/marks.txt
+		--final $(RESULTS)/6_final.odb --out $(WORK)/marks.txt $(if $(filter 1.3,$(REV)),--new-spares)
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png -rd marks=$(WORK)/marks.txt
 else
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png

@@ -54,10 +54,14 @@ if {$moved > 0} {
 estimate_parasitics -placement
 set_dont_use $::env(ECO_DONT_USE)
 set before [llength [$block getInsts]]
+set repair_inputs [expr {[info exists ::env(ECO_REPAIR_INPUT_NETS)] && $::env(ECO_REPAIR_INPUT_NETS)}]
+set repaired [dict create]
 foreach name $patch_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $repaired [$net getName]]} continue
+    if {[$iterm isOutputSignal] || ($repair_inputs && [$iterm isInputSignal])} {
+      dict set repaired [$net getName] 1
       rsz::repair_net_cmd [sta::find_net [$net getName]] [sta::distance_ui_sta 300] 20 20
     }
   }
@@ -65,8 +69,21 @@ foreach name $patch_cells {
 puts "eco: [expr {[llength [$block getInsts]] - $before}] buffers on the patch's nets"
 legalize_changed $block
 
-# spare cells in the free sites that remain
-place_spare_groups -prefix spare_
+# spare cells in the free sites that remain: release 1.2's groups for coverage, or groups planned for capacity
+# beside the register banks where late changes land (ECO_SPARE_PLANNER, a command that writes the plan)
+if {[info exists ::env(ECO_SPARE_PLANNER)] && $::env(ECO_SPARE_PLANNER) ne ""} {
+  source eco/capacity_groups.tcl
+  write_db $out/unspared.odb
+  if {[catch {exec {*}$::env(ECO_SPARE_PLANNER) --odb $out/unspared.odb --plan $out/spare_plan.txt \
+      >& $out/spare_plan.log} message]} {
+    utl::error FLW 984 "the spare planner failed, see $out/spare_plan.log: $message"
+  }
+  puts [read_text $out/spare_plan.log]
+  place_planned_groups $out/spare_plan.txt
+  file delete $out/unspared.odb
+} else {
+  place_spare_groups -prefix spare_
+}
 
 # incremental routing of the changed nets
 set rerouted [unroute_changed $block]

@@ -420,6 +420,14 @@ def main():
     parser.add_argument("--metal-json", help="write the change as reconnections and select gates for the spare-cell "
                         "mapping (scripts/spare_map.py) instead of a patch")
     parser.add_argument("--spare-prefix", default="spare_", help="spare cells of the database, left out of the matching")
+    parser.add_argument("--replace-gates", action="store_true",
+                        help="where a changed endpoint's net comes from a two-input gate and its new value is an AND of "
+                        "one of the gate's inputs with the other inverted, replace the gate by an and2b_1 on those nets")
+    parser.add_argument("--prefer-nets", action="store_true",
+                        help="a changed endpoint whose new value a database net carries takes the nearest such net")
+    parser.add_argument("--local-sweep", action="store_true",
+                        help="remove only cells that the reconnected endpoints leave without loads, starting from their "
+                        "former drivers, and never a cell of --spare-prefix")
     parser.add_argument("--leave-out", nargs="*", default=[],
                         help="changed endpoints (CELL/PIN) to leave unpatched, to see the final check fail")
     args = parser.parse_args()
@@ -615,6 +623,22 @@ def database_select(old, new_words, data, depth=4):
             if not (~new_words & select).any():
                 return net, 1
         frontier = following
+    return None
+
+
+def replacement(old, new_words, net):
+    """(gate, select, data) where the net's driver is a two-input gate whose inputs give the new value as data AND NOT
+    select, else None."""
+    driver = old.driver.get(net)
+    if driver is None or driver[0] in ("port", "const") or old.kind(driver[0]) != "logic":
+        return None
+    cell_type, pins = old.cells[driver[0]]
+    inputs = [pins.get(pin) for pin in old.library[cell_type]["inputs"]]
+    if len(inputs) != 2 or None in inputs:
+        return None
+    for select, data in (inputs, inputs[::-1]):
+        if signature(old.value.get(data, ZERO) & ~old.value.get(select, ZERO)) == signature(new_words):
+            return driver[0], select, data
     return None
 
 
@@ -825,6 +849,7 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
     # is a constant under one select net, else to a copy of the new cone
     reconnected = []
     rectified = 0
+    replaced = []
     for name, pin, old_name in changed:
         if old_name is None or f"{name}/{pin}" in args.leave_out:
             continue
@@ -833,8 +858,19 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
         inst = old.inst_of[old_name]
         iterm = inst.findITerm(pin)
         bit = new.cells[name][1][pin]
-        found = rectify(old, new, by_value, added, bit, plain(iterm.getNet().getName()))
-        if found:
+        swap = replacement(old, new.value.get(bit, ZERO), plain(iterm.getNet().getName())) if args.replace_gates else None
+        existing = args.prefer_nets and signature(new.value.get(bit, ZERO)) in by_value
+        found = None if swap or existing else rectify(old, new, by_value, added, bit, plain(iterm.getNet().getName()))
+        if swap:
+            former, select, data = swap
+            gate = create("sky130_fd_sc_hd__and2b_1", None, old_name)
+            net = new_net()
+            connect(gate.findITerm("X"), net)
+            connect(gate.findITerm("A_N"), old.net_of[select])
+            connect(gate.findITerm("B"), old.net_of[data])
+            wanted[gate.getName()] = location(old.inst_of[former])
+            replaced.append((gate.getName(), former))
+        elif found:
             terms, value = found
             select = select_net(terms, location(inst), old_name)
             gate = create("sky130_fd_sc_hd__or2_1" if value else "sky130_fd_sc_hd__and2b_1", None, old_name)
@@ -852,11 +888,22 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
     for name in added:
         make_register(name, (0, 0))
 
-    # cells of the database that nothing reads any more
+    # cells of the database that nothing reads any more: all of them, or with --local-sweep only those behind the
+    # reconnected endpoints
     removed = []
+    suspects = None
+    if args.local_sweep:
+        suspects = set()
+        for _, _, before, _ in reconnected:
+            driver = old.driver.get(before)
+            if driver and driver[0] in old.inst_of:
+                suspects.add(old.inst_of[driver[0]].getName())
     while True:
         dead = []
-        for inst in block.getInsts():
+        looked_at = block.getInsts() if suspects is None else [block.findInst(name) for name in sorted(suspects)]
+        for inst in [inst for inst in looked_at if inst is not None]:
+            if suspects is not None and inst.getName().startswith(args.spare_prefix):
+                continue
             master = inst.getMaster()
             lib = old.library.get(master.getName())
             if master.isBlock() or lib is None or lib["state"] or not lib["outputs"] or inst in created_cells:
@@ -871,6 +918,15 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
                 dead.append(inst)
         if not dead:
             break
+        if suspects is not None:
+            gone = {inst.getName() for inst in dead}
+            suspects = set()
+            for inst in dead:
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    if iterm.isInputSignal() and net is not None:
+                        suspects.update(other.getInst().getName() for other in net.getITerms()
+                                        if other.isOutputSignal() and other.getInst().getName() not in gone)
         for inst in dead:
             nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None]
             removed.append((plain(inst.getName()), inst.getMaster().getName()))
@@ -896,7 +952,9 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
                     x, y = location(other.getInst())
                     xs.append(x)
                     ys.append(y)
-        if xs:
+        if any(inst.getName() == name for name, _ in replaced):
+            place[inst.getName()] = wanted[inst.getName()]
+        elif xs:
             place[inst.getName()] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
         elif inst.getName() in wanted:
             place[inst.getName()] = wanted[inst.getName()]
@@ -980,6 +1038,8 @@ def apply_patch(args, block, old, new, match, added, changed, by_value, say):
         say(f"  register {name}: clock {clock} (root {root}), scan in ahead of {neighbour} ({distance:.1f} um away)")
     for old_name, pin, before, after in reconnected:
         say(f"  reconnected {old_name}/{pin}: {before} -> {after}")
+    for name, former in replaced:
+        say(f"  replaced {former} by {plain(name)}")
     for inst in created_cells:
         x, y = place[inst.getName()]
         say(f"  added {plain(inst.getName())} {inst.getMaster().getName()} near ({x / 1000:.1f}, {y / 1000:.1f}) um")
