@@ -633,3 +633,43 @@ clocks are those of release 1.2. The package and the reconstruction of one
 sample carry the change, and the two changed files stand in ``rtl/rev1.3``
 over those of ``rtl/rev1.2`` and ``rtl``, which ``design-1.3.json`` lists. Its
 bench runs read the cases of release 1.3, ``tests/cases-1.3``.
+
+The layout of release 1.3 is a functional ECO on the routed base of release
+1.2, made as release 1.2's was. A metal-only change on 1.2's spare cells was
+tried first and stopped at the mapping, because the spares near the chroma
+sample registers could not carry the six bits of each sample within the
+transition limit (the run record of release 1.3 has the figures). The 1.3 RTL
+is synthesized with 1.1's script, and the patch is derived against 1.2's
+database. Each of the twelve OR gates behind chroma bits 8 to 3 is replaced
+by an AND with an inverted input (``and2b_1``) that takes the map select on its
+inverted input and the OR's other input, the data of release 1.1, so the OR is
+removed. ``PARAM`` bit 8 goes back to its 1.1 net and the four cells of its
+1.2 logic are removed. Only cells left without loads behind the reconnected
+endpoints are removed, and 1.2's 549 spare cells are neither used, moved nor
+removed.
+
+Spare capacity
+~~~~~~~~~~~~~~
+
+Release 1.2's groups were placed for coverage, so the places where late
+changes land, the output registers of the reconstruction, got too few of
+them. Release 1.3 adds groups of the same nine kinds, numbered on from
+``spare_g62``, planned for capacity (``scripts/capacity_plan.py``) after the
+patch. A slot is a free ``mux2_1``, or a free ``nand2_1`` or ``a21oi_1`` into a
+free inverter of the same group. The rule is that a change of all four sample
+banks of the reconstruction at once (luma 0 and 1, Cb and Cr, ten bits each)
+finds distinct free slots, counting 1.2's groups too:
+
+- one slot for every bit of every bank, whose gate goes behind the bit's
+  present data net and drives the register's D pin,
+- one inverted select for each bank, made in a group beside it from the
+  bank's select net,
+- every slot within 100 um of its bank's registers, and every new or extended
+  net estimated under 0.45 ns at the slow corner (the 0.5 ns limit less 10%),
+- two groups within 100 um of the read data register of the register file.
+
+Banks share groups, because the Cb and Cr registers lie about 62 um apart, so
+the slots are counted for one change of all banks together. At most 220 cells
+are added for this. The capacity check (``scripts/spare_capacity.py``) finds
+the groups by their cells' types and tie connections, not by name, and runs
+on both revisions of every release from 1.3 on.
