@@ -2,7 +2,8 @@
 
     openroad -python -no_splash -exit scripts/eco_marks.py --base BASE.odb --final FINAL.odb --out MARKS.txt
 
-Each line of the output is 'changed' or 'spare' and the cell's box in um.
+Each line of the output is 'changed' or 'spare' and the cell's box in um. With --new-spares, a spare cell that the
+base lacks is marked 'new_spare'.
 """
 import argparse
 import sys
@@ -14,6 +15,7 @@ parser.add_argument("--base", required=True)
 parser.add_argument("--final", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--spare-prefix", default="spare_")
+parser.add_argument("--new-spares", action="store_true", help="mark the spare cells that the base lacks apart")
 arguments = parser.parse_args()
 
 
@@ -36,17 +38,19 @@ def cells(path):
 
 base = cells(arguments.base)
 final = cells(arguments.final)
-counts = {"changed": 0, "spare": 0}
+counts = {"changed": 0, "spare": 0, "new_spare": 0}
 with open(arguments.out, "w") as out:
     for name, (master, x0, y0, x1, y1, dbu) in sorted(final.items()):
         if name.startswith(arguments.spare_prefix):
-            kind = "spare"
+            kind = "new_spare" if arguments.new_spares and name not in base else "spare"
         elif name not in base or base[name][0] != master:
             kind = "changed"
         else:
             continue
         counts[kind] += 1
         out.write(f"{kind} {x0 / dbu:.3f} {y0 / dbu:.3f} {x1 / dbu:.3f} {y1 / dbu:.3f}\n")
-print(f"eco_marks: {counts['changed']} added or resized cells, {counts['spare']} spare cells")
+print(f"eco_marks: {counts['changed']} added or resized cells, {counts['spare']} spare cells"
+      + (f", {counts['new_spare']} of them new" if arguments.new_spares else ""))
+counts["spare"] += counts["new_spare"]
 if counts["changed"] == 0:
     sys.exit("eco_marks: FAIL, no changed cell")

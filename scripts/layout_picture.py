@@ -15,6 +15,7 @@ SHOWN = [
     (71, 20, 0xd0a030),   # met4
     (1000, 0, 0x000000),  # macro outlines
     (1002, 0, 0x2050e0),  # spare cells
+    (1004, 0, 0x00b0b0),  # spare cells new in the release
     (1003, 0, 0xe01010),  # changed cells
 ]
 
@@ -48,7 +49,7 @@ if marks:
         x = (float(x0) + float(x1)) / 2
         y = (float(y0) + float(y1)) / 2
         box = pya.Box(int((x - half) / scale), int((y - half) / scale), int((x + half) / scale), int((y + half) / scale))
-        top.shapes(layout.layer(1003 if kind == "changed" else 1002, 0)).insert(box)
+        top.shapes(layout.layer({"changed": 1003, "spare": 1002, "new_spare": 1004}[kind], 0)).insert(box)
 if macros != 8:
     print(f"layout_picture: FAIL, {macros} macros in {gds}, expected 8")
     raise SystemExit(1)
