@@ -3,10 +3,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release: 1.2 (a functional ECO on release 1.1's layout), 1.1 (flow/config.mk with flow/release-1.1.mk) or 1.0
-# (flow/config.mk alone, make ... REV=1.0); each release builds in its own folder. Release 1.3 (a metal-only change
-# on 1.2's spare cells) stops at its mapping onto the spares, so 1.2 stays the default.
-REV ?= 1.2
+# Release: 1.3 (a functional ECO on release 1.2's layout), 1.2 (a functional ECO on release 1.1's layout), 1.1
+# (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each release builds in
+# its own folder.
+REV ?= 1.3
 RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(REV))
 NUM_CORES ?= 8
 CLK_PIX_PERIOD ?= 12.987
@@ -93,10 +93,10 @@ FLAT_JSON = yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib 
 	read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
 	write_json $(1)"
 
-# Release 1.3 is a metal-only change on release 1.2's spare cells. scripts/eco_patch.py derives the change against
-# base 1.2's database, and scripts/spare_map.py maps it onto free spares within reach, estimating every changed net
-# at the slow corner before routing. The mapping stops when the spares cannot carry the change, which they cannot in
-# base 1.2 (runs/release_1.3.rst), so the stage ends there and release 1.3 has no layout.
+# The metal-only attempt at release 1.3, on release 1.2's spare cells, kept for a later change. scripts/eco_patch.py
+# derives the change against base 1.2's database, and scripts/spare_map.py maps it onto free spares within reach,
+# estimating every changed net at the slow corner before routing. The mapping stops when the spares cannot carry the
+# change, which they cannot in base 1.2 (runs/release_1.3.rst).
 METAL_FROM = 1.2
 METAL_BASE = $(CURDIR)/build/flow/base-$(METAL_FROM)/results/sky130hd/bde/base
 METAL = $(WORK)/metal
@@ -335,8 +335,8 @@ picture:
 		openroad -no_init -no_splash -exit flow/place_boxes.tcl > /dev/null
 	klayout -zz -r scripts/place_picture.py -rd boxes=$(WORK)/report/place_boxes.txt -rd out=$(WORK)/report/placement.png
 
-# picture of the routed layout for the README; for release 1.2 with the cells that the functional ECO added or
-# resized against release 1.1's base, and the spare cells
+# picture of the routed layout for the README; for releases 1.2 and 1.3 with the cells that the functional ECO added
+# or resized against the base it started from, and the spare cells (for 1.3 the new groups apart)
 layout-picture:
 ifneq ($(filter 1.2 1.3,$(REV)),)
 	openroad -python -no_splash -exit scripts/eco_marks.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
@@ -366,8 +366,8 @@ early:
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 # The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
-# CI runs the bench, coverage and mutants of the latest release (1.2) and of the 1.3 RTL, each on its own RTL and
-# cases, and the flow of the latest release that runs the flow (1.1; release 1.2 is a functional ECO on 1.1's layout).
+# CI runs the bench, coverage and mutants of the two latest releases (1.2 and 1.3), each on its own RTL and cases,
+# and the flow of the latest release that runs the flow (1.1; releases 1.2 and 1.3 are functional ECOs on it).
 CI_SIGNOFF_JOBS ?= 4
 CI_REV ?= 1.1
 # releases with a design file of their own

@@ -7,10 +7,12 @@ specification now carries, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test`` argument. Rows R-1 and R-2 come from a
 second review of the plan, rows P-1 to P-5 from the review of the plan of
 release 1.1 (power and area recovery), rows M-1 to M-5 from the review of
-the plan of release 1.2 (the correction map as a functional ECO), and rows N-1
+the plan of release 1.2 (the correction map as a functional ECO), rows N-1
 to N-5 from the review of the plan of release 1.3 (the chroma marker as a
-metal-only change on the spare cells). Release 1.3 stopped at the mapping onto
-the spares, so N-2 to N-5 are covered by runs on test inputs only.
+metal-only change on the spare cells), and rows F-1 to F-5 from the review of
+the plan that replaced it (the chroma marker as a functional ECO on base 1.2,
+with spare groups placed for capacity). The metal-only attempt stopped at the
+mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +347,59 @@ the spares, so N-2 to N-5 are covered by runs on test inputs only.
        for byte, so with ``bde-1.3``'s check the chain holds.
      - Not run: release 1.3 has no layout. Base 1.2 and ECO 1.2 carry the
        same database (sha1 600744f3...) in the 1.2 build.
+   * - F-1
+     - The patch's sweep of dead cells looks at the whole block, so it would
+       remove all 549 spares of release 1.2 (their outputs are open), and a
+       gate added behind each chroma bit would keep 1.2's OR gates in front.
+     - serious
+     - ``scripts/eco_patch.py --replace-gates`` replaces each OR by an
+       ``and2b_1`` on the OR's own inputs, and ``--local-sweep`` removes only
+       cells that the reconnected endpoints leave without loads, never a
+       ``spare_`` cell.
+     - The 1.3 patch report: 12 ORs replaced, 16 cells removed (the ORs and
+       the four cells of 1.2's ``PARAM`` bit 8), 0 spares. The capacity check
+       on base 1.3 finds all 61 groups of 1.2 free. Sign-off ``frozen`` of
+       ``bde-1.3`` passes with only those 16 cells and the new spare flops
+       listed.
+   * - F-2
+     - ``place_spare_groups`` stops on a block that already holds spares
+       (FLW-964), and editing the scripts that base 1.2 is built from would
+       build a different base 1.2 under release 1.3.
+     - serious
+     - New groups come from a new planner (``scripts/capacity_plan.py``,
+       ``eco/capacity_groups.tcl``). Every edit to 1.2's inputs is an option
+       whose default is 1.2's behaviour, and ``make finish REV=1.3`` stops
+       unless base 1.2's database has the release hash.
+     - The 1.2 stage run again with the edited scripts gave ``6_final.odb``
+       sha1 600744f3... again. ``make check-start`` fails on a copy of base
+       1.2 with one extra cell.
+   * - F-3
+     - Frozen settings with a kind that the check does not have, and removed
+       cells under ``placement``, would fail the sign-off of base 1.3 or hide
+       a removal.
+     - moderate
+     - ``signoff/base-1.3.toml`` keeps ports, pins, pin order, outline, clock
+       tree and placement, and lists the 16 removed cells from the patch
+       report and the 18 new spare flops under ``except`` with the reason.
+     - ``signoff run ... --only frozen`` with ``u_regfile/eco12_70`` left
+       out of the list: ``fail placement: 1 changes: u_regfile.eco12_70
+       (removed)``.
+   * - F-4
+     - The make paths of the functional ECO were wired for release 1.2 on
+       1.1: the start, the floorplan check and the touched and unchanged
+       checks of 1.3 would have compared against the wrong base.
+     - moderate
+     - The start, the floorplan (base 1.1's for 1.2 and 1.3) and the checks
+       of the change are set per release in the Makefile.
+     - ``make signoff REV=1.3``: floorplan against 1.1's floorplan, touched
+       and unchanged parts against base 1.2.
+   * - F-5
+     - Counted bank by bank, the spares near the two luma banks look
+       sufficient, but the banks share the same groups, so one change of all
+       banks at once finds too few.
+     - moderate
+     - ``scripts/spare_capacity.py`` solves one assignment of all 40 bits and
+       four inverted selects to distinct cells.
+     - On base 1.2 the luma banks have 6 and 9 free slots within 100 um, but
+       the joint assignment finds 1 and 6 of 11 (they share groups g46 to
+       g48), and the check fails on every bank. On base 1.3 it passes.
