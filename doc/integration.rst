@@ -31,6 +31,8 @@ change. The scan chains keep their ports and order, with five new flops in
 chains 5 and 7, so the tester's chain lengths change to 557 and 129. The
 variants are ``bde-1.2`` and ``bde_eco-1.2``.
 
+How each release was built, signed off and rebuilt is in the release notes.
+
 ======== ===================== =========== ============ ====================================
 Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration (variant)
 ======== ===================== =========== ============ ====================================

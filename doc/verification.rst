@@ -468,10 +468,45 @@ in the same four runs and pass in the other eight, as the list of differences
 predicts.
 
 The four-state simulation of the 1.3 RTL passed (``tests/four_state.sh
---design design-1.3.json``). Not run for release 1.3: the gate simulation,
-since release 1.3 has no layout, the random-start runs and the other window
-widths. The marker is checked on the
+--design design-1.3.json``). The gate simulation (24 runs on the synthesized
+and the final netlist) runs in ``make signoff`` on 1.3. Not run for release
+1.3: the random-start runs and the other window widths. The marker is checked on the
 chroma of the appended map frames only, and no frame under the map has a
 reconstructed chroma sample that the clamp would also have left at 514. The
 ``pixel_reset`` map frames reconstruct no Cb sample, so Cb under the map is
 seen only in ``settings``, ``apb_reset`` and ``enables``.
+
+Checks of the 1.3 functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout is a functional ECO on base 1.2 with spare groups placed
+for capacity, so the project's own checks gained these parts, each seen
+failing once on a bad input:
+
+=============================== ==================================================
+Check                           Seen failing
+=============================== ==================================================
+``make check-start``            Compares base 1.2's database with the release
+                                hash before any 1.3 step. On a copy of base 1.2
+                                with one extra inverter it printed ``is not the
+                                released base 1.2`` and stopped.
+``scripts/spare_capacity.py``   Fails unless one assignment of the four sample
+                                banks finds every slot and inverted select within
+                                100 um under 0.45 ns at ss, and two groups lie by
+                                the read data register. It failed on base 1.2
+                                (every bank short), with ``--reach 20`` on the
+                                planned copy of base 1.2, and with a bank that
+                                does not exist.
+Frozen settings of              ``bde-1.3`` lists the 16 removed cells and the 18
+``bde-1.3``                     new spare flops under ``except``. With
+                                ``u_regfile/eco12_70`` left out, ``signoff run
+                                ... --only frozen`` failed: ``fail placement: 1
+                                changes: u_regfile.eco12_70 (removed)``.
+=============================== ==================================================
+
+The patch's own check (the patched database against the 1.3 netlist on other
+random values, 0 endpoints differing) ran with the new options as in 1.2. The
+capacity check's estimates are not compared with extracted parasitics, and its
+search over the inverted selects is not exhaustive: it can fail where a
+choice exists, and it passes only on an assignment whose cells are distinct and
+whose estimates are all within the limits.

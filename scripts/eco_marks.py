@@ -50,7 +50,7 @@ with open(arguments.out, "w") as out:
         counts[kind] += 1
         out.write(f"{kind} {x0 / dbu:.3f} {y0 / dbu:.3f} {x1 / dbu:.3f} {y1 / dbu:.3f}\n")
 print(f"eco_marks: {counts['changed']} added or resized cells, {counts['spare']} spare cells"
-      + (f", {counts['new_spare']} of them new" if arguments.new_spares else ""))
+      + (f" of the base and {counts['new_spare']} new" if arguments.new_spares else ""))
 counts["spare"] += counts["new_spare"]
 if counts["changed"] == 0:
     sys.exit("eco_marks: FAIL, no changed cell")
