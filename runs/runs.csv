@@ -42,3 +42,7 @@ release_eco-1.2,sign-off,12.5,2.829,0.000,0.068,0,0,279342,dd0644d,same run: ECO
 metal-1.3,spare mapping,12.987,,,,,,,1bb9dcd,make metal REV=1.3 on base 1.2: 13 changed endpoints (12 chroma bits behind an AND NOT of the select; PARAM bit 8 back to its 1.1 net); stopped: the Cr sample has 1 spare group within 150 um (3 slots for 6 bits and the inverted select); with 250 um none of 612 choices keeps every estimate within 0.45 ns at ss
 metal_trial-1.3,trial route,12.987,,,,0,1,,1bb9dcd,not a release: mapping with the slew limit lifted (22 spare cells in 6 groups; 46 nets); placement estimate at ss 7 of 46 nets over 0.5 ns (worst 0.828); scratch route on met1-met3 5459 um with 1 met1 spacing violation left after 64 iterations (4 threads; 8 min 34 s)
 rebuild_1.2,sign-off,12.987,3.316,0.000,0.068,0,0,279342,1bb9dcd,make signoff REV=1.2 from a fresh clone after the 1.3 work (69 min on 7 threads): 6_final.odb/.v/.def byte for byte release 1.2's; SIGNOFF PASS bde-1.2 (31) and bde_eco-1.2 (31) with record; release aims PASS
+stage_1.2_rerun,functional ECO,12.987,3.316,0.000,0.068,0,0,279342,2a5ddb3,make functional-stage REV=1.2 NUM_CORES=7 with the 1.3 options added (off by default) in a copy of the tree on the release build's base 1.1: patch files and patched.odb byte for byte 1.2's; 6_final.odb/.v/.def sha1 600744f3/6583c90a/dffa321f as released
+functional-1.3,functional ECO,12.987,3.315,0.000,0.068,0,0,280528,dca7f84,working build: make check-start; synth and functional-stage REV=1.3 on base 1.2 (7 threads; 9 min 41 s): 12 and2b_1 replace 12 or2_1; 4 cells of 1.2's PARAM bit 8 removed; 18 capacity groups (162 cells; 24 under met1); 50 nets routed; 0 violations; round found nothing to repair; ECO round at 12.5 ns changed nothing
+signoff-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,280528,dca7f84,working build: make signoff REV=1.3 -o finish -o eco: bde-1.3 and bde_eco-1.3 30 passed each; failed only record (no 1.3 rows); every own check passed (capacity PASS on both; masks base/ECO PASS; touched 0.092% against base 1.2); every 1.3 aim passed
+metal-1.3_rerun,spare mapping,12.987,,,,,,,d353e29,make metal REV=1.3 on the release database of base 1.2: stops as before (Cr: 3 bit slots for 6 bits and the inverted select); make metal-trial: 22 cells in 6 groups; 7 of 47 changed nets over 0.5 ns; worst 0.828 ns

@@ -47,6 +47,22 @@ bde-1.2,standard_cell_power_mw,25.1396
 bde-1.2,synth_cells,25538
 bde-1.2,timed_endpoints,18180
 bde-1.2,wire_length_um,1.34686e+06
+bde-1.3,bench_latency_over_two_lines,27
+bde-1.3,bench_pixels_per_cycle,2
+bde-1.3,cell_area_um2,280528
+bde-1.3,core_area_um2,5.51756e+06
+bde-1.3,die_area_um2,5.57308e+06
+bde-1.3,excepted_endpoints,1486
+bde-1.3,exceptions,12
+bde-1.3,hold_slack_ns,0.067782
+bde-1.3,max_delays_ns,72.987
+bde-1.3,period_ns,12.987
+bde-1.3,power_mw,82.3314
+bde-1.3,setup_slack_ns,3.31591
+bde-1.3,standard_cell_power_mw,25.1409
+bde-1.3,synth_cells,25573
+bde-1.3,timed_endpoints,18180
+bde-1.3,wire_length_um,1.34742e+06
 bde_eco-1.0,bench_latency_over_two_lines,27
 bde_eco-1.0,bench_pixels_per_cycle,2
 bde_eco-1.0,cell_area_um2,287974
@@ -95,3 +111,19 @@ bde_eco-1.2,standard_cell_power_mw,26.102
 bde_eco-1.2,synth_cells,25538
 bde_eco-1.2,timed_endpoints,18180
 bde_eco-1.2,wire_length_um,1.34686e+06
+bde_eco-1.3,bench_latency_over_two_lines,27
+bde_eco-1.3,bench_pixels_per_cycle,2
+bde_eco-1.3,cell_area_um2,280528
+bde_eco-1.3,core_area_um2,5.51756e+06
+bde_eco-1.3,die_area_um2,5.57308e+06
+bde_eco-1.3,excepted_endpoints,1486
+bde_eco-1.3,exceptions,12
+bde_eco-1.3,hold_slack_ns,0.067782
+bde_eco-1.3,max_delays_ns,72.5
+bde_eco-1.3,period_ns,12.5
+bde_eco-1.3,power_mw,83.9594
+bde_eco-1.3,setup_slack_ns,2.82891
+bde_eco-1.3,standard_cell_power_mw,26.1033
+bde_eco-1.3,synth_cells,25573
+bde_eco-1.3,timed_endpoints,18180
+bde_eco-1.3,wire_length_um,1.34742e+06
