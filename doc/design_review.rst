@@ -327,7 +327,9 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
        a change whose new nets reach groups over 100 um away.
      - moderate
      - The wire-length aim of 1.3 is 1,353,600 um, 0.5% over 1.2's.
-     - ``flow/aims-1.3.toml``; not judged, since release 1.3 has no layout.
+     - ``flow/aims-1.3.toml``: not judged for the metal-only attempt, which
+       gave no layout. The functional 1.3 came to 1,347,416 um and passed
+       (runs/release_1.3.rst).
    * - N-4
      - The aims script judges only figures of the sign-off report, and the
        masks that a metal-only change keeps are none of them.
@@ -345,8 +347,10 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
      - ``bde_eco-1.3`` is to be frozen against base 1.3's DEF with
        ``base_layers`` and the four upper layers; base 1.2 equals ECO 1.2 byte
        for byte, so with ``bde-1.3``'s check the chain holds.
-     - Not run: release 1.3 has no layout. Base 1.2 and ECO 1.2 carry the
-       same database (sha1 600744f3...) in the 1.2 build.
+     - Not run for a metal-only release, since the attempt gave no layout.
+       Base 1.2 and ECO 1.2 carry the same database (sha1 600744f3...) in the
+       1.2 build. The functional 1.3 freezes ``bde_eco-1.3`` against base
+       1.3's DEF as ``bde_eco-1.2`` against base 1.2's, which passed.
    * - F-1
      - The patch's sweep of dead cells looks at the whole block, so it would
        remove all 549 spares of release 1.2 (their outputs are open), and a

@@ -5,9 +5,9 @@ Release notes
 layout: the base revision signed off at 77 MHz (12.987 ns) and the ECO
 revision signed off at 80 MHz (12.5 ns). Releases 1.0 and 1.1 run the whole
 flow. Release 1.2 is a functional ECO on release 1.1's routed base, and
-release 1.3 is in work as a functional ECO on base 1.2, after its first
-attempt as a metal-only change stopped at the mapping onto the spare cells.
-Release 1.2 is the latest signed-off release and the default of ``make``.
+release 1.3 a functional ECO on base 1.2, after its first attempt as a
+metal-only change stopped at the mapping onto the spare cells. Release 1.3 is
+the latest signed-off release and the default of ``make``.
 
 Every release builds from the same tree in folders of its own, so an older
 release can still be rebuilt after the default moves on. We rebuild the
@@ -60,12 +60,15 @@ sign-off's ``record`` check compares the figures with ``runs/signoff.csv`` and
 a new variant has no rows there yet. The clean rebuild passes every check but
 ``record``. The same tree then records the figures, one full sign-off run for
 each variant with ``--record``, and with the new rows committed the release
-bars run with ``--release``. For release 1.2 the commands were::
+bars run with ``--release``. For release 1.3 the commands were::
 
-    signoff run signoff/bde.toml -D rev=1.2 -D run=base-1.2 -D design=design-1.2.json --record --out build/signoff/record_bde
-    signoff run signoff/bde_eco.toml -D rev=1.2 -D run=base-1.2 -D eco=eco_base-1.2 --record --out build/signoff/record_bde_eco
-    signoff run signoff/bde.toml -D rev=1.2 -D run=base-1.2 -D design=design-1.2.json --release
-    signoff run signoff/bde_eco.toml -D rev=1.2 -D run=base-1.2 -D eco=eco_base-1.2 --release
+    signoff run signoff/bde.toml -j 6 -D rev=1.3 -D run=base-1.3 -D design=design-1.3.json --record --out build/signoff/record_bde
+    signoff run signoff/bde_eco.toml -j 6 -D rev=1.3 -D run=base-1.3 -D eco=eco_base-1.3 --record --out build/signoff/record_bde_eco
+    signoff run signoff/bde.toml -j 6 -D rev=1.3 -D run=base-1.3 -D design=design-1.3.json --release
+    signoff run signoff/bde_eco.toml -j 6 -D rev=1.3 -D run=base-1.3 -D eco=eco_base-1.3 --release
+
+Two sign-off runs side by side take about 17 GB of memory. Four at once ran
+out of memory on this machine (47 GB), so we run no more than two.
 
 ``make views`` then writes both revisions' hand-off views under
 ``build/views/REV/base`` and ``build/views/REV/eco``: GDS, abstract LEF,
@@ -264,9 +267,10 @@ Release 1.3
 
 Release 1.3 gives chroma its own marker under the correction map. A
 reconstructed chroma sample leaves as 514 in place of 1018, and ``PARAM``
-reads W | 0x300. It is in work as a functional ECO on base 1.2 and has no
-layout yet. Its aims (``flow/aims-1.3.toml``) are not judged, and ``bde-1.3``
-and ``bde_eco-1.3`` have no sign-off. The figures below come from commit
+reads W | 0x300. It is a functional ECO on base 1.2 with 18 spare groups
+placed for capacity, signed off from one clean rebuild of commit dca7f84
+(runs/release_1.3.rst), where every aim of ``flow/aims-1.3.toml`` passed. The
+figures of its sources and of the metal-only attempt below come from commit
 1bb9dcd. The specification's section Release 1.3: chroma marker gives the
 change.
 

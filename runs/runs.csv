@@ -46,3 +46,5 @@ stage_1.2_rerun,functional ECO,12.987,3.316,0.000,0.068,0,0,279342,2a5ddb3,make 
 functional-1.3,functional ECO,12.987,3.315,0.000,0.068,0,0,280528,dca7f84,working build: make check-start; synth and functional-stage REV=1.3 on base 1.2 (7 threads; 9 min 41 s): 12 and2b_1 replace 12 or2_1; 4 cells of 1.2's PARAM bit 8 removed; 18 capacity groups (162 cells; 24 under met1); 50 nets routed; 0 violations; round found nothing to repair; ECO round at 12.5 ns changed nothing
 signoff-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,280528,dca7f84,working build: make signoff REV=1.3 -o finish -o eco: bde-1.3 and bde_eco-1.3 30 passed each; failed only record (no 1.3 rows); every own check passed (capacity PASS on both; masks base/ECO PASS; touched 0.092% against base 1.2); every 1.3 aim passed
 metal-1.3_rerun,spare mapping,12.987,,,,,,,d353e29,make metal REV=1.3 on the release database of base 1.2: stops as before (Cr: 3 bit slots for 6 bits and the inverted select); make metal-trial: 22 cells in 6 groups; 7 of 47 changed nets over 0.5 ns; worst 0.828 ns
+release_base-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,280528,dca7f84,make signoff from a fresh clone in 81 min on 7 threads: base 1.1 and base 1.2 byte for byte (600744f3); functional ECO on base 1.2 (12 and2b_1 for 12 or2_1; 16 removed; 18 capacity groups of 162 cells; 28 of 30353 touched); 25.14 mW standard cells; 8.44 mW clock; 3517 repair buffers; all checks but record passed; then --record and --release SIGNOFF PASS (31)
+release_eco-1.3,sign-off,12.5,2.829,0.000,0.068,0,0,280528,dca7f84,same run: ECO round 1 at 12.5 ns changed nothing (0 of 30511 touched); 26.10 mW standard cells; 8.76 mW clock; --release SIGNOFF PASS (31); release aims PASS
