@@ -37,3 +37,30 @@ unchanged parts, the repair buffer count (3,517 on both) and the ECO headroom of
 
 Before this run, the changed ``scripts/eco_patch.py`` wrote release 1.2's ``patch.tcl``, ``patch.txt`` and
 ``patch_cells.txt`` byte for byte on the release build's inputs (sha1 d9a43456... for ``patch.tcl``).
+
+Rebuild after the switch to release 1.3 (commit dca7f84)
+--------------------------------------------------------
+
+Release 1.3 added options to ``scripts/eco_patch.py`` and ``eco/functional.tcl``, each off by default, and made 1.3
+the default of ``make``. ``make signoff REV=1.2 NUM_CORES=7`` ran from a fresh clone of commit dca7f84 in an empty
+build folder with an empty HOME, beside the release build of 1.3. It built release 1.1's base, the functional ECO
+and the ECO round in 70 minutes 31 seconds, and the databases are again byte for byte the release's::
+
+    600744f302a899894fc49686da7f5f8177042cf7  base-1.2 6_final.odb (and eco_base-1.2/round1/6_final.odb)
+    6583c90af87719658a13705f4e2cbbc28d6ec5fd  base-1.2 6_final.v
+    dffa321f40b9468f17f15aecac90f9757da057c7  base-1.2 6_final.def
+    8fd6adbba025e6590df645612d8d1cf781963364  base-1.1 6_final.odb
+
+Its first sign-off did not finish: with four sign-off runs on the machine at once (this one's two and the 1.3
+build's two), the kernel's out-of-memory handler killed the ``bde-1.2`` run, and the other was stopped. With the 1.3
+runs done, ``make signoff REV=1.2 NUM_CORES=7`` ran again alone in the same tree (22 minutes 46 seconds). It kept the
+built layouts (the functional stage's inputs were unchanged), ran the ECO round again, which changed nothing, and
+signed both variants off with ``record`` against the 1.2 rows::
+
+    SIGNOFF PASS bde-1.2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bde_eco-1.2: 31 passed; not applicable: rebuilt, levels, faults
+    release aims: PASS
+    make signoff: PASS
+
+Every own check passed on both revisions, as in the rebuild above (touched 0.411% against base 1.1, 0.000% for the
+ECO round, four-state on the 1.2 RTL, scan shift, clock skew, floorplan, ECO headroom).

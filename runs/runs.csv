@@ -48,3 +48,5 @@ signoff-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,280528,dca7f84,working build: 
 metal-1.3_rerun,spare mapping,12.987,,,,,,,d353e29,make metal REV=1.3 on the release database of base 1.2: stops as before (Cr: 3 bit slots for 6 bits and the inverted select); make metal-trial: 22 cells in 6 groups; 7 of 47 changed nets over 0.5 ns; worst 0.828 ns
 release_base-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,280528,dca7f84,make signoff from a fresh clone in 81 min on 7 threads: base 1.1 and base 1.2 byte for byte (600744f3); functional ECO on base 1.2 (12 and2b_1 for 12 or2_1; 16 removed; 18 capacity groups of 162 cells; 28 of 30353 touched); 25.14 mW standard cells; 8.44 mW clock; 3517 repair buffers; all checks but record passed; then --record and --release SIGNOFF PASS (31)
 release_eco-1.3,sign-off,12.5,2.829,0.000,0.068,0,0,280528,dca7f84,same run: ECO round 1 at 12.5 ns changed nothing (0 of 30511 touched); 26.10 mW standard cells; 8.76 mW clock; --release SIGNOFF PASS (31); release aims PASS
+rebuild_1.2-after-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,279342,dca7f84,make signoff REV=1.2 from a fresh clone after the switch to 1.3 (70 min on 7 threads): 6_final.odb/.v/.def byte for byte release 1.2's; first sign-off killed out of memory beside the 1.3 build; run again alone (23 min): SIGNOFF PASS bde-1.2 (31) and bde_eco-1.2 (31) with record; release aims PASS
+ci-1.3,ci,12.987,,,,,,,e2c74d2,.ci/run from a clean clone with an empty HOME: make ci PASS; 4 passed; 0 failed (8 min 28 s)
