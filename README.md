@@ -33,7 +33,7 @@ placed for capacity in cyan.
 | Clock pin slew | at most 150 ps | 129 ps at tt | 129 ps at tt | 129 ps | 130 ps at tt | 119 ps at tt | sign-off clocks |
 | Slew, capacitance, fanout | within limits | met | met (worst slew 0.370 ns) | met | met (0.370 ns) | met (0.437 ns) | sign-off electrical |
 | Equivalence | proved | equiv and rtl pass (12 of 12,551 by random cycles) | equiv and rtl pass (12 of 12,551 by random cycles) | same | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
-| Touched instances | 1.2 change at most 1% of 1.1's base; ECO round at most 4% | 28 of 1.2's 30,353 (0.092%): 12 added, 16 removed, none resized or moved; ECO round 0 | 122 of 1.1's 29,682 (0.411%): 76 patch cells, 19 buffers, 27 delay cells; none removed, resized or moved | 0 of 30,353 (0.000%) | 0 of 29,682 | 0 of 32,233 | `scripts/eco_touched.py`, sign-off frozen |
+| Touched instances | a functional change at most 1% of the base before (1.2 on 1.1, 1.3 on 1.2); ECO round at most 4% | 28 of 1.2's 30,353 (0.092%): 12 added, 16 removed, none resized or moved; ECO round 0 | 122 of 1.1's 29,682 (0.411%): 76 patch cells, 19 buffers, 27 delay cells; none removed, resized or moved | 0 of 30,353 (0.000%) | 0 of 29,682 | 0 of 32,233 | `scripts/eco_touched.py`, sign-off frozen |
 | Spare cells | 1.2: at most 2%, every logic cell within about 150 um; 1.3: the capacity rule, at most 220 new cells | 711 in 79 groups (2.33%): 1.2's 549, and 162 in 18 groups for capacity (at most 220); capacity check passes | 549 in 61 groups (1.850%), worst 143.6 um | same | none | none | `eco/spares.tcl`, `scripts/eco_touched.py` |
 | Frozen pins, outline, macros, grid, clock tree, scan order | unchanged | unchanged against 1.2, the 16 removed cells and 18 spare flops aside; ECO unchanged against base 1.3 | unchanged against 1.1, the five new flops aside | unchanged against base 1.2 | unchanged | unchanged | sign-off frozen, `scripts/eco_unchanged.py` |
 | ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | 0 failing (+2.828 ns) | 0 failing (+2.828 ns) | | 0 failing (+2.829 ns) | 0 failing | `make eco-headroom` |
