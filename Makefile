@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release: 1.3 (a functional ECO on release 1.2's layout), 1.2 (a functional ECO on release 1.1's layout), 1.1
+# Release: 1.4 (release 1.3's layout with a third, faster revision: a timing ECO round at 10.0 ns), 1.3 (a functional ECO on release 1.2's layout), 1.2 (a functional ECO on release 1.1's layout), 1.1
 # (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each release builds in
 # its own folder.
-REV ?= 1.3
-RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(REV))
+REV ?= 1.4
+# the release whose base a release builds on: release 1.4 adds a revision to base 1.3 and has no base of its own
+BASE_REV = $(if $(filter 1.4,$(REV)),1.3,$(REV))
+RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(BASE_REV))
 NUM_CORES ?= 8
 CLK_PIX_PERIOD ?= 12.987
 FLOW_HOME ?= /opt/orfs/flow
@@ -15,7 +17,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 # releases 1.2 and 1.3 have RTL of their own (rtl/rev1.2, rtl/rev1.3 over rtl/), named in their design files
-DESIGN = $(if $(filter 1.0 1.1,$(REV)),design.json,design-$(REV).json)
+DESIGN = $(if $(filter 1.0 1.1,$(REV)),design.json,design-$(BASE_REV).json)
 
 WORK = $(CURDIR)/build/flow/$(RUN)
 RESULTS = $(WORK)/results/sky130hd/bde/base
@@ -24,10 +26,10 @@ BDE_RTL ?= $(CURDIR)/rtl
 
 # ORFS runs from the project root, so the SDC's relative paths hold in the flow and at sign-off alike.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) BDE_REV=$(REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
+	WORK_HOME=$(WORK) BDE_REV=$(BASE_REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
 	BDE_DESIGN=$(CURDIR)/$(DESIGN)
 
-.PHONY: functional functional-stage check-start capacity mask-diff metal metal-change metal-trial metal-trial-route all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco layout-picture eco-headroom
+.PHONY: fast-design functional functional-stage check-start capacity mask-diff metal metal-change metal-trial metal-trial-route all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco views-fast layout-picture eco-headroom headroom-table
 
 all: place
 
@@ -65,7 +67,8 @@ route: cts
 # Release 1.3 is a functional ECO on release 1.2's routed base in the same way: the patch replaces 1.2's OR gates
 # behind the chroma bits and sweeps only the cells that it leaves without loads, and new spare groups are planned for
 # capacity beside the register banks (scripts/capacity_plan.py) instead of 1.2's groups for coverage.
-FUNCTIONAL_FROM = $(if $(filter 1.3,$(REV)),1.2,1.1)
+# Release 1.4 builds base 1.3 as release 1.3 does.
+FUNCTIONAL_FROM = $(if $(filter 1.3 1.4,$(REV)),1.2,1.1)
 FUNCTIONAL_BASE = $(CURDIR)/build/flow/base-$(FUNCTIONAL_FROM)
 FUNCTIONAL_BASE_ODB = $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb
 FUNCTIONAL = $(WORK)/functional
@@ -74,15 +77,15 @@ FUNCTIONAL_HOLD_TARGET = 0.05
 FUNCTIONAL_INPUTS = $(RESULTS)/1_2_yosys.v $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 	$(FUNCTIONAL_BASE)/scan_chains.txt scripts/eco_patch.py eco/functional.tcl eco/common.tcl eco/spares.tcl eco/round.tcl \
 	eco/timing.tcl eco/extract.tcl flow/global_route.tcl flow/tie_padding.tcl flow/final_fill.tcl \
-	$(if $(filter 1.3,$(REV)),eco/capacity_groups.tcl scripts/capacity_plan.py scripts/spare_capacity.py scripts/spare_map.py)
-FUNCTIONAL_PREFIX = $(if $(filter 1.3,$(REV)),eco13_,eco12_)
-FUNCTIONAL_PATCH_OPTIONS = $(if $(filter 1.3,$(REV)),--replace-gates --prefer-nets --local-sweep)
-FUNCTIONAL_STAGE_OPTIONS = $(if $(filter 1.3,$(REV)),ECO_REPAIR_INPUT_NETS=1 \
+	$(if $(filter 1.3 1.4,$(REV)),eco/capacity_groups.tcl scripts/capacity_plan.py scripts/spare_capacity.py scripts/spare_map.py)
+FUNCTIONAL_PREFIX = $(if $(filter 1.3 1.4,$(REV)),eco13_,eco12_)
+FUNCTIONAL_PATCH_OPTIONS = $(if $(filter 1.3 1.4,$(REV)),--replace-gates --prefer-nets --local-sweep)
+FUNCTIONAL_STAGE_OPTIONS = $(if $(filter 1.3 1.4,$(REV)),ECO_REPAIR_INPUT_NETS=1 \
 	ECO_SPARE_PLANNER="openroad -python -no_splash -exit $(CURDIR)/scripts/capacity_plan.py --lib $(FUNCTIONAL_LIB) \
 	--first 62 --most-cells 220")
 
 # The released base 1.2, which release 1.3 starts from: runs/rebuild_1.2.rst
-RELEASED_SHA1 = $(if $(filter 1.3,$(REV)),600744f302a899894fc49686da7f5f8177042cf7)
+RELEASED_SHA1 = $(if $(filter 1.3 1.4,$(REV)),600744f302a899894fc49686da7f5f8177042cf7)
 START_ODB ?= $(FUNCTIONAL_BASE_ODB)
 check-start:
 	if ! echo "$(RELEASED_SHA1)  $(START_ODB)" | sha1sum --check --status; then \
@@ -135,8 +138,8 @@ metal-trial-route:
 	mkdir -p $(METAL_TRIAL)/route
 	$(call METAL_ROUTE,$(METAL_TRIAL))
 
-ifeq ($(REV),1.3)
-# Base 1.2 is built or kept first, and nothing of 1.3 runs unless it is the released database.
+ifneq ($(filter 1.3 1.4,$(REV)),)
+# Base 1.2 is built or kept first, and nothing of 1.3 runs unless it is the released database (release 1.4 alike).
 finish:
 	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
 	$(MAKE) --no-print-directory check-start
@@ -179,17 +182,24 @@ functional:
 # ECO revision: rounds on the routed base at the raised clock, each in its own folder (eco/eco.mk)
 include eco/eco.mk
 ECO_RESULTS = $(ECO_WORK)/round1
+FAST_RESULTS = $(FAST_WORK)/round1
+FAST_NAME = $(notdir $(FAST_WORK))
 
-# the ECO revision's design file: the release's design file with clk_pix at the raised clock
+# the ECO revision's design file: the release's design file with clk_pix at the raised clock; from release 1.4 on, the
+# fast revision's likewise at 10.0 ns (build/eco/design-fast-REV.json, made by make ci too for sign-off's design check)
+DESIGN_AT = mkdir -p $(dir $(1)) && python3 -c "import json, sys; d = json.load(open('$(DESIGN)')); \
+		[c.update(period_ns=$(2), target_ns=$(2)) for c in d['clocks'] if c['port'] == 'clk_pix']; \
+		json.dump(d, open('$(1)', 'w'), indent=2)"
 ECO_DESIGN = build/eco/design-$(REV).json
 $(ECO_DESIGN): $(DESIGN)
-	mkdir -p $(dir $@)
-	python3 -c "import json, sys; d = json.load(open('$(DESIGN)')); \
-		[c.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for c in d['clocks'] if c['port'] == 'clk_pix']; \
-		json.dump(d, open('$@', 'w'), indent=2)"
+	$(call DESIGN_AT,$@,$(ECO_PERIOD))
+FAST_DESIGN = build/eco/design-fast-$(REV).json
+$(FAST_DESIGN): $(DESIGN)
+	$(call DESIGN_AT,$@,$(FAST_PERIOD))
+fast-design: $(FAST_DESIGN)
 
-# the floorplan that a release's layout was built on: release 1.2's and 1.3's is release 1.1's
-FLOORPLAN_ODB = $(if $(filter 1.2 1.3,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
+# the floorplan that a release's layout was built on: release 1.2's, 1.3's and 1.4's is release 1.1's
+FLOORPLAN_ODB = $(if $(filter 1.2 1.3 1.4,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
 
 # The project's own checks of one revision's routed database: scan shift through every chain, clock skew and insertion
 # at every corner and mode, and the floorplan targets. Arguments: database, name, clk_pix period.
@@ -232,6 +242,7 @@ ECO_NAME = $(notdir $(ECO_WORK))
 ECO_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(ECO_NAME)
 AIMS = flow/aims-$(REV).toml
 REPAIR_BUFFERS = openroad -python -no_splash -exit scripts/repair_buffers.py
+ifneq ($(REV),1.4)
 signoff: finish eco $(ECO_DESIGN)
 	mkdir -p build/clock_skew build/aims; \
 	status=0; \
@@ -256,6 +267,49 @@ signoff: finish eco $(ECO_DESIGN)
 	if [ -f $(AIMS) ]; then python3 scripts/release_aims.py $(AIMS) || status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
+else
+# Release 1.4: base 1.3 and ECO 1.3 rebuilt and held to the released database (both are the one file of sha1
+# RELEASED_13_SHA1, since ECO 1.3's round changed nothing), and the fast revision signed off at 10.0 ns with the own
+# checks of an ECO revision: scan shift with capture, four-state on the 1.3 RTL, clock skew at 10.0 ns, floorplan,
+# touched share (4%) and unchanged parts against base 1.3, spare capacity, the masks of base 1.3 against the fast
+# revision (they gate where the round changed nothing, and are equal then), the repair buffers, the ECO headroom of
+# the fast revision at 9.5 ns (recorded, gates nothing) and the aims. One sign-off run, on all its threads.
+RELEASED_13_SHA1 = 17be4a5b2794e7b2884974d2e2d5fa2cbdc1b0b8
+FAST_SIGNOFF_JOBS ?= 12
+FAST_HEADROOM_PERIOD = 9.5
+signoff: finish eco eco-fast $(FAST_DESIGN)
+	mkdir -p build/clock_skew build/aims build/capacity build/masks; \
+	status=0; \
+	signoff run signoff/bde_fast.toml -j $(FAST_SIGNOFF_JOBS) -D rev=$(REV) -D run=$(RUN) -D eco=$(FAST_NAME) \
+		> build/signoff_bde_fast-$(REV).log 2>&1 & fast_pid=$$!; \
+	for odb in $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb; do \
+		if echo "$(RELEASED_13_SHA1)  $$odb" | sha1sum --check --status; then echo "release 1.3: $$odb is the released database"; \
+		else echo "release 1.3: FAIL: $$odb is not the released database (sha1 $(RELEASED_13_SHA1))"; status=1; fi; \
+	done; \
+	$(call OWN_CHECKS,$(FAST_RESULTS)/6_final.odb,$(FAST_NAME)_round1,$(FAST_PERIOD)); \
+	tests/four_state.sh --design $(DESIGN) --out build/verif/four_state_$(REV) || status=1; \
+	openroad -python -no_splash -exit scripts/eco_touched.py --base $(RESULTS)/6_final.odb --final $(FAST_RESULTS)/6_final.odb \
+		--limit 0.04 || status=1; \
+	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(RESULTS)/6_final.odb --final $(FAST_RESULTS)/6_final.odb \
+		|| status=1; \
+	$(CAPACITY) --odb $(FAST_RESULTS)/6_final.odb | tee build/capacity/$(FAST_NAME).txt || status=1; \
+	if cmp -s $(RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; then \
+		echo "the fast round changed nothing, so its masks must equal base 1.3's"; \
+		$(MASK_DIFF) $(RESULTS)/6_final.gds $(FAST_RESULTS)/6_final.gds --report build/masks/$(RUN)_$(FAST_NAME).txt || status=1; \
+	else \
+		$(MASK_DIFF) $(RESULTS)/6_final.gds $(FAST_RESULTS)/6_final.gds --report build/masks/$(RUN)_$(FAST_NAME).txt || \
+			echo "masks of $(RUN) against the fast revision differ, as a repairing round's do (recorded)"; \
+	fi; \
+	$(REPAIR_BUFFERS) --odb $(FAST_RESULTS)/6_final.odb > build/aims/fast-$(REV)_buffers.txt || status=1; \
+	cat build/aims/fast-$(REV)_buffers.txt; \
+	$(call HEADROOM_AT,$(FAST_RESULTS)/6_final.odb,$(FAST_WORK)/report,$(FAST_HEADROOM_PERIOD)) || \
+		echo "ECO headroom of the fast revision at $(FAST_HEADROOM_PERIOD) ns: recorded, gates nothing"; \
+	wait $$fast_pid || status=1; \
+	cat build/signoff_bde_fast-$(REV).log; \
+	python3 scripts/release_aims.py $(AIMS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
+endif
 
 # clock skew and insertion delay on the routed base at every corner and mode: three corners side by side, two threads each
 skew:
@@ -286,7 +340,14 @@ WRITE_VIEWS = mkdir -p $(2) && \
 		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(2)/views_sdc_$$mode.log -exit scripts/views.tcl > /dev/null || exit 1; \
 	done && \
 	ls -l $(2)
+# release 1.4 delivers the fast revision's views (build/views/1.4/fast); base 1.3's and ECO 1.3's are release 1.3's
+ifeq ($(REV),1.4)
+views: views-fast
+else
 views: views-base views-eco
+endif
+views-fast: eco-fast
+	$(call WRITE_VIEWS,$(FAST_RESULTS),$(VIEWS)/fast,$(FAST_PERIOD))
 views-base: finish
 	$(call WRITE_VIEWS,$(RESULTS),$(VIEWS)/base,$(CLK_PIX_PERIOD))
 views-eco: eco
@@ -337,8 +398,17 @@ picture:
 
 # picture of the routed layout for the README; for releases 1.2 and 1.3 with the cells that the functional ECO added
 # or resized against the base it started from, and the spare cells (for 1.3 the new groups apart)
+# For release 1.4 the picture is the fast revision's, with the cells that its rounds added or resized against base 1.3
+# marked (with 1.2's and 1.3's spare cells) where there are any.
 layout-picture:
-ifneq ($(filter 1.2 1.3,$(REV)),)
+ifeq ($(REV),1.4)
+	if cmp -s $(RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; then marks=""; \
+		echo "the fast revision's database is base 1.3's: no cell to mark"; \
+	else openroad -python -no_splash -exit scripts/eco_marks.py --base $(RESULTS)/6_final.odb --final $(FAST_RESULTS)/6_final.odb \
+		--out $(FAST_WORK)/marks.txt || exit 1; marks=$(FAST_WORK)/marks.txt; fi; \
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FAST_RESULTS)/6_final.gds -rd out=runs/bde_fast-$(REV)_layout.png \
+		$${marks:+-rd marks=$$marks}
+else ifneq ($(filter 1.2 1.3,$(REV)),)
 	openroad -python -no_splash -exit scripts/eco_marks.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 		--final $(RESULTS)/6_final.odb --out $(WORK)/marks.txt $(if $(filter 1.3,$(REV)),--new-spares)
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png -rd marks=$(WORK)/marks.txt
@@ -348,14 +418,40 @@ endif
 
 # ECO headroom on the routed base: endpoints failing 12.5 ns at the slow corner and the cells their repair would touch
 HEADROOM_PERIOD ?= 12.5
-HEADROOM = mkdir -p $(WORK)/report && \
-	HEADROOM_ODB=$(RESULTS)/6_final.odb HEADROOM_SPEF=$(WORK)/report/headroom_slow.spef CLK_PIX_PERIOD=$(HEADROOM_PERIOD) \
+# arguments: database, report folder (its headroom_slow.spef is extracted once and kept), clk_pix period
+HEADROOM_AT = mkdir -p $(2) && \
+	HEADROOM_ODB=$(1) HEADROOM_SPEF=$(2)/headroom_slow.spef CLK_PIX_PERIOD=$(3) \
 		HEADROOM_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib" \
 		HEADROOM_RULES=$(RCX_RULES).max.calibre \
-		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(WORK)/report/eco_headroom.log -exit scripts/eco_headroom.tcl > /dev/null; \
-	headroom=$$?; grep "^headroom:\|FLW-0981" $(WORK)/report/eco_headroom.log; test $$headroom -eq 0
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(2)/eco_headroom.log -exit scripts/eco_headroom.tcl > /dev/null; \
+	headroom=$$?; grep "^headroom:\|FLW-0981" $(2)/eco_headroom.log; test $$headroom -eq 0
+HEADROOM = $(call HEADROOM_AT,$(RESULTS)/6_final.odb,$(WORK)/report,$(HEADROOM_PERIOD))
 eco-headroom:
 	$(HEADROOM)
+
+# Headroom of the routed base by path class at each period of HEADROOM_PERIODS, in both modes at every corner, on its
+# parasitics extracted as the ECO rounds extract them, with no change: scripts/headroom_classes.tcl in one session a
+# mode and corner, four side by side, then scripts/headroom_table.py; the worst paths in full at the first period.
+HEADROOM_PERIODS ?= 10.0 9.5 9.0
+HEADROOM_TABLE_ODB ?= $(RESULTS)/6_final.odb
+HEADROOM_TABLE = $(CURDIR)/build/headroom/$(RUN)
+HEADROOM_CORNERS = ss_100C_1v60:slow:max tt_025C_1v80:typical:nom ff_n40C_1v95:fast:min
+headroom-table:
+	mkdir -p $(HEADROOM_TABLE)
+	if [ ! -f $(HEADROOM_TABLE)/ff_n40C_1v95.spef ]; then \
+		ECO_EXTRACT_ODB=$(HEADROOM_TABLE_ODB) ECO_EXTRACT_OUT=$(HEADROOM_TABLE) ECO_EXTRACT_CORNERS="ss_100C_1v60 \
+		$(RCX_RULES).max.calibre tt_025C_1v80 $(RCX_RULES).nom.calibre ff_n40C_1v95 $(RCX_RULES).min.calibre" \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(HEADROOM_TABLE)/extract.log -exit eco/extract.tcl > /dev/null; fi
+	for period in $(HEADROOM_PERIODS); do for mode in func shift; do for item in $(HEADROOM_CORNERS); do \
+		echo $$period $$mode $$item; done; done; done | \
+	xargs -P 4 -L 1 bash -c 'IFS=: read corner sram rules <<< "$$2"; mkdir -p $(HEADROOM_TABLE)/$$0; \
+		paths=""; if [ $$0 = $(firstword $(HEADROOM_PERIODS)) ]; then paths=3; fi; \
+		HEADROOM_PATHS=$$paths HEADROOM_ODB=$(HEADROOM_TABLE_ODB) HEADROOM_MODE=$$1 CLK_PIX_PERIOD=$$0 \
+		HEADROOM_CELLS=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib HEADROOM_SRAM=$(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_$$sram.lib \
+		HEADROOM_SPEF=$(HEADROOM_TABLE)/$$corner.spef HEADROOM_OUT=$(HEADROOM_TABLE)/$$0/$${1}_$$corner \
+		openroad -no_splash -no_init -threads 2 -log $(HEADROOM_TABLE)/$$0/$${1}_$$corner.log \
+			-exit scripts/headroom_classes.tcl > /dev/null'
+	python3 scripts/headroom_table.py $(HEADROOM_TABLE) --periods $(HEADROOM_PERIODS) | tee $(HEADROOM_TABLE)/table.txt
 
 # sign-off's early checks on the last placed database of the run (global placement in CI)
 early:
@@ -389,11 +485,17 @@ ci:
 	if [ $$status -ne 0 ]; then echo "make ci: FAIL"; else echo "make ci: PASS"; fi; \
 	exit $$status
 
+# The fast level of release 1.4 shares 1.3's RTL and bench: CI checks its lock and its design file, made here.
+CI_FAST_REV ?= 1.4
 ci-signoff:
 	status=0; for rev in $(CI_BENCH_REVS); do \
 		signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$$rev -D design=design-$$rev.json \
 			--out build/signoff/ci-$$rev --only lock,design,bench,coverage,mutants || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory fast-design REV=$(CI_FAST_REV) && \
+	signoff run signoff/bde_fast.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_FAST_REV) --out build/signoff/ci-fast-$(CI_FAST_REV) \
+		--only lock,design || status=1; \
+	exit $$status
 
 four-state:
 	status=0; for rev in $(CI_BENCH_REVS); do \

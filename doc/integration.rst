@@ -31,18 +31,30 @@ change. The scan chains keep their ports and order, with five new flops in
 chains 5 and 7, so the tester's chain lengths change to 557 and 129. The
 variants are ``bde-1.2`` and ``bde_eco-1.2``.
 
+Release 1.4 delivers release 1.3's base and ECO revisions unchanged and adds a
+third, the fast revision, signed off with ``clk_pix`` at 100 MHz for sources
+that drive 1920x1200 at 60 Hz with standard blanking. It is release 1.3's
+routed base after timing ECO rounds at 10.0 ns; its first round found nothing
+to repair, so its GDS, abstract, netlist and parasitics are base 1.3's and only
+its clock, constraints, timing views and the SRAM power assumed (6.25 mW each)
+differ. The function, the registers and ``PARAM`` are release 1.3's: the grade
+is chosen by the clock that the chip gives the block, and software cannot read
+it. The variant is ``bde_fast-1.4``.
+
 How each release was built, signed off and rebuilt is in the release notes.
 
 ======== ===================== =========== ============ ====================================
 Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration (variant)
 ======== ===================== =========== ============ ====================================
-base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.2``)
-ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.2``)
+base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.3``)
+ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.3``)
+fast     100 MHz (10.0 ns)     50 MHz      25 MHz       ``signoff/bde_fast.toml`` (``bde_fast-1.4``)
 ======== ===================== =========== ============ ====================================
 
 ``make views`` writes each revision's hand-off views under
 ``build/views/REV/base`` and ``build/views/REV/eco`` (``make views REV=1.0``
-for release 1.0). Each Liberty view and its SPEF come from a session
+for release 1.0), and for release 1.4 the fast revision's under
+``build/views/1.4/fast``. Each Liberty view and its SPEF come from a session
 with one corner loaded, so the fast view carries the fast clock-to-output.
 
 =============================== ===============================================
@@ -61,7 +73,7 @@ File                            Contents
 Every timing figure of a path that starts or ends at an SRAM pin rests on the
 macro's typical-only timing model, which both revisions apply at every corner
 with a 10% derate. Those figures, the Liberty arcs through such paths and the
-power figure (5 mW assumed for each SRAM) are estimates. The ports' arcs are
+power figure (5 mW assumed for each SRAM, 6.25 mW at 100 MHz) are estimates. The ports' arcs are
 register to port and port to register, and none of them passes through an
 SRAM.
 
@@ -82,7 +94,7 @@ Clocks
 ------
 
 ``clk_pix`` must come from the scaler's pixel clock, 77 MHz for the base
-revision and 80 MHz for the ECO revision. ``pclk`` is the 50 MHz APB clock and
+revision, 80 MHz for the ECO revision and 100 MHz for the fast revision. ``pclk`` is the 50 MHz APB clock and
 is asynchronous to ``clk_pix``; the block synchronizes every crossing itself.
 In shift mode both clocks run at 25 MHz. The clock roots are the two clock
 pins; the block's clock trees are built inside it. In release 1.1
@@ -93,6 +105,37 @@ base_b), so a
 chip-level tree that balances ``bde`` against other blocks takes this
 insertion delay from the block's Liberty views, which are written one corner a
 session (``make views``).
+
+SRAM read margins at each grade
+-------------------------------
+
+Each SRAM is read on the falling edge of ``clk_pix`` and its data are captured
+on the next rising edge, so a read has half a cycle. The macro has a typical
+timing view only, which sign-off applies at every corner with a 10% derate:
+its clock-to-``dout`` is 0.434 ns on the worst read path. The kit's
+behavioural model and the bench's SRAM model present the data 3 ns after the
+falling edge instead. The table gives, for each grade, the longest access
+after the falling edge at the macro's clock pin that the capture registers
+still meet, from the timing reports of base 1.3's database, which all three
+revisions share (headroom table of the release 1.4 record). All are estimates.
+
+======= ============ ===================== ===================== ===================
+Grade   ``clk_pix``  Longest access at ss  Longest access at tt  Margin of 3 ns, tt
+======= ============ ===================== ===================== ===================
+77 MHz  12.987 ns    5.55 ns               5.83 ns               2.83 ns
+80 MHz  12.5 ns      5.30 ns               5.59 ns               2.59 ns
+100 MHz 10.0 ns      4.05 ns               4.34 ns               1.34 ns
+======= ============ ===================== ===================== ===================
+
+The kit's flip-flops are about twice as slow at ss as at tt (``dfxtp_1``
+clock-to-output 0.269 ns at tt and 0.566 ns at ss at the smallest slew and
+load, 1.86 to 2.10 times over its tables; ``scripts/liberty_delay.py``). Were
+the macro's access slowed alike, a 3 ns typical access would take 5.6 to
+6.3 ns at ss: beyond the 100 MHz grade's 4.05 ns, and about at the 80 and
+77 MHz grades' 5.30 and 5.55 ns. So the read margin of every grade rests on
+the macro's typical-only model, and most at 100 MHz, where the read meets at
+ss only while the macro's slow-corner access stays under 4.05 ns (a typical
+access of about 1.9 to 2.2 ns, scaled as the flip-flops are).
 
 Resets
 ------
@@ -148,5 +191,5 @@ Power
 
 The block's supply pins are its met5 straps (``VDD`` and ``VSS``), which the
 chip grid must join. The static drop within the block is held to 3% of the
-supply per rail with 5 mW assumed for each SRAM, so the chip-level drop must
-be budgeted on top of it.
+supply per rail with 5 mW assumed for each SRAM (6.25 mW for the fast
+revision), so the chip-level drop must be budgeted on top of it.

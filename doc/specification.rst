@@ -253,8 +253,12 @@ following a pixel reset.
 Clocks, resets and modes
 ------------------------
 
-``clk_pix`` runs the datapath and the line store at 77 MHz (base revision) or
-80 MHz (ECO revision). ``pclk`` runs the register file at 50 MHz and is
+``clk_pix`` runs the datapath and the line store at one of three speed grades:
+77 MHz (base revision), 80 MHz (ECO revision) or, from release 1.4 on, 100 MHz
+(fast revision, 200 Mpixel/s, for 1920x1200 at 60 Hz with standard blanking,
+96.6 MHz at two pixels per clock). The grade is the revision's sign-off clock,
+not a setting: the netlist is the same, and ``PARAM`` does not show it.
+``pclk`` runs the register file at 50 MHz and is
 asynchronous to ``clk_pix``. The only crossings are the two handshakes, the
 pixel domain's ready level and the resets. Each crossing goes through a
 two-stage ``bde_sync``.
@@ -307,6 +311,7 @@ them. The modes are:
 Mode   clk_pix                          pclk       Case analysis
 ====== ================================ ========== =============================
 func   12.987 ns (base), 12.5 ns (ECO)  20 ns      scan_en = 0, test_mode = 0
+       or 10.0 ns (fast, release 1.4)
 shift  40 ns                            40 ns      scan_en = 1, test_mode = 1
 ====== ================================ ========== =============================
 
@@ -547,7 +552,7 @@ the mean clock arrival: video in 40%, video out 48%, APB 45% of ``pclk``.
 Registers sit at the video pins, and the spines add pipeline stages, so the
 crossing of the macro row never shares a cycle with logic. SRAM inputs get a
 full cycle from registers. SRAM read data get half a cycle, 6.25 ns less the
-access time, and rest on the macros' typical-only timing with a 10% derate, so
+access time (5.0 ns at the 100 MHz grade), and rest on the macros' typical-only timing with a 10% derate, so
 those margins are estimates. The 0.04 ns slew limit of the SRAM's ``addr0`` and
 ``wmask0`` pins is out of reach for a driver at the end of a channel route, so
 the constraints set a reachable limit on those pins and the sign-off
@@ -673,3 +678,30 @@ the slots are counted for one change of all banks together. At most 220 cells
 are added for this. The capacity check (``scripts/spare_capacity.py``) finds
 the groups by their cells' types and tie connections, not by name, and runs
 on both revisions of every release from 1.3 on.
+
+Release 1.4: 100 MHz speed grade
+--------------------------------
+
+Release 1.4 adds a third revision to release 1.3, the fast revision, signed
+off with ``clk_pix`` at 10.0 ns (100 MHz). Its function is release 1.3's: the
+RTL, the netlist function, the registers and their reset values, ``PARAM``
+(W | 0x300), the cases, the latency in clocks and the throughput of two pixels
+a clock are unchanged, so software cannot tell the grade from the registers.
+The ports, the pins, the outline, the macros, the power grid, the clock roots
+and the scan chains are base 1.3's. The 100 MHz grade's limits are those of
+the specification with ``clk_pix`` at 10.0 ns in the functional mode and
+6.25 mW assumed for each SRAM (5 mW at 80 MHz scaled by the clock). The shift
+mode stays at 40 ns.
+
+The fast revision is made as the ECO revision is, by timing ECO rounds on
+base 1.3's routed database at 10.0 ns under the ECO rules: sizing first, then
+buffering, clock nets held, hold kept at +0.050 ns at the fast corner, at most
+4% of standard-cell instances added, resized or moved against base 1.3 over
+all rounds, and every round proved equivalent to the 1.3 RTL and signed off.
+Where a round finds nothing to repair, the fast revision's database is base
+1.3's, signed off at 10.0 ns. Release 1.3's base and ECO revisions are
+delivered unchanged in release 1.4.
+
+At 100 MHz the half-cycle SRAM read leaves the least margin that rests on the
+macro's typical-only model; the integration notes give the longest access the
+capture registers meet at each grade.

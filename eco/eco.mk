@@ -1,4 +1,5 @@
-# Timing ECO rounds on the routed base at clk_pix 12.5 ns, included by the top Makefile
+# Timing ECO rounds on the routed base at clk_pix 12.5 ns (the ECO revision) and, from release 1.4 on, at 10.0 ns (the
+# fast revision), each in a folder of its own; included by the top Makefile
 
 # read once, whether the top Makefile includes this file or make is given it with -f as well
 ifndef eco_round
@@ -41,10 +42,19 @@ define eco_round
 	cat $(2)/summary.txt
 endef
 
-.PHONY: eco eco-round1
+.PHONY: eco eco-round1 eco-fast eco-fast-round1
 eco: eco-round1
 
 eco-round1: finish
 	$(call eco_round,$(RESULTS)/6_final.odb,$(ECO_WORK)/round1)
+
+# Release 1.4 on: the fast revision (100 MHz), rounds on the same routed base at clk_pix 10.0 ns in a folder apart from
+# the 12.5 ns rounds
+FAST_PERIOD ?= 10.0
+FAST_WORK = $(CURDIR)/build/flow/eco_fast_$(RUN)
+eco-fast: eco-fast-round1
+
+eco-fast-round1: finish
+	$(call eco_round,$(RESULTS)/6_final.odb,$(FAST_WORK)/round1,$(FAST_PERIOD))
 
 endif
