@@ -127,3 +127,19 @@ bde_eco-1.3,standard_cell_power_mw,26.1033
 bde_eco-1.3,synth_cells,25573
 bde_eco-1.3,timed_endpoints,18180
 bde_eco-1.3,wire_length_um,1.34742e+06
+bde_fast-1.4,bench_latency_over_two_lines,27
+bde_fast-1.4,bench_pixels_per_cycle,2
+bde_fast-1.4,cell_area_um2,280528
+bde_fast-1.4,core_area_um2,5.51756e+06
+bde_fast-1.4,die_area_um2,5.57308e+06
+bde_fast-1.4,excepted_endpoints,1486
+bde_fast-1.4,exceptions,12
+bde_fast-1.4,hold_slack_ns,0.067782
+bde_fast-1.4,max_delays_ns,70
+bde_fast-1.4,period_ns,10
+bde_fast-1.4,power_mw,104.791
+bde_fast-1.4,setup_slack_ns,0.328914
+bde_fast-1.4,standard_cell_power_mw,32.5066
+bde_fast-1.4,synth_cells,25573
+bde_fast-1.4,timed_endpoints,18180
+bde_fast-1.4,wire_length_um,1.34742e+06
