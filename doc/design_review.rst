@@ -9,9 +9,11 @@ second review of the plan, rows P-1 to P-5 from the review of the plan of
 release 1.1 (power and area recovery), rows M-1 to M-5 from the review of
 the plan of release 1.2 (the correction map as a functional ECO), rows N-1
 to N-5 from the review of the plan of release 1.3 (the chroma marker as a
-metal-only change on the spare cells), and rows F-1 to F-5 from the review of
+metal-only change on the spare cells), rows F-1 to F-5 from the review of
 the plan that replaced it (the chroma marker as a functional ECO on base 1.2,
-with spare groups placed for capacity). The metal-only attempt stopped at the
+with spare groups placed for capacity), and rows G-1 to G-5 from the review of
+the plan of release 1.4 (a 100 MHz speed grade by a timing ECO round on base
+1.3). The metal-only attempt stopped at the
 mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
 
 .. list-table::
@@ -407,3 +409,59 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
      - On base 1.2 the luma banks have 6 and 9 free slots within 100 um, but
        the joint assignment finds 1 and 6 of 11 (they share groups g46 to
        g48), and the check fails on every bank. On base 1.3 it passes.
+   * - G-1
+     - The plan took the SRAMs' Liberty to lack a minimum period and pulse
+       width. It has both (1.956 ns, 0.978 ns), and sign-off judges them; the
+       gap at 100 MHz is the read access of a typical-only model: 0.434 ns in
+       the Liberty path against 3 ns in the kit's behavioural model.
+     - moderate
+     - The integration notes give, for each grade, the longest access after
+       the falling edge that the capture registers meet at ss and tt, beside
+       the flip-flops' slowdown from tt to ss, as estimates, and the README
+       lists the 100 MHz grade's reliance on the typical model.
+     - ``make headroom-table REV=1.4 HEADROOM_PERIODS="10.0 9.5 9.0 12.5
+       12.987"`` (access lines of the SRAM read class) and
+       ``scripts/liberty_delay.py``; the sign-off's ``macros`` and ``slack``
+       checks of ``bde_fast-1.4`` at 10.0 ns.
+   * - G-2
+     - ``REV=1.4`` would have taken the full-flow path into a new folder
+       ``base-1.4`` and skipped the capacity and mask checks.
+     - serious
+     - ``BASE_REV`` maps 1.4 to base 1.3 (``RUN=base-1.3``,
+       ``design-1.3.json``, 1.3's start check, base 1.1's floorplan for the
+       floorplan check); every per-release switch that names 1.3 names 1.4,
+       and ``make signoff REV=1.4`` runs the capacity check and the masks of
+       base 1.3 against the fast revision on the fast revision.
+     - ``make -n signoff REV=1.4`` in runs/release_1.4.rst; the clean
+       rebuild gives base 1.3's and ECO 1.3's ``6_final.odb`` with the
+       release hash 17be4a5b... and checks it.
+   * - G-3
+     - A clean build cannot pass the sign-off's ``record`` check for a new
+       variant, which has no row in ``runs/signoff.csv`` yet.
+     - moderate
+     - The release steps are written out: the clean build passes every check
+       but ``record``, then ``--record`` and the rows committed, then
+       ``--release``.
+     - The release 1.4 build in runs/release_1.4.rst, whose sign-off failed
+       only ``record`` before the rows were committed.
+   * - G-4
+     - The fast level's design file (``clk_pix`` at 10.0 ns) would exist only
+       under ``build/``, so CI's design check would fail in a clean clone.
+     - moderate
+     - ``make fast-design`` writes it from ``design-1.3.json``, and ``make
+       ci`` makes it before ``signoff run signoff/bde_fast.toml --only
+       lock,design``.
+     - ``.ci/run`` from a clean clone (runs/ci.rst).
+   * - G-5
+     - The ECO headroom check that ``make signoff`` runs (``make
+       eco-headroom``) times only the functional mode at the slow corner, so
+       the fast revision's figure at 9.5 ns says nothing of hold or of the
+       other corners.
+     - minor
+     - It stays a recorded figure that gates nothing; the headroom table
+       times both modes at every corner by path class, setup and hold, with
+       no change to the database.
+     - ``make headroom-table REV=1.4``: at 9.5 ns 20 setup endpoints fail,
+       all register to register at ss, and no hold endpoint fails at any
+       corner (runs/release_1.4.rst).
+

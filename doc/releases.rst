@@ -6,8 +6,11 @@ layout: the base revision signed off at 77 MHz (12.987 ns) and the ECO
 revision signed off at 80 MHz (12.5 ns). Releases 1.0 and 1.1 run the whole
 flow. Release 1.2 is a functional ECO on release 1.1's routed base, and
 release 1.3 a functional ECO on base 1.2, after its first attempt as a
-metal-only change stopped at the mapping onto the spare cells. Release 1.3 is
-the latest signed-off release and the default of ``make``.
+metal-only change stopped at the mapping onto the spare cells. Release 1.4
+adds a third revision to release 1.3, the fast revision signed off at
+100 MHz (10.0 ns) after a timing ECO round on base 1.3; it has no base of its
+own. Release 1.4 is the latest signed-off release and the default of
+``make``.
 
 Every release builds from the same tree in folders of its own, so an older
 release can still be rebuilt after the default moves on. We rebuild the
@@ -17,12 +20,12 @@ database byte for byte.
 Building a release
 ------------------
 
-``make`` takes the release as ``REV=`` (1.3 when it is not given). The base is
+``make`` takes the release as ``REV=`` (1.4 when it is not given). The base is
 built in ``build/flow/base-REV`` (``build/flow/base`` for release 1.0) and the
 ECO revision in ``build/flow/eco_base-REV`` (``build/flow/eco`` for release
 1.0). For release 1.3 the whole sign-off from a clean checkout is::
 
-    make signoff
+    make signoff REV=1.3
 
 It builds release 1.1's base to GDS (``build/flow/base-1.1``), makes base 1.2
 by its functional ECO (``build/flow/base-1.2``) and checks that base 1.2's
@@ -53,7 +56,8 @@ checks on each revision:
   ``build/masks/`` and gates nothing
 
 Any failure fails the target. ``make signoff REV=1.2``, ``REV=1.1`` and
-``REV=1.0`` do the same for those releases in their own folders.
+``REV=1.0`` do the same for those releases in their own folders. ``make
+signoff`` (release 1.4) is described under Release 1.4 below.
 
 A release with new variants is signed off in three steps, because the
 sign-off's ``record`` check compares the figures with ``runs/signoff.csv`` and
@@ -362,6 +366,65 @@ Every new option of a script that base 1.2 is built from is off by default, so
 (runs/release_1.3.rst). The metal-only stage above stays in the tree for a
 later change, with its open findings.
 
+Release 1.4
+-----------
+
+Release 1.4 is a 100 MHz speed grade of release 1.3 for sources that drive
+1920x1200 at 60 Hz with standard blanking (96.6 MHz at two pixels a clock). Its
+function, RTL, netlist and registers are release 1.3's, and ``PARAM`` reads
+W | 0x300 as in 1.3, so the grade is not visible to software. It holds three
+revisions: release 1.3's base (77 MHz) and ECO revision (80 MHz) as released,
+rebuilt byte for byte and not signed off again under new names, and the fast
+revision ``bde_fast-1.4`` (100 MHz). The specification's section Release 1.4:
+100 MHz speed grade gives the rules, and runs/release_1.4.rst the record.
+
+``REV=1.4`` builds on base 1.3: ``RUN=base-1.3``, ``design-1.3.json``, 1.3's
+start check and base 1.1's floorplan for the floorplan check. The fast round
+has its own folder, ``build/flow/eco_fast_base-1.3/round1`` (``make eco-fast``,
+``FAST_PERIOD`` 10.0), apart from the 12.5 ns round's. The fast level is
+``signoff/bde_fast.toml`` with the locked limits of the 100 MHz grade
+(``signoff/bde_fast.limits.toml``: ``clk_pix`` at 10.0 ns in ``func``, 6.25 mW
+for each SRAM) and the design file ``build/eco/design-fast-1.4.json``, which
+``make fast-design`` writes from ``design-1.3.json`` with ``clk_pix`` at
+10.0 ns. ``bde_fast-1.4`` is frozen against base 1.3's routed DEF keeping
+ports, logic, clock tree, pins, pin order and outline, as ``bde_eco``;
+``equiv`` and ``rtl`` judge it against the 1.3 RTL.
+
+``make signoff`` (``REV=1.4``) builds or keeps base 1.3 and ECO 1.3 as release
+1.3 does, runs the fast round, and then:
+
+- checks that base 1.3's and ECO 1.3's ``6_final.odb`` are the released
+  database (sha1 17be4a5b..., one file for both, since ECO 1.3's round changed
+  nothing)
+- runs ``signoff run signoff/bde_fast.toml`` on 12 threads, with beside it the
+  own checks of the fast revision: scan shift with capture, clock skew at
+  10.0 ns, the floorplan check against release 1.1's floorplan, four-state on
+  the 1.3 RTL, touched share (at most 4%) and unchanged parts against base
+  1.3, the capacity check, the masks of base 1.3 against the fast revision
+  (they gate where the round changed nothing, and must then be equal), the
+  repair buffer count, and the ECO headroom of the fast revision at 9.5 ns
+  (recorded, gates nothing)
+- compares the fast revision's figures with ``flow/aims-1.4.toml``.
+
+``make headroom-table REV=1.4`` times base 1.3 by path class at 10.0, 9.5 and
+9.0 ns in both modes at every corner on its own extraction, with no change
+(``scripts/headroom_classes.tcl``, ``scripts/headroom_table.py``). ``make views
+REV=1.4`` writes the fast revision's hand-off views under
+``build/views/1.4/fast``, and ``make layout-picture REV=1.4`` its picture,
+``runs/bde_fast-1.4_layout.png``.
+
+The release is signed off in the three steps above: the clean rebuild passes
+every check but ``record``, then ``--record`` and the rows committed, then::
+
+    signoff run signoff/bde_fast.toml -j 12 -D rev=1.4 -D run=base-1.3 -D eco=eco_fast_base-1.3 --release
+
+Release 1.4 was signed off from one clean rebuild of commit 084e20f
+(runs/release_1.4.rst): the databases of bases 1.1, 1.2 and 1.3 and of ECO
+1.3 byte for byte release 1.3's, the fast round with nothing to repair at
+10.0 ns (worst +0.328 ns at ss), so the fast revision's database is base
+1.3's, and every aim of ``flow/aims-1.4.toml`` met. A trial round at 9.5 ns,
+not signed off, closed the 20 endpoints that fail there by resizing 5 cells.
+
 Files of the releases
 ---------------------
 
@@ -371,7 +434,8 @@ Folder       Contents
 ``rtl/``     SystemVerilog RTL of releases 1.0 and 1.1, one module per file.
              ``bde_pkg.sv`` holds W and the derived constants.
              ``rtl/rev1.2/`` holds the six files that release 1.2 changes and
-             ``rtl/rev1.3/`` the two that release 1.3 changes.
+             ``rtl/rev1.3/`` the two that release 1.3 changes. Release 1.4
+             has release 1.3's RTL.
 ``tb/``      Self-checking testbench (``bde_tb``) and a quiet simulation model
              of the SRAM macro.
 ``model/``   Bit-exact reference model in Python, by release.
@@ -391,8 +455,9 @@ Folder       Contents
              functional ECO patch, spare-cell mapping, DEF splice, mask
              comparison, ECO touched share and frozen parts, weak drivers,
              repair buffer count, release aims, stage power estimate, hand-off
-             views, pictures and timing triage.
-``signoff/`` Sign-off configurations of both revisions (variants by release)
+             views, pictures, timing triage, headroom by path class and a
+             Liberty delay lookup.
+``signoff/`` Sign-off configurations of the revisions (variants by release)
              with each release's own settings, the settings common to both,
              the locked limits and the pending list.
 ``doc/``     Specification, interface, design review, integration notes,

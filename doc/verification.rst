@@ -510,3 +510,36 @@ capacity check's estimates are not compared with extracted parasitics, and its
 search over the inverted selects is not exhaustive: it can fail where a
 choice exists, and it passes only on an assignment whose cells are distinct and
 whose estimates are all within the limits.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no RTL, case or bench: the fast revision has release
+1.3's netlist. Its sign-off (``bde_fast-1.4``) runs the bench and the gate
+simulation on the 1.3 cases with ``clk_pix`` at 10.0 ns, the period of its
+design file, and ``equiv`` and ``rtl`` against the 1.3 RTL. CI checks the fast
+level's lock and design file, made by ``make fast-design``.
+
+The project's new checks of this release, each seen failing on a bad input:
+
+=============================== ==================================================
+Check                           Seen failing
+=============================== ==================================================
+``scripts/headroom_table.py``   Fails on a missing session summary (a period
+                                that was not timed), on a line it cannot parse,
+                                and on a summary with an SRAM read class but no
+                                access line.
+``scripts/headroom_classes.tcl`` Fails (``FLW-0971``) on a missing database,
+                                library or parasitics file.
+``scripts/liberty_delay.py``    Fails on a cell that the library lacks and on a
+                                slew outside the table.
+Release hash of base 1.3 and    The test of ``make signoff REV=1.4``, run with
+ECO 1.3 in ``make signoff       the hash's last digit changed
+REV=1.4``                       (``RELEASED_13_SHA1=...b9``), printed ``release
+                                1.3: FAIL: ... is not the released database``
+                                for both databases and set the failing status.
+=============================== ==================================================
+
+The headroom classes sort paths by their start and end only; a path counted
+in one class is not also counted in another, so a class's figure is its own
+worst, not the worst of every path that touches it.

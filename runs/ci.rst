@@ -126,3 +126,18 @@ clone of commit e2c74d2 with an empty HOME passed in 8 minutes 28 seconds, besid
     SIGNOFF PARTIAL bde-1.3 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
     make ci: PASS
     4 passed, 0 failed
+
+Release 1.4 in CI
+-----------------
+
+From commit 084e20f CI also checks release 1.4's fast level: ``make ci`` writes its design file
+(``make fast-design REV=1.4``, ``clk_pix`` at 10.0 ns) and runs ``signoff run signoff/bde_fast.toml --only
+lock,design`` after the 1.2 and 1.3 groups. Nothing else changes. ``.ci/run`` from a clean clone of commit 084e20f
+with an empty HOME passed in 8 minutes 11 seconds, beside the release 1.4 build::
+
+    SIGNOFF PARTIAL bde-1.3 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 1 s
+    SIGNOFF PARTIAL bde_fast-1.4 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    make ci: PASS
+    4 passed, 0 failed

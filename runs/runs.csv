@@ -50,3 +50,9 @@ release_base-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,280528,dca7f84,make signo
 release_eco-1.3,sign-off,12.5,2.829,0.000,0.068,0,0,280528,dca7f84,same run: ECO round 1 at 12.5 ns changed nothing (0 of 30511 touched); 26.10 mW standard cells; 8.76 mW clock; --release SIGNOFF PASS (31); release aims PASS
 rebuild_1.2-after-1.3,sign-off,12.987,3.316,0.000,0.068,0,0,279342,dca7f84,make signoff REV=1.2 from a fresh clone after the switch to 1.3 (70 min on 7 threads): 6_final.odb/.v/.def byte for byte release 1.2's; first sign-off killed out of memory beside the 1.3 build; run again alone (23 min): SIGNOFF PASS bde-1.2 (31) and bde_eco-1.2 (31) with record; release aims PASS
 ci-1.3,ci,12.987,,,,,,,e2c74d2,.ci/run from a clean clone with an empty HOME: make ci PASS; 4 passed; 0 failed (8 min 28 s)
+headroom-1.4,timing,10.0,0.328,0.000,0.068,,,280528,084e20f,make headroom-table REV=1.4 on base 1.3 (release database) with no change: both modes at every corner by path class; 10.0 ns 0 failing (worst +0.328 register to register); 9.5 ns 20 failing (-0.172); 9.0 ns 46 failing (-0.672; 44 register to register and 2 reset bounds); hold +0.068 at ff at every period
+eco_fast-1.4_round1,eco,10.0,0.328,0.000,0.068,,,280528,084e20f,make eco-fast REV=1.4 on base 1.3: 0 setup and 0 hold endpoints failing before the round in either mode at any corner; round changed nothing (0 cells; database is base 1.3's)
+dev_bde_fast-1.4,sign-off,10.0,0.329,0.000,0.068,,,280528,084e20f,signoff run signoff/bde_fast.toml -j 10 in the working build (20 min): 30 passed; failed: record (no row yet); own checks of make signoff REV=1.4 all passed (masks equal; capacity PASS; touched 0); aims all met; 32.51 mW standard cells; 10.90 mW clock
+ci-1.4,ci,10.0,,,,,,,084e20f,.ci/run from a clean clone with an empty HOME: make ci PASS (with the bde_fast-1.4 lock and design check); 4 passed; 0 failed (8 min 11 s)
+trial_fast_9.5,eco,9.5,0.048,0.000,0.068,,,,084e20f,make eco-fast REV=1.4 FAST_PERIOD=9.5 (trial in its own folder; not signed off): 20 setup endpoints failing before (-0.172); 5 cells resized in u_line_timing; 15 nets routed again; 0 failing after (+0.048 at ss)
+release_fast-1.4,sign-off,10.0,0.329,0.000,0.068,0,0,280528,084e20f,make signoff REV=1.4 from a fresh clone in 85 min on 7 threads: bases 1.1 1.2 1.3 and ECO 1.3 byte for byte (17be4a5b); fast round at 10.0 ns changed nothing; own checks all passed (masks equal; touched 0 of 30511); all checks but record passed; then --record SIGNOFF PASS (30) and --release SIGNOFF PASS bde_fast-1.4 (31); 32.51 mW standard cells; 10.90 mW clock; 3517 repair buffers; release aims PASS

@@ -10,52 +10,56 @@ where the block acts. With it set, every reconstructed sample leaves as the
 marker code 1018, and release 1.3 gives chroma its own marker, 514. Four line
 delays are held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block
 never stalls and has a fixed latency of two lines plus 27 clocks. It is built
-in sky130hd in two revisions from one routed layout, the base at 77 MHz and the
-ECO revision at 80 MHz.
+in sky130hd in revisions from one routed layout: the base at 77 MHz, the ECO
+revision at 80 MHz and, from release 1.4, the fast revision at 100 MHz.
 
 ![Base 1.3 layout](runs/base-1.3_layout.png)
 
-Base 1.3 layout: met2 to met4 and the eight SRAMs, with the 12 gates that the
+Base 1.3 layout, which release 1.4's fast revision shares (its round changed
+nothing; runs/bde_fast-1.4_layout.png): met2 to met4 and the eight SRAMs, with the 12 gates that the
 1.3 change added in red, release 1.2's spare groups in blue and the 18 groups
 placed for capacity in cyan.
 
 ## Targets and results
 
-| Target | Specification | 1.3 base / ECO | 1.2 base, 77 MHz | 1.2 ECO, 80 MHz | 1.1 base / ECO | 1.0 base / ECO | Source |
-|---|---|---|---|---|---|---|---|
-| clk_pix period | 12.987 ns base, 12.5 ns ECO | 12.987 / 12.5 ns | 12.987 ns | 12.5 ns | 12.987 / 12.5 ns | 12.987 / 12.5 ns | sign-off `period_ns` |
-| Throughput | 2 pixels per clock, no stall | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench `workload` |
-| Latency beyond two lines | at most 30 clocks | 27 | 27 | 27 | 27 | 27 | every bench run |
-| Bench runs | all pass | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.2`, 24 of 24 | same | 12 of 12, 24 of 24 on the netlists | 12 of 12, 24 of 24 on the netlists | sign-off bench and gatesim |
-| Setup, every mode and corner (ss worst) | no violation | +3.316 / +2.829 ns | +3.316 ns | +2.829 ns | +3.317 / +2.830 ns | +3.427 / +3.174 ns | sign-off slack |
-| Hold, every mode and corner (ff worst) | no violation | +0.068 / +0.068 ns | +0.068 ns | +0.068 ns | +0.006 ns | +0.050 ns | sign-off slack |
-| Port register skew | at most 0.5 ns | 0.420 ns | 0.439 ns | 0.439 ns | 0.458 ns | 0.471 ns | sign-off clocks |
-| Clock pin slew | at most 150 ps | 129 ps at tt | 129 ps at tt | 129 ps | 130 ps at tt | 119 ps at tt | sign-off clocks |
-| Slew, capacitance, fanout | within limits | met | met (worst slew 0.370 ns) | met | met (0.370 ns) | met (0.437 ns) | sign-off electrical |
-| Equivalence | proved | equiv and rtl pass (12 of 12,551 by random cycles) | equiv and rtl pass (12 of 12,551 by random cycles) | same | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
-| Touched instances | a functional change at most 1% of the base before (1.2 on 1.1, 1.3 on 1.2); ECO round at most 4% | 28 of 1.2's 30,353 (0.092%): 12 added, 16 removed, none resized or moved; ECO round 0 | 122 of 1.1's 29,682 (0.411%): 76 patch cells, 19 buffers, 27 delay cells; none removed, resized or moved | 0 of 30,353 (0.000%) | 0 of 29,682 | 0 of 32,233 | `scripts/eco_touched.py`, sign-off frozen |
-| Spare cells | 1.2: at most 2%, every logic cell within about 150 um; 1.3: the capacity rule, at most 220 new cells | 711 in 79 groups (2.33%): 1.2's 549, and 162 in 18 groups for capacity (at most 220); capacity check passes | 549 in 61 groups (1.850%), worst 143.6 um | same | none | none | `eco/spares.tcl`, `scripts/eco_touched.py` |
-| Frozen pins, outline, macros, grid, clock tree, scan order | unchanged | unchanged against 1.2, the 16 removed cells and 18 spare flops aside; ECO unchanged against base 1.3 | unchanged against 1.1, the five new flops aside | unchanged against base 1.2 | unchanged | unchanged | sign-off frozen, `scripts/eco_unchanged.py` |
-| ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | 0 failing (+2.828 ns) | 0 failing (+2.828 ns) | | 0 failing (+2.829 ns) | 0 failing | `make eco-headroom` |
-| Cells | measured (about 37,000 first planned) | 25,573 at synthesis, 30,511 placed (711 of them spares) | 25,538 at synthesis, 30,353 placed (549 of them spares) | same | 25,649 at synthesis, 29,682 placed | 25,805 at synthesis, 32,233 placed | sign-off size, `scripts/eco_touched.py` |
-| Wire length | measured | 1,347,416 um | 1,346,863 um | same | 1,340,030 um | 1,318,730 um | sign-off |
-| Die area | at most 5,574,000 um2 | 5,573,078 um2 | 5,573,078 um2 | same | 5,573,078 um2 | 5,573,078 um2 | sign-off goal |
-| Scan | full, 8 chains, no clock mixed | 4,000 flops in chains of 552 to 557 and 129, all shift; 79 spare flops in none | 4,000 flops in chains of 552 to 557 and 129, all shift; 61 spare flops in none | same | 3,995 flops, all shift | 3,995 flops, all shift | `tests/scan_shift.sh` |
-| Four-state simulation | no control output unknown after reset | pass (1.3 RTL) | pass (1.2 RTL) | same | pass | pass | `tests/four_state.sh` |
-| Line and branch coverage | 90% | 100%, 98.8% | 100%, 98.8% | same | 100%, 98.8% | 100%, 98.8% | sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 96.7%, 95% | 96.7%, 95% | same | 96.7%, 95% | 96.7%, 95% | sign-off mutants |
-| IR drop | at most 3% per rail | 0.024% | 0.024% | same | 0.024% | 0.024% | sign-off ir (5 mW an SRAM assumed) |
-| DRC deck, LVS, antennas, routing | clean | clean | clean | same | clean | clean | sign-off decks, layout |
-| Power on the workload | measured | 82.3 / 84.0 mW (estimate) | 82.3 mW (estimate) | 84.0 mW (estimate) | 82.3 / 83.9 mW (estimate) | 86.8 / 88.6 mW (estimate) | sign-off power |
+| Target | Specification | 1.4 fast, 100 MHz | 1.3 base / ECO | 1.2 base, 77 MHz | 1.2 ECO, 80 MHz | 1.1 base / ECO | 1.0 base / ECO | Source |
+|---|---|---|---|---|---|---|---|---|
+| clk_pix period | 12.987 ns base, 12.5 ns ECO, 10.0 ns fast | 10.0 ns | 12.987 / 12.5 ns | 12.987 ns | 12.5 ns | 12.987 / 12.5 ns | 12.987 / 12.5 ns | sign-off `period_ns` |
+| Throughput | 2 pixels per clock, no stall | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench `workload` |
+| Latency beyond two lines | at most 30 clocks | 27 | 27 | 27 | 27 | 27 | 27 | every bench run |
+| Bench runs | all pass | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.2`, 24 of 24 | same | 12 of 12, 24 of 24 on the netlists | 12 of 12, 24 of 24 on the netlists | sign-off bench and gatesim |
+| Setup, every mode and corner (ss worst) | no violation | +0.329 ns | +3.316 / +2.829 ns | +3.316 ns | +2.829 ns | +3.317 / +2.830 ns | +3.427 / +3.174 ns | sign-off slack |
+| Hold, every mode and corner (ff worst) | no violation | +0.068 ns | +0.068 / +0.068 ns | +0.068 ns | +0.068 ns | +0.006 ns | +0.050 ns | sign-off slack |
+| Port register skew | at most 0.5 ns | 0.420 ns | 0.420 ns | 0.439 ns | 0.439 ns | 0.458 ns | 0.471 ns | sign-off clocks |
+| Clock pin slew | at most 150 ps | 129 ps at tt | 129 ps at tt | 129 ps at tt | 129 ps | 130 ps at tt | 119 ps at tt | sign-off clocks |
+| Slew, capacitance, fanout | within limits | met (worst slew 0.370 ns) | met | met (worst slew 0.370 ns) | met | met (0.370 ns) | met (0.437 ns) | sign-off electrical |
+| Equivalence | proved | equiv and rtl pass against the 1.3 RTL | equiv and rtl pass (12 of 12,551 by random cycles) | equiv and rtl pass (12 of 12,551 by random cycles) | same | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
+| Touched instances | a functional change at most 1% of the base before (1.2 on 1.1, 1.3 on 1.2); ECO round at most 4% | 0 of base 1.3's 30,511 (round 1 found nothing to repair) | 28 of 1.2's 30,353 (0.092%): 12 added, 16 removed, none resized or moved; ECO round 0 | 122 of 1.1's 29,682 (0.411%): 76 patch cells, 19 buffers, 27 delay cells; none removed, resized or moved | 0 of 30,353 (0.000%) | 0 of 29,682 | 0 of 32,233 | `scripts/eco_touched.py`, sign-off frozen |
+| Spare cells | 1.2: at most 2%, every logic cell within about 150 um; 1.3: the capacity rule, at most 220 new cells | base 1.3's 711; capacity check passes | 711 in 79 groups (2.33%): 1.2's 549, and 162 in 18 groups for capacity (at most 220); capacity check passes | 549 in 61 groups (1.850%), worst 143.6 um | same | none | none | `eco/spares.tcl`, `scripts/eco_touched.py` |
+| Frozen pins, outline, macros, grid, clock tree, scan order | unchanged | unchanged against base 1.3 | unchanged against 1.2, the 16 removed cells and 18 spare flops aside; ECO unchanged against base 1.3 | unchanged against 1.1, the five new flops aside | unchanged against base 1.2 | unchanged | unchanged | sign-off frozen, `scripts/eco_unchanged.py` |
+| ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | of the fast revision at 9.5 ns: 20 failing (-0.172 ns), recorded | 0 failing (+2.828 ns) | 0 failing (+2.828 ns) | | 0 failing (+2.829 ns) | 0 failing | `make eco-headroom` |
+| Cells | measured (about 37,000 first planned) | base 1.3's | 25,573 at synthesis, 30,511 placed (711 of them spares) | 25,538 at synthesis, 30,353 placed (549 of them spares) | same | 25,649 at synthesis, 29,682 placed | 25,805 at synthesis, 32,233 placed | sign-off size, `scripts/eco_touched.py` |
+| Wire length | measured | 1,347,416 um | 1,347,416 um | 1,346,863 um | same | 1,340,030 um | 1,318,730 um | sign-off |
+| Die area | at most 5,574,000 um2 | 5,573,078 um2 | 5,573,078 um2 | 5,573,078 um2 | same | 5,573,078 um2 | 5,573,078 um2 | sign-off goal |
+| Scan | full, 8 chains, no clock mixed | base 1.3's, all shift | 4,000 flops in chains of 552 to 557 and 129, all shift; 79 spare flops in none | 4,000 flops in chains of 552 to 557 and 129, all shift; 61 spare flops in none | same | 3,995 flops, all shift | 3,995 flops, all shift | `tests/scan_shift.sh` |
+| Four-state simulation | no control output unknown after reset | pass (1.3 RTL) | pass (1.3 RTL) | pass (1.2 RTL) | same | pass | pass | `tests/four_state.sh` |
+| Line and branch coverage | 90% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | same | 100%, 98.8% | 100%, 98.8% | sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | same | 96.7%, 95% | 96.7%, 95% | sign-off mutants |
+| IR drop | at most 3% per rail | 0.030% (6.25 mW an SRAM assumed) | 0.024% | 0.024% | same | 0.024% | 0.024% | sign-off ir (5 mW an SRAM assumed) |
+| DRC deck, LVS, antennas, routing | clean | clean | clean | clean | same | clean | clean | sign-off decks, layout |
+| Power on the workload | measured | 104.8 mW (estimate) | 82.3 / 84.0 mW (estimate) | 82.3 mW (estimate) | 84.0 mW (estimate) | 82.3 / 83.9 mW (estimate) | 86.8 / 88.6 mW (estimate) | sign-off power |
 
-The 1.3 figures come from the variants `bde-1.3` and `bde_eco-1.3` in the clean
-rebuild of commit dca7f84 (runs/release_1.3.rst), the 1.2 figures from the
+The 1.4 figures come from the variant `bde_fast-1.4` in the clean rebuild of
+commit 084e20f (runs/release_1.4.rst), the 1.3 figures from the variants
+`bde-1.3` and `bde_eco-1.3` in the clean rebuild of commit dca7f84
+(runs/release_1.3.rst), the 1.2 figures from the
 clean rebuild of commit dd0644d (runs/release_1.2.rst), those of 1.1 and 1.0 from the
 clean rebuilds of commits 92b7936 (runs/release_1.1_signoff.rst) and 97edbbd
 (runs/release.rst). Both revisions of a release share its routed layout, so
-their layout figures are equal. Figures on paths into and out of the SRAMs, and
-the power (5 mW assumed for each SRAM), rest on the macro's typical-only model
-and are estimates. The aims of 1.2 and 1.3 against the release before are in
+their layout figures are equal; the fast revision is base 1.3's layout too.
+Figures on paths into and out of the SRAMs, and the power (5 mW assumed for
+each SRAM, 6.25 mW at 100 MHz), rest on the macro's typical-only model and are
+estimates. The aims of 1.2, 1.3 and 1.4 against the release before are in
 their records, and how each release was built and rebuilt is in the release
 notes.
 
@@ -66,7 +70,8 @@ notes.
 | 1.0 | 97edbbd | the block as specified, built by the whole flow | signed off (`SIGNOFF PASS` of both revisions with `--release`), rebuilt byte for byte and signed off again after the switch to 1.1 | runs/release.rst, runs/rebuild_1.0.rst |
 | 1.1 | 92b7936 | power and area recovery of 1.0 at the same RTL, outline, pins, power grid, macros and constraints | signed off, three aims pending; rebuilt byte for byte and signed off again at f1f8072 | runs/release_1.1_signoff.rst, runs/rebuild_1.1.rst |
 | 1.2 | dd0644d (records cde280b) | correction map (`CTRL[3]`) and version 2, a functional ECO on base 1.1 with 61 spare-cell groups | signed off; rebuilt byte for byte and signed off again at 1bb9dcd and, after the switch to 1.3, at dca7f84 | runs/release_1.2.rst, runs/rebuild_1.2.rst |
-| 1.3 | dca7f84 (records 2d7debc) | chroma marker 514 and version 3, a functional ECO on base 1.2 with 18 spare groups for capacity, after a metal-only attempt that stopped at the spare mapping | signed off (`SIGNOFF PASS` of both revisions with `--release`), the latest release and the default of `make` | runs/release_1.3.rst |
+| 1.3 | dca7f84 (records 2d7debc) | chroma marker 514 and version 3, a functional ECO on base 1.2 with 18 spare groups for capacity, after a metal-only attempt that stopped at the spare mapping | signed off (`SIGNOFF PASS` of both revisions with `--release`); rebuilt byte for byte in the 1.4 build | runs/release_1.3.rst |
+| 1.4 | 084e20f (records 210ba77) | 100 MHz speed grade: release 1.3's two revisions and a fast revision by a timing ECO round at 10.0 ns on base 1.3, which found nothing to repair | signed off (`SIGNOFF PASS` of `bde_fast-1.4` with `--release`), the latest release and the default of `make` | runs/release_1.4.rst |
 
 ## Tools
 
@@ -84,16 +89,18 @@ The test command, which CI runs from a clean clone:
 
 It runs `signoff run signoff/bde.toml --only lock,design,bench,coverage,mutants`
 on the RTL and cases of releases 1.2 and 1.3 and the four-state simulation of
-both, beside release 1.1's flow through detailed placement (releases 1.2 and
+both, and `signoff run signoff/bde_fast.toml --only lock,design` on release
+1.4's fast level, beside release 1.1's flow through detailed placement (releases 1.2 and
 1.3 have no flow of their own). Then the flow's checks in every mode, the
 floorplan and scan check and the early sign-off on the legal placement run side
 by side (runs/ci.rst).
 
-| Target (each takes `REV=`, 1.3 when not given) | What it does |
+| Target (each takes `REV=`, 1.4 when not given) | What it does |
 |---|---|
-| `make signoff` | the whole sign-off from a clean checkout: both revisions built and signed off, with the project's own checks; any failure fails it |
-| `make views` | both revisions' hand-off views under `build/views/REV/base` and `build/views/REV/eco` |
-| `make finish`, `make eco` | the routed base, and the ECO round at 12.5 ns on it |
+| `make signoff` | the whole sign-off from a clean checkout: both revisions built and signed off (for 1.4: base and ECO 1.3 rebuilt and hash-checked, the fast revision signed off), with the project's own checks; any failure fails it |
+| `make views` | the revisions' hand-off views under `build/views/REV/base` and `build/views/REV/eco` (for 1.4, `build/views/1.4/fast`) |
+| `make finish`, `make eco`, `make eco-fast` | the routed base, the ECO round at 12.5 ns on it, and the fast round at 10.0 ns (release 1.4) |
+| `make headroom-table` | the base's slack by path class in both modes at every corner at `HEADROOM_PERIODS` (10.0 9.5 9.0 ns) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `report-place`, `picture`, `layout-picture` | the flow's stages, their report and pictures |
 | `make skew`, `eco-headroom`, `early`, `widths` | clock skew, the base's ECO headroom at 12.5 ns, the early sign-off, synthesis at each window width |
 | `make capacity`, `check-start` | the spare capacity check on the base, and the release-hash check of the base that a functional ECO starts from |
@@ -105,10 +112,12 @@ the short benches at the other widths, `--random-start` from random initial stat
 ## Open items
 
 `signoff/pending` holds three aims of release 1.1 that three attempts each
-missed, listed below by their keys. Releases 1.2 and 1.3 have no open aim.
+missed, listed below by their keys. Releases 1.2, 1.3 and 1.4 have no open aim.
 
 | Item | Kind | State |
 |---|---|---|
+| SRAM read at 100 MHz | weakness | The half-cycle read of the fast revision meets at ss for an access of up to 4.05 ns after the falling edge (5.30 ns at 80 MHz, 5.55 ns at 77 MHz). The macro has a typical view only (0.434 ns in the path, with the 10% derate), while the kit's behavioural model presents data after 3 ns; scaled as the kit's flops slow from tt to ss (1.86 to 2.10 times), 3 ns would become 5.6 to 6.3 ns. So every grade's read margin, the 100 MHz grade's most, rests on the typical-only model (integration notes, SRAM read margins). |
+| Fast revision's headroom | weakness | +0.329 ns at 10.0 ns; at 9.5 ns 20 register-to-register endpoints fail (-0.172 ns, the write select of line buffer 3's north macro crossing about 1,600 um). A trial round at 9.5 ns on base 1.3 resized 5 cells in the line timing and left nothing failing (+0.048 ns at ss), but it was not signed off (runs/release_1.4.rst). |
 | ECO revision's `frozen` settings for a metal-only change | open for a later metal-only change | Not written: `bde_eco-1.3` is frozen against base 1.3 as `bde_eco-1.2` against base 1.2, and settings with `base_layers` and the upper layers wait for a metal-only release. |
 | Whole-net rerouting in `eco/metal_route.tcl` | open for a metal-only change | A used group's tie net moves the access vias of the spare pins that keep it. On the test edit li1 changed by a 5 nm sliver, which the mask comparison would fail. Trimming such nets to the branches that still serve kept li1 on the test edit but left five routing violations beside the kept stubs on the 1.3 trial (one with whole ties), so it is not in the project. |
 | Used and free spares | open for a metal-only change | The scan, floorplan, touched and unchanged-parts scripts fail where a `spare_` cell shares a net with another cell, so they cannot tell used from free spares yet. |
@@ -122,5 +131,5 @@ missed, listed below by their keys. Releases 1.2 and 1.3 have no open aim.
 | 1.2 `enables` sweep | weakness | It catches a mix of settings sets in one direction only (Verification). Near full-scale white the marker equals a clamped output, so the count tells the map apart there. |
 | Registers added in 1.2 | weakness | Places and clock leaves follow simple rules (beside the data driver, on the unit's nearest leaf), judged by the sign-off's clock checks with no alternative compared. |
 | Clock of the line-3 macros | weakness | Its leaves land up to 0.4 ns after the flops' mean (tree estimate). |
-| ECO setup repair | weakness | Run only on a copy at 8.5 ns, never on a released revision. |
+| ECO setup repair | weakness | Run on a copy at 8.5 ns and as the 9.5 ns trial on base 1.3, never on a released revision (round 1 of 1.4 at 10.0 ns had nothing to repair). |
 | `cells` limit | weakness | The locked limit of 74,000 is a ceiling for the size check at twice the first planned size. |
