@@ -141,3 +141,6 @@ with an empty HOME passed in 8 minutes 11 seconds, beside the release 1.4 build:
     SIGNOFF PARTIAL bde_fast-1.4 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
     make ci: PASS
     4 passed, 0 failed
+
+With release 1.4 signed off and the default of ``make``, ``.ci/run`` from a clean clone of commit 76cb5b9 with an
+empty HOME passed in 7 minutes 0 seconds (``make ci: PASS``, ``4 passed, 0 failed``).

@@ -56,3 +56,4 @@ dev_bde_fast-1.4,sign-off,10.0,0.329,0.000,0.068,,,280528,084e20f,signoff run si
 ci-1.4,ci,10.0,,,,,,,084e20f,.ci/run from a clean clone with an empty HOME: make ci PASS (with the bde_fast-1.4 lock and design check); 4 passed; 0 failed (8 min 11 s)
 trial_fast_9.5,eco,9.5,0.048,0.000,0.068,,,,084e20f,make eco-fast REV=1.4 FAST_PERIOD=9.5 (trial in its own folder; not signed off): 20 setup endpoints failing before (-0.172); 5 cells resized in u_line_timing; 15 nets routed again; 0 failing after (+0.048 at ss)
 release_fast-1.4,sign-off,10.0,0.329,0.000,0.068,0,0,280528,084e20f,make signoff REV=1.4 from a fresh clone in 85 min on 7 threads: bases 1.1 1.2 1.3 and ECO 1.3 byte for byte (17be4a5b); fast round at 10.0 ns changed nothing; own checks all passed (masks equal; touched 0 of 30511); all checks but record passed; then --record SIGNOFF PASS (30) and --release SIGNOFF PASS bde_fast-1.4 (31); 32.51 mW standard cells; 10.90 mW clock; 3517 repair buffers; release aims PASS
+ci-1.4-release,ci,10.0,,,,,,,76cb5b9,.ci/run from a clean clone with an empty HOME after the 1.4 release: make ci PASS; 4 passed; 0 failed (7 min 0 s)
