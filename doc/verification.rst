@@ -543,3 +543,170 @@ REV=1.4``                       (``RELEASED_13_SHA1=...b9``), printed ``release
 The headroom classes sort paths by their start and end only; a path counted
 in one class is not also counted in another, so a class's figure is its own
 worst, not the worst of every path that touches it.
+
+Release 1.5
+-----------
+
+Release 1.5 moves the luma marker of the correction map from 1018 to 1023
+and reads version 4 in ``PARAM`` (0x428 at W = 40). Without the map a luma
+sample near white can also leave at 1018, for example a 254 clamped up beside
+a band of 255, so a capture whose map setting is not known could not tell the
+two apart. No processed sample exceeds 4 x 255 + 2 = 1022, and in fact none
+exceeds 1020, since a box average of 8-bit samples cannot, so 1023 is seen
+only on a luma sample that was reconstructed under the map.
+
+The model and the case generator take ``--revision 1.5``, which keeps
+release 1.3's registers and chroma marker and gives luma the marker 1023. In
+every release the model now stops with an error when a sample processed with
+the map clear leaves at 1023 or above. The self-test adds release 1.5 to the
+map checks. Every luma 1018 of a line marked by release 1.3 must become 1023
+and nothing else may change, near white the marker must fall exactly where
+release 1.2 put 1018 while the output without the map stays at or below 1022,
+17 of the 200 trials of the sample-by-sample comparison run under the map
+with the 1.5 codes, and the frame test reads ``PARAM`` as 0x420 at W = 32.
+The default, ``--revision 1.2`` and ``--revision 1.3`` rewrote ``tests/cases``,
+``tests/cases-1.2`` and ``tests/cases-1.3`` byte for byte (``git status``
+showed none of them changed).
+
+``tests/gen_cases.py --revision 1.5`` writes ``tests/cases-1.5`` from the
+stimuli of release 1.3 and appends one frame to ``settings``, after its map
+frames of release 1.2. The frame runs under ``CTRL`` f. Its luma has bands of
+254 and 255 that are 12, 20 and 36 pixels wide and drift by two pixels a line,
+behind a border of 24 samples at 255, and its Cb and Cr have bands near white
+too. At W = 40 it reconstructs 884 luma samples with all three boxes (240 with
+10, 506 with 20 and 138 with 40). The set for it is written on its first blank
+line and ``CTRL`` is read back there, and its count (912) is read in the
+closing blank frame. Note that the stimuli of release 1.3 already reconstruct
+luma near white under the map, in the ``settings`` frame of 20-pixel bands
+(905 samples), so the new frame adds the two other boxes near white.
+
+For release 1.5 the generator also stops in three more cases:
+
+- a luma sample at 1023 in a frame without the map,
+- no luma sample at 1018, or any at 1023, in the frame of bands near white
+  without the map,
+- no frame under the map that holds both 1023 on an input of 254 or 255 and an
+  unmarked luma sample at 1018 to 1022.
+
+Under the map an unmarked sample leaves at four times its input, so the only
+unmarked code in that range is 1020 (an input of 255). 1018 and 1019 are found
+only without the map, and 1021 and 1022 in no case.
+
+Marker samples of the cases of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below are printed by ``python3 tests/gen_cases.py --revision 1.5``
+and are counted like those of release 1.3. "Near white" counts the markers on
+inputs of 254 and 255, "unmarked" the luma samples at 1018 to 1022 under the
+map, and "both" the frames under the map that hold both.
+
+============= ====== ========= ===== ======== ==== ====== ====== =========== ==========
+Case          Map    Luma 1023 Near  Unmarked Both Cb 514 Cr 514 Chroma 514, Luma 1023,
+              frames           white                             no map      no map
+============= ====== ========= ===== ======== ==== ====== ====== =========== ==========
+settings      7      2,187     1,789 3,420    2    1,060  1,332  0           0
+pixel_reset   3      432       0     0        0    0      738    11          0
+apb_reset     2      368       0     0        0    168    356    8           0
+enables       15     1,360     0     0        0    1,236  852    0           0
+other eight   0      0         0     0        0    0      0      130         0
+Total         27     4,347     1,789 3,420    2    2,464  3,278  149         0
+============= ====== ========= ===== ======== ==== ====== ====== =========== ==========
+
+The 3,420 unmarked samples are all at 1020: 2,048 in the white frame, 656 and
+716 in the two frames of bands near white. The two frames counted under "both"
+are the 20-pixel bands (905 markers near white) and the appended frame (884).
+
+Each new check was seen to fail once. The self-test stopped with the luma
+marker of release 1.5 set back to 1018 (the marked words differ from the
+expected ones at ``CTRL`` 7) and with version 3 (``PARAM`` read as 0x320). It
+also checks that the model's check raises on outputs of 1023 and 1024 and on an
+input sample of 256. A copy of the model that expands a sample by bit
+replication (255 leaves at 1023) stopped with ``luma sample 447 leaves as 1023
+with CTRL.MAP clear``, and with the model's check removed as well, the
+generator stopped with ``line_lengths: 756 luma samples at 1023 without the
+map``. With every 254 and 255 of the near-white images lowered by two, the
+generator stopped with ``settings: frame 13 holds 0 luma samples at 1018 and 0
+at 1023``, and with that check left out, with ``no frame under the map holds
+luma 1023 on a sample of 254 or 255 and an unmarked luma sample at 1018 to
+1022``.
+
+Differences from the cases of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list below was derived by ``diff -r tests/cases-1.3 tests/cases-1.5``, by
+matching the lines of ``settings`` with Python's ``difflib`` and by comparing
+every changed output word field by field. It is complete:
+
+- Line 1 of all 24 files names the option:
+  ``# generated by tests/gen_cases.py --revision 1.5; do not edit``.
+- ``enables.in`` and ``apb_reset.in``: the ``PARAM`` read expects 428 instead
+  of 328.
+- ``settings.out`` (1,303 luma fields in 667 words of frames 9, 12, 14 and 16),
+  ``pixel_reset.out`` (432 in 234 words of frames 9, 10 and 11),
+  ``apb_reset.out`` (368 in 192 words of frames 7 and 8) and ``enables.out``
+  (1,360 in 696 words of frames 12, 16 and 18): every Y0 or Y1 field at 0x3fa
+  becomes 0x3ff in the frames under the map. No other field changes, and only
+  ``settings.out`` gains lines, those of the appended frame below.
+- ``settings.in``: the idle record after the case's last hsync pulse
+  (``I 0 0 0 0 196``) is cut where the case's last line period ends, and the
+  appended lines follow with the writes of ``CTRL`` f, ``MIN_SPACING`` 4,
+  ``FLATNESS`` 2 and ``UPDATE`` and the read of ``CTRL``. The case's own last
+  report reads keep their cycle. Two report reads follow (``CORRECTED`` 0
+  with ``FRAME`` 13, then 390 with ``FRAME`` 14, in hexadecimal), and then the
+  closing idle record and ``END``.
+- ``settings.out``: the appended output frame (frame 19, eight lines of 128
+  words, 912 corrected pixels) follows the case's last output line.
+- The other eight cases differ only in line 1.
+
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/bde.toml -j 4 -D rev=1.5 -D
+design=design-1.5.json --out build/signoff/h_bench15 --only
+lock,design,bench,coverage,mutants`` on the RTL of ``design-1.5.json``. They
+equal release 1.3's:
+
+==================== ============================================================
+Check                Result
+==================== ============================================================
+lock, design         pass
+bench                12 of 12 runs pass, ``latency_over_two_lines`` 27,
+                     ``pixels_per_cycle`` 2.000
+coverage             100% of lines (559 of 559), 98.8% of branches (168 of 170);
+                     not reached: the test-mode arm of ``bde_reset_sync`` and the
+                     saturated count of ``bde_frame_ctrl``
+mutants              29 of 30 caught over all modules, 19 of 20 in control logic
+                     (one more proved equivalent and replaced)
+==================== ============================================================
+
+The draw and every verdict are those of release 1.3's run, with the same two
+survivors, the clock-gate enable held at 1 and ``record_below.start != 0``
+held at 1. The draw holds no mutant of the marker select or the version, so we
+ran the twelve cases on copies of the 1.5 RTL with one change each, built by
+``tests/run_bench.sh --rtl`` and run on the cases of release 1.5 with
+``+case_dir``. Every copy failed, and the unchanged copy passed all twelve:
+
+================================================ ======================
+Change                                           Runs that fail
+================================================ ======================
+luma marker 1018 (the 1.3 output)                settings, pixel_reset,
+                                                 apb_reset, enables
+luma marker bit 0 or 1 stuck at 0 (1022, 1021)   the same four
+luma marker bit 2 or 9 stuck at 0 (1019, 511)    the same four
+luma marker 1020, the code of white              the same four
+luma marker 514, or chroma marker 1023           the same four
+markers swapped between luma and chroma          the same four
+luma left at its clamped average under the map   the same four
+version 3 or 5                                   apb_reset, enables
+================================================ ======================
+
+A marker bit stuck at 1 leaves 1023 as it is, so it is no fault. The cases of
+release 1.3 on the 1.5 RTL, and those of 1.5 on the 1.3 RTL, fail in the same
+four runs and pass in the other eight, as the list of differences predicts.
+
+The four-state simulation of the 1.5 RTL passed (``tests/four_state.sh
+--design design-1.5.json``). Not run for release 1.5: the gate simulation, the
+random-start runs and the other window widths. The bench stops at its first
+mismatch, and every marker change above first shows in the earlier map frames
+of ``settings``, so no run shows that the appended frame alone would catch
+it. What that frame adds is checked in the model and the generator.

@@ -31,9 +31,10 @@ REGISTER = {
 STAGING_RESET = {"CTRL": 7, "MIN_SPACING": 4, "FLATNESS": 2}
 
 # output codes of a reconstructed sample while CTRL.MAP is applied: 1018 for every component in release 1.2,
-# 514 for chroma from release 1.3
+# 514 for chroma from release 1.3, 1023 for luma from release 1.5
 MAP_MARKER = 1018
 CHROMA_MARKER = 514
+LUMA_MARKER = 1023
 
 
 @dataclass(frozen=True)
@@ -42,6 +43,7 @@ class Revision:
     version: int
     ctrl_mask: int
     chroma_marker: int = MAP_MARKER
+    luma_marker: int = MAP_MARKER
 
     @property
     def staging_mask(self):
@@ -49,7 +51,7 @@ class Revision:
 
     @property
     def markers(self):
-        return MAP_MARKER, self.chroma_marker
+        return self.luma_marker, self.chroma_marker
 
 
 REVISIONS = {
@@ -57,6 +59,7 @@ REVISIONS = {
     "1.1": Revision("1.1", 1, 0x7),
     "1.2": Revision("1.2", 2, 0xF),
     "1.3": Revision("1.3", 3, 0xF, CHROMA_MARKER),
+    "1.5": Revision("1.5", 4, 0xF, CHROMA_MARKER, LUMA_MARKER),
 }
 DEFAULT_REVISION = "1.1"
 
@@ -84,6 +87,16 @@ class Settings:
 
 
 RESET_SETTINGS = Settings()
+
+
+def check_unmapped(output, name):
+    """Stop on a sample processed with CTRL.MAP clear that leaves at 1023 or above."""
+    output = np.asarray(output)
+    high = np.flatnonzero(output >= LUMA_MARKER)
+    if len(high):
+        raise ValueError(f"{name} sample {high[0]} leaves as {int(output[high[0]])} with CTRL.MAP clear, but no "
+                         f"processed code exceeds 4 x 255 + 2 = 1022 and {LUMA_MARKER} is the luma marker of "
+                         f"the map")
 
 
 def package_width(path):
@@ -192,6 +205,8 @@ class Window:
         original = 4 * np.asarray(centre, dtype=np.int64)
         clamped = np.minimum(np.maximum(average, original - 2), original + 2)
         output = np.where(corrected, marker if marked else clamped, original)
+        if not marked:
+            check_unmapped(output, component.name)
 
         # outcome counts
         if stats is not None:
@@ -1125,12 +1140,51 @@ def self_test():
         assert (luma, blue, red) == marker_samples(marked), ctrl
         assert (blue > 0 and red > 0) == ((ctrl & 5) == 5), ctrl
 
+        # release 1.5: the words of release 1.3 with every luma marker at 1023
+        white_marked, white_pixels = process_line(window, Settings(ctrl | 8, 4, 2), words, [words] * 4,
+                                                  markers=REVISIONS["1.5"].markers)
+        expected = chroma_marked.copy()
+        for shift in (0, 20):
+            expected += np.where((chroma_marked >> shift) & 0x3FF == MAP_MARKER, LUMA_MARKER - MAP_MARKER, 0) << shift
+        assert (white_marked == expected).all() and white_pixels == plain_pixels, ctrl
+        assert white_pixels == marker_pixels(white_marked, REVISIONS["1.5"].markers), ctrl
+        assert marker_samples(white_marked, REVISIONS["1.5"].markers) == (luma, blue, red), ctrl
+        assert (luma > 0) == ((ctrl & 3) == 3), ctrl
+
     # near white the clamped output can itself be the marker code, 4 x 254 + 2
     luma = 255 - (np.arange(320) // 20) % 2
     words = luma_words(luma, np.full(160, 255))
     plain, plain_pixels = process_line(window, RESET_SETTINGS, words, [words] * 4)
     marked, marked_pixels = process_line(window, Settings(15, 4, 2), words, [words] * 4)
     assert (plain & 0x3FF == MAP_MARKER).any() and marked_pixels == plain_pixels == marker_pixels(marked) > 0
+
+    # from release 1.5 near white the luma marker is 1023, which no sample reaches without the map
+    markers = REVISIONS["1.5"].markers
+    white_marked, white_pixels = process_line(window, Settings(15, 4, 2), words, [words] * 4, markers=markers)
+    assert white_pixels == plain_pixels == marker_pixels(white_marked, markers)
+    for shift in (0, 20):
+        before = (plain >> shift) & 0x3FF
+        after = (white_marked >> shift) & 0x3FF
+        assert before.max() <= 1022 and (before == 1020).any() and (after == 1020).any()
+        assert ((after == LUMA_MARKER) == ((marked >> shift) & 0x3FF == MAP_MARKER)).all()
+        assert (after[after != LUMA_MARKER] % 4 == 0).all()
+
+    # a sample that leaves at 1023 with the map clear stops the model
+    for output in (np.array([1016, 1020, 1022, 1023]), np.array([1024])):
+        try:
+            check_unmapped(output, "luma")
+        except ValueError as error:
+            assert "with CTRL.MAP clear" in str(error)
+        else:
+            raise AssertionError(f"{output} passed the unmapped check")
+    check_unmapped(np.array([0, 514, 1018, 1022]), "luma")
+    try:
+        window.reconstruct(window.luma, np.full(64, 256), np.full(64, 5 * 256), np.zeros(64, dtype=bool),
+                           np.zeros(64, dtype=bool), True, 4, None)
+    except ValueError as error:
+        assert "luma sample 0 leaves as 1024" in str(error), error
+    else:
+        raise AssertionError("a sample of 256 passed the unmapped check")
 
     # from release 1.3 the chroma marker 514 is a clamped output too, 4 x 128 + 2 or 4 x 129 - 2
     markers = REVISIONS["1.3"].markers
@@ -1165,7 +1219,7 @@ def self_test():
                             int(random.integers(0, 4)))
         if trial % 3 == 0:
             settings = Settings(settings.ctrl | 8, settings.min_spacing, settings.flatness)
-        markers = REVISIONS["1.3" if trial % 6 == 3 else "1.2"].markers
+        markers = REVISIONS["1.3" if trial % 6 == 3 else "1.5" if trial % 12 == 0 else "1.2"].markers
         vector_words, vector_pixels = process_line(Window(width), settings, centre, neighbours, markers=markers)
         scalar_words, scalar_pixels = scalar_line(width, settings, centre, neighbours, markers)
         assert [int(w) for w in vector_words] == scalar_words, (trial, width)
@@ -1245,6 +1299,18 @@ def self_test():
     later = Model(frame_records(0xF), 32, revision="1.3").run()
     assert later["reads"][:2] == [15, 0x320] and later["reads"][2:] == result["reads"][2:]
     assert stream_text(later["stream"]) == stream_text(result["stream"])
+
+    # release 1.5 reads version 4 and marks luma at 1023, and every other word and read stays
+    latest = Model(frame_records(0xF), 32, revision="1.5").run()
+    assert latest["reads"][:2] == [15, 0x420] and latest["reads"][2:] == result["reads"][2:]
+    latest_words = [int(t[2:], 16) for t in stream_text(latest["stream"]) if t.startswith("O ")]
+    assert latest_words[:1920] == words_out[:1920] and len(latest_words) == len(words_out)
+    for mark, white_mark in zip(marked, latest_words[1920:]):
+        for k in range(4):
+            before = (mark >> (10 * k)) & 0x3FF
+            after = (white_mark >> (10 * k)) & 0x3FF
+            assert after == (LUMA_MARKER if k in (0, 2) and before == MAP_MARKER else before)
+    assert any((w & 0x3FF) == LUMA_MARKER for w in latest_words[1920:])
 
     # a line whose data enable is high at its hsync leading edge is blank
     records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 40))]
