@@ -1,11 +1,15 @@
 """Holds the placed bde and its flow settings to the floorplan and scan targets of the specification (run as openroad -python)."""
 
 import argparse
+import os
 import re
 import sys
 import tomllib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_cells  # noqa: E402
 
 # targets of the specification
 UTILIZATION = 0.46
@@ -202,21 +206,19 @@ def first_stage(inst, root):
 
 
 def check_spares(block, prefix):
-    """Spare cells, left out of the scan checks, and whether they connect only among themselves."""
-    spares = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
-    flops = sum(1 for inst in spares if inst.getMaster().isSequential())
-    print(f"spare cells left out: {len(spares)}, {flops} of them flops (prefix {prefix})")
-    tangled = set()
-    for inst in spares:
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getSigType() in ("POWER", "GROUND"):
-                continue
-            tangled.update(f"{net.getName()} to port {bterm.getName()}" for bterm in net.getBTerms())
-            tangled.update(f"{net.getName()} to {other.getInst().getName()}" for other in net.getITerms()
-                           if not other.getInst().getName().startswith(prefix))
-    check(not tangled, f"spare cells connect only among themselves ({', '.join(sorted(tangled)[:3])})")
-    return {inst.getName() for inst in spares}
+    """Spare cells, free or used as combinational logic; the free ones are left out of the scan checks."""
+    report = spare_cells.classify(spare_cells.OdbView(block, prefix), prefix)
+    for line in report.lines():
+        print(line)
+    for error in report.errors[:20]:
+        print(f"  {error}")
+    if len(report.errors) > 20:
+        print(f"  and {len(report.errors) - 20} more")
+    flops = sum(1 for cell in report.free.values() if cell.sequential)
+    print(f"spare cells left out of the scan checks: {len(report.free)}, {flops} of them flops (prefix {prefix})")
+    check(not report.errors, f"spare cells free, or used as combinational logic between driven nets and loads "
+                             f"({len(report.errors)} errors)")
+    return set(report.free)
 
 
 def check_scan(block, chains_file, spare_prefix):
@@ -289,7 +291,7 @@ def main():
     parser.add_argument("--config", required=True, help="ORFS settings")
     parser.add_argument("--plan", required=True, help="floorplan plan")
     parser.add_argument("--chains", help="stitching record; chains are checked when given")
-    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which the scan checks leave out")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells; free ones are left out of the scan checks")
     arguments = parser.parse_args()
 
     plan = tomllib.load(open(arguments.plan, "rb"))

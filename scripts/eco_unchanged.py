@@ -1,12 +1,17 @@
-"""Compares the frozen parts of an ECO database with the base: scan chains, macros, pins and power grid (run as openroad -python)."""
+"""Compares the frozen parts of an ECO database with the base: scan chains, clock roots, macros, pins and power grid (run as openroad -python)."""
 
 import argparse
+import os
 import re
 import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_cells  # noqa: E402
+
 PASS_THROUGH = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
+CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_")
 FLOP_OUTPUTS = ("Q", "Q_N")
 
 
@@ -59,11 +64,11 @@ def scan_source(iterm):
     return ("too deep", inversions)
 
 
-def scan_links(block, spare_prefix):
+def scan_links(block, free_spares):
     links = {}
     for inst in block.getInsts():
         scan_input = inst.findITerm("SCD")
-        if scan_input is not None and not inst.getName().startswith(spare_prefix):
+        if scan_input is not None and inst.getName() not in free_spares:
             links[inst.getName()] = scan_source(scan_input)
     for bterm in block.getBTerms():
         if bterm.getName().startswith("scan_out"):
@@ -79,6 +84,69 @@ def scan_links(block, spare_prefix):
                             source = (f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", 0)
             links[bterm.getName()] = source
     return links
+
+
+def clock_source(net, known):
+    """Walks back from a clock net through buffers, inverters and clock gates to a port or another cell's output."""
+    path = []
+    inversions = 0
+    result = None
+    for _ in range(64):
+        if net is None:
+            result = ("open", 0)
+            break
+        if net.getName() in known:
+            result = known[net.getName()]
+            break
+        path.append((net.getName(), inversions))
+        driver = driver_of(net)
+        if driver is None:
+            result = ("undriven", 0)
+            break
+        if isinstance(driver, odb.dbBTerm):
+            result = (driver.getName(), 0)
+            break
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if CLOCK_GATE.search(master):
+            net = inst.findITerm("CLK").getNet()
+            continue
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        if not PASS_THROUGH.search(master) or len(inputs) != 1:
+            result = (f"{inst.getName()}/{driver.getMTerm().getName()}", 0)
+            break
+        inversions += "inv" in master
+        net = inputs[0].getNet()
+    if result is None:
+        result = ("too deep", 0)
+
+    # the inversions from each net on the path to the root
+    for name, before in path:
+        known[name] = (result[0], result[1] + inversions - before)
+    return known[path[0][0]] if path else result
+
+
+def clock_roots(block, free_spares):
+    roots = {}
+    known = {}
+    for inst in block.getInsts():
+        if inst.getName() in free_spares:
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getSigType() == "CLOCK" and iterm.isInputSignal():
+                roots[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = clock_source(iterm.getNet(), known)
+    return roots
+
+
+def spares(block, label, prefix):
+    report = spare_cells.classify(spare_cells.OdbView(block, prefix), prefix)
+    for line in report.lines():
+        print(f"eco_unchanged: {label} {line}")
+    for error in report.errors[:20]:
+        print(f"eco_unchanged: {label} spare error: {error}")
+    if len(report.errors) > 20:
+        print(f"eco_unchanged: {label} and {len(report.errors) - 20} more spare errors")
+    return report
 
 
 def macros(block):
@@ -147,18 +215,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--final", required=True)
-    parser.add_argument("--spare-prefix", default="spare_", help="spare cells, left out of the scan links")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare cells; free ones are left out of the scan links and clock roots")
     parser.add_argument("--new-flops", action="store_true",
-                        help="a functional ECO: flops that the base lacks are taken out of the final's chains")
+                        help="a functional ECO: flops that the base lacks are taken out of the final's chains, and their clock pins must trace to a clock port")
     arguments = parser.parse_args()
 
     _, base = load(arguments.base)
     _, final = load(arguments.final)
 
-    spares = sum(1 for inst in final.getInsts() if inst.getName().startswith(arguments.spare_prefix))
-    print(f"eco_unchanged: spare cells left out: {spares} (prefix {arguments.spare_prefix})")
-    base_links = scan_links(base, arguments.spare_prefix)
-    final_links = scan_links(final, arguments.spare_prefix)
+    base_spares = spares(base, "base", arguments.spare_prefix)
+    final_spares = spares(final, "final", arguments.spare_prefix)
+    scan_used = sorted(name for name in final_spares.used if final.findInst(name).findITerm("SCD") is not None)
+    print(f"eco_unchanged: spare cells left out: {len(final_spares.free)} free (prefix {arguments.spare_prefix}); "
+          f"{len(final_spares.used)} used, {len(scan_used)} of them scan cells")
+    base_links = scan_links(base, set(base_spares.free))
+    final_links = scan_links(final, set(final_spares.free))
     if arguments.new_flops:
         added = sorted(set(final_links) - set(base_links))
         print(f"eco_unchanged: {len(added)} flops that the base lacks taken out of the chains: {', '.join(added)}")
@@ -172,13 +243,39 @@ def main():
     if broken:
         sys.exit(f"eco_unchanged: FAIL, {len(broken)} scan links of the base are not traced, {broken[:3]}")
 
+    base_clocks = clock_roots(base, set(base_spares.free))
+    final_clocks = clock_roots(final, set(final_spares.free))
+    roots = {}
+    for source, _ in base_clocks.values():
+        key = source if "/" not in source else "a cell output"
+        roots[key] = roots.get(key, 0) + 1
+    print("eco_unchanged: clock pins of the base by root: " + ", ".join(f"{key} {count}" for key, count in sorted(roots.items())))
+    if not roots.get("clk_pix") or not roots.get("pclk"):
+        sys.exit("eco_unchanged: FAIL, the base's clock pins do not trace to both clock ports")
+    new_clocks = []
+    if arguments.new_flops:
+        new_pins = sorted(set(final_clocks) - set(base_clocks))
+        new_clocks = [f"{pin} from {final_clocks[pin][0]}" for pin in new_pins if final_clocks[pin][0] not in ("clk_pix", "pclk")]
+        print(("pass: " if not new_clocks else "FAIL: ") + f"clock pins that the base lacks: {len(new_pins)}, "
+              f"{len(new_clocks)} of them not on clk_pix or pclk ({', '.join(new_clocks[:3])})")
+        final_clocks = {pin: root for pin, root in final_clocks.items() if pin in base_clocks}
+    errors = len(base_spares.errors) + len(final_spares.errors)
+    print(("pass: " if not errors else "FAIL: ") + f"spare cells free or used as combinational logic: "
+          f"{len(base_spares.errors)} errors in the base, {len(final_spares.errors)} in the final")
+    print(("pass: " if not scan_used else "FAIL: ") + f"used spare cells that are scan cells: {len(scan_used)} "
+          f"({', '.join(scan_used[:3])})")
+
     results = [
+        not errors,
+        not scan_used,
+        not new_clocks,
         compare("scan links (flip-flop or port feeding each scan input and scan_out)", base_links, final_links),
+        compare("clock roots (port or cell output feeding each clock pin, and inversions; free spare cells apart)", base_clocks, final_clocks),
         compare("macros (master, place, orientation, status)", macros(base), macros(final)),
         compare("pins (shapes and layers)", pins(base), pins(final)),
         compare("power grid (special wires and vias of each supply net)", base_grid, grid(final)),
     ]
-    print(f"eco_unchanged: {len(base_links)} scan links, {len(macros(base))} macros, {len(pins(base))} pins, "
+    print(f"eco_unchanged: {len(base_links)} scan links, {len(base_clocks)} clock pins, {len(macros(base))} macros, {len(pins(base))} pins, "
           f"{sum(len(boxes) for boxes in base_grid.values())} grid shapes in the base")
     if all(results):
         print("eco_unchanged: PASS")

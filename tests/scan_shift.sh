@@ -81,7 +81,7 @@ models=(
     "$kit/primitives.v"
     "$kit/sky130_fd_sc_hd.v"
 )
-for file in "${models[@]}" tests/scan_shift_tb.sv tests/scan_chains.py; do
+for file in "${models[@]}" tests/scan_shift_tb.sv tests/scan_chains.py scripts/spare_cells.py; do
     [ -f "$file" ] || { echo "FAIL: missing $file"; exit 1; }
 done
 
@@ -108,7 +108,8 @@ grep -q '^module bde ' "$netlist" || { echo "FAIL: no module bde in $netlist"; e
 
 # listed chains
 cp "$chains" "$out/scan_chains.txt"
-if ! python3 tests/scan_chains.py "$out/scan_chains.txt" "$out/scan_chains.svh" --netlist "$netlist" > "$out/chains.log" 2>&1; then
+if ! python3 tests/scan_chains.py "$out/scan_chains.txt" "$out/scan_chains.svh" --netlist "$netlist" --models "${models[@]}" \
+        > "$out/chains.log" 2>&1; then
     cat "$out/chains.log"
     echo "FAIL: chain list $chains"
     exit 1
