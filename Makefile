@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release: 1.4 (release 1.3's layout with a third, faster revision: a timing ECO round at 10.0 ns), 1.3 (a functional ECO on release 1.2's layout), 1.2 (a functional ECO on release 1.1's layout), 1.1
+# Release: 1.5 (a metal-only change on release 1.3's spare cells, signed off at three grades), 1.4 (release 1.3's layout
+# with a third, faster revision: a timing ECO round at 10.0 ns), 1.3 (a functional ECO on release 1.2's layout), 1.2 (a
+# functional ECO on release 1.1's layout), 1.1
 # (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each release builds in
 # its own folder.
 REV ?= 1.4
@@ -16,7 +18,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# releases 1.2 and 1.3 have RTL of their own (rtl/rev1.2, rtl/rev1.3 over rtl/), named in their design files
+# releases 1.2, 1.3 and 1.5 have RTL of their own (rtl/rev1.2, rtl/rev1.3, rtl/rev1.5 over rtl/), named in their design files
 DESIGN = $(if $(filter 1.0 1.1,$(REV)),design.json,design-$(BASE_REV).json)
 
 WORK = $(CURDIR)/build/flow/$(RUN)
@@ -29,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK) BDE_REV=$(BASE_REV) NUM_CORES=$(NUM_CORES) CLK_PIX_PERIOD=$(CLK_PIX_PERIOD) BDE_RTL=$(BDE_RTL) BDE_KIT=$(KIT) \
 	BDE_DESIGN=$(CURDIR)/$(DESIGN)
 
-.PHONY: fast-design functional functional-stage check-start capacity mask-diff metal metal-change metal-trial metal-trial-route all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco views-fast layout-picture eco-headroom headroom-table
+.PHONY: fast-design eco-design functional functional-stage check-start capacity mask-diff metal metal-change metal-trial metal-trial-route metal-stage metal-slack metal-timing all kit synth floorplan place cts route finish ci ci-signoff ci-flow ci-place ci-checks check-floorplan report-place picture early widths counts clean-run four-state signoff skew views views-base views-eco views-fast layout-picture eco-headroom headroom-table
 
 all: place
 
@@ -68,7 +70,7 @@ route: cts
 # behind the chroma bits and sweeps only the cells that it leaves without loads, and new spare groups are planned for
 # capacity beside the register banks (scripts/capacity_plan.py) instead of 1.2's groups for coverage.
 # Release 1.4 builds base 1.3 as release 1.3 does.
-FUNCTIONAL_FROM = $(if $(filter 1.3 1.4,$(REV)),1.2,1.1)
+FUNCTIONAL_FROM = $(if $(filter 1.3 1.4,$(REV)),1.2,$(if $(filter 1.5,$(REV)),1.3,1.1))
 FUNCTIONAL_BASE = $(CURDIR)/build/flow/base-$(FUNCTIONAL_FROM)
 FUNCTIONAL_BASE_ODB = $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb
 FUNCTIONAL = $(WORK)/functional
@@ -84,44 +86,97 @@ FUNCTIONAL_STAGE_OPTIONS = $(if $(filter 1.3 1.4,$(REV)),ECO_REPAIR_INPUT_NETS=1
 	ECO_SPARE_PLANNER="openroad -python -no_splash -exit $(CURDIR)/scripts/capacity_plan.py --lib $(FUNCTIONAL_LIB) \
 	--first 62 --most-cells 220")
 
-# The released base 1.2, which release 1.3 starts from: runs/rebuild_1.2.rst
-RELEASED_SHA1 = $(if $(filter 1.3 1.4,$(REV)),600744f302a899894fc49686da7f5f8177042cf7)
+# The released base 1.2, which release 1.3 starts from (runs/rebuild_1.2.rst), and the released base 1.3, which release
+# 1.5 starts from (runs/release_1.3.rst)
+RELEASED_SHA1 = $(if $(filter 1.3 1.4,$(REV)),600744f302a899894fc49686da7f5f8177042cf7,$(if $(filter 1.5,$(REV)),17be4a5b2794e7b2884974d2e2d5fa2cbdc1b0b8))
 START_ODB ?= $(FUNCTIONAL_BASE_ODB)
 check-start:
 	if ! echo "$(RELEASED_SHA1)  $(START_ODB)" | sha1sum --check --status; then \
-		echo "functional ECO: $(START_ODB) is not the released base $(FUNCTIONAL_FROM) (sha1 $(RELEASED_SHA1))"; exit 1; fi
-	echo "functional ECO: $(START_ODB) is the released base $(FUNCTIONAL_FROM)"
+		echo "release $(REV): $(START_ODB) is not the released base $(FUNCTIONAL_FROM) (sha1 $(RELEASED_SHA1))"; exit 1; fi
+	echo "release $(REV): $(START_ODB) is the released base $(FUNCTIONAL_FROM)"
 # the reference netlist flattened for the ECO scripts, names joined with '/' as in the database
 FLAT_JSON = yosys -q -p "read_liberty -lib $(FUNCTIONAL_LIB); read_liberty -lib $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib; \
 	read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top bde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
 	write_json $(1)"
 
-# The metal-only attempt at release 1.3, on release 1.2's spare cells, kept for a later change. scripts/eco_patch.py
-# derives the change against base 1.2's database, and scripts/spare_map.py maps it onto free spares within reach,
-# estimating every changed net at the slow corner before routing. The mapping stops when the spares cannot carry the
-# change, which they cannot in base 1.2 (runs/release_1.3.rst).
-METAL_FROM = 1.2
-METAL_BASE = $(CURDIR)/build/flow/base-$(METAL_FROM)/results/sky130hd/bde/base
+# Metal-only changes. scripts/eco_patch.py derives the change against the base's database, and scripts/spare_map.py
+# maps it onto free spares within reach, estimating every changed net at the slow corner before routing; the mapping
+# stops when the spares cannot carry the change. Release 1.3's attempt on release 1.2's spares stopped there
+# (runs/release_1.3.rst) and stays buildable with REV=1.3. Release 1.5 maps each gate directly on its select (OR on
+# the select's AND inputs, AND NOT as a mux with A1 on the tie), finds a select anywhere in the database where the
+# endpoint's fan-in has none, and keeps the wiring of nets that only lost pins, cut back to the pins they keep.
+METAL_FROM = $(if $(filter 1.5,$(REV)),1.3,1.2)
+METAL_BASE_WORK = $(CURDIR)/build/flow/base-$(METAL_FROM)
+METAL_BASE = $(METAL_BASE_WORK)/results/sky130hd/bde/base
 METAL = $(WORK)/metal
 METAL_TRIAL = $(WORK)/metal_trial
+METAL_PREFIX = $(if $(filter 1.5,$(REV)),eco15_,eco13_)
+METAL_CHANGE_OPTIONS = $(if $(filter 1.5,$(REV)),--select-anywhere)
+METAL_MAP_OPTIONS = $(if $(filter 1.5,$(REV)),--direct --trim --out-trimmed $(METAL)/trimmed.txt --extend \
+	--out-extended $(METAL)/extended.txt --out-accesses $(METAL)/accesses.txt)
 METAL_MAP = openroad -python -no_splash -exit scripts/spare_map.py --odb $(METAL_BASE)/6_final.odb \
-	--change $(METAL)/change.json --json $(METAL)/new.json --lib $(FUNCTIONAL_LIB)
+	--change $(METAL)/change.json --json $(METAL)/new.json --lib $(FUNCTIONAL_LIB) --prefix $(METAL_PREFIX)
 
 metal-change: synth
 	mkdir -p $(METAL)
 	$(call FLAT_JSON,$(METAL)/new.json)
 	openroad -python -no_splash -exit scripts/eco_patch.py --odb $(METAL_BASE)/6_final.odb --json $(METAL)/new.json \
-		--lib $(FUNCTIONAL_LIB) --prefix eco13_ --metal-json $(METAL)/change.json --report $(METAL)/change.txt
+		--lib $(FUNCTIONAL_LIB) --prefix $(METAL_PREFIX) --metal-json $(METAL)/change.json --report $(METAL)/change.txt \
+		$(METAL_CHANGE_OPTIONS)
 
 # the changed nets routed on met1 to met3 with every other net held, and spliced into the patched DEF
 METAL_ROUTE = METAL_PATCHED_ODB=$(1)/mapped.odb METAL_NETS=$(1)/nets.txt METAL_OUT=$(1)/route \
+	$(if $(filter 1.5,$(REV)),METAL_TRIMMED=$(1)/trimmed.txt METAL_EXTENDED=$(1)/extended.txt \
+	METAL_ACCESSES=$(1)/accesses.txt) \
 	METAL_BASE_DEF=$(METAL_BASE)/6_final.def METAL_KIT=$(KIT) METAL_THREADS=$(NUM_CORES) \
 	openroad -no_splash -no_init -threads $(NUM_CORES) -log $(1)/route/metal_route.log -exit eco/metal_route.tcl > /dev/null
 
 metal: metal-change
-	$(METAL_MAP) --out-odb $(METAL)/mapped.odb --out-nets $(METAL)/nets.txt --report $(METAL)/map.txt
+	$(METAL_MAP) --out-odb $(METAL)/mapped.odb --out-nets $(METAL)/nets.txt --report $(METAL)/map.txt $(METAL_MAP_OPTIONS)
 	mkdir -p $(METAL)/route
 	$(call METAL_ROUTE,$(METAL))
+
+# Release 1.5: the metal stage makes the base, and runs again only when the content of one of its inputs changed.
+# The changed endpoints' setup slack at 10.0 ns is read on base 1.3's extraction before the mapping, and estimated
+# from pin places on base 1.3 and on the mapped database (the difference, added to the first, is the estimate after
+# the mapping).
+METAL_INPUTS = $(RESULTS)/1_2_yosys.v $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.def scripts/eco_patch.py \
+	scripts/spare_map.py scripts/wire_trim.py scripts/def_splice.py eco/metal_route.tcl eco/common.tcl
+metal-stage:
+	mkdir -p $(METAL)
+	cat $(METAL_INPUTS) | sha1sum > $(METAL)/inputs.new
+	if cmp -s $(METAL)/inputs.new $(METAL)/inputs.sha1 && [ -f $(RESULTS)/6_final.gds ]; then \
+		echo "metal stage: inputs unchanged, $(RESULTS)/6_final.odb kept"; \
+	else \
+		rm -f $(METAL)/inputs.sha1 && $(MAKE) --no-print-directory metal && \
+		for suffix in odb def gds v sdc; do cp $(METAL)/route/6_final.$$suffix $(RESULTS)/6_final.$$suffix || exit 1; done && \
+		cp $(METAL_BASE_WORK)/scan_chains.txt $(WORK)/scan_chains.txt && \
+		mv $(METAL)/inputs.new $(METAL)/inputs.sha1; \
+	fi
+
+METAL_TOUCHED_OPTIONS = --metal-only --reconnected-limit 0.01
+METAL_SLACK = $(CURDIR)/build/headroom/$(RUN)/metal_slack
+METAL_SLACK_AT = HEADROOM_ENDPOINTS=$(METAL)/endpoints.txt HEADROOM_ODB=$(1) HEADROOM_MODE=func CLK_PIX_PERIOD=10.0 \
+	HEADROOM_CELLS=$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib HEADROOM_SRAM=$(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib \
+	HEADROOM_SPEF=$(2) HEADROOM_OUT=$(METAL_SLACK)/$(3) \
+	openroad -no_splash -no_init -threads 2 -log $(METAL_SLACK)/$(3).log -exit scripts/headroom_classes.tcl > /dev/null
+metal-slack:
+	mkdir -p $(METAL_SLACK)
+	python3 scripts/metal_slack.py endpoints $(METAL)/change.json $(METAL)/endpoints.txt
+	$(MAKE) --no-print-directory headroom-table REV=1.4 HEADROOM_PERIODS=10.0 > /dev/null
+	$(call METAL_SLACK_AT,$(METAL_BASE)/6_final.odb,$(CURDIR)/build/headroom/base-$(METAL_FROM)/ss_100C_1v60.spef,base_extracted) & \
+		first=$$!; \
+	$(call METAL_SLACK_AT,$(METAL_BASE)/6_final.odb,placement,base_estimated) & second=$$!; \
+	$(call METAL_SLACK_AT,$(METAL)/mapped.odb,placement,mapped_estimated) & third=$$!; \
+	wait $$first && wait $$second && wait $$third
+	python3 scripts/metal_slack.py table $(METAL_SLACK) | tee $(METAL_SLACK)/slack.txt
+
+# timing of the metal stage's database on its own extraction at each grade, in both modes at every corner; it gates
+# on any failing endpoint (hold below +0.050 ns) and any transition or capacitance violation
+METAL_PERIODS = 12.987 12.5 10.0
+metal-timing:
+	$(MAKE) --no-print-directory headroom-table HEADROOM_PERIODS="$(METAL_PERIODS)" HEADROOM_GATE=--gate \
+		HEADROOM_LISTED=$(METAL)/endpoints.txt
 
 # Not a release: the mapping with the slew limit lifted, to time a mapping that the estimates reject with the
 # flow's own placement estimate. Its mapping check is seen failing once with --fault polarity.
@@ -138,7 +193,14 @@ metal-trial-route:
 	mkdir -p $(METAL_TRIAL)/route
 	$(call METAL_ROUTE,$(METAL_TRIAL))
 
-ifneq ($(filter 1.3 1.4,$(REV)),)
+ifeq ($(REV),1.5)
+# Base 1.3 is built or kept first, and nothing of 1.5 runs unless it is the released database.
+finish:
+	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
+	$(MAKE) --no-print-directory check-start
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory metal-stage
+else ifneq ($(filter 1.3 1.4,$(REV)),)
 # Base 1.2 is built or kept first, and nothing of 1.3 runs unless it is the released database (release 1.4 alike).
 finish:
 	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
@@ -197,9 +259,10 @@ FAST_DESIGN = build/eco/design-fast-$(REV).json
 $(FAST_DESIGN): $(DESIGN)
 	$(call DESIGN_AT,$@,$(FAST_PERIOD))
 fast-design: $(FAST_DESIGN)
+eco-design: $(ECO_DESIGN)
 
 # the floorplan that a release's layout was built on: release 1.2's, 1.3's and 1.4's is release 1.1's
-FLOORPLAN_ODB = $(if $(filter 1.2 1.3 1.4,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
+FLOORPLAN_ODB = $(if $(filter 1.2 1.3 1.4 1.5,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
 
 # The project's own checks of one revision's routed database: scan shift through every chain, clock skew and insertion
 # at every corner and mode, and the floorplan targets. Arguments: database, name, clk_pix period.
@@ -242,7 +305,61 @@ ECO_NAME = $(notdir $(ECO_WORK))
 ECO_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(ECO_NAME)
 AIMS = flow/aims-$(REV).toml
 REPAIR_BUFFERS = openroad -python -no_splash -exit scripts/repair_buffers.py
-ifneq ($(REV),1.4)
+ifeq ($(REV),1.5)
+# Release 1.5: one database at three grades. The metal stage's database is base 1.5, and the ECO rounds at 12.5 and
+# 10.0 ns run on it as checks: any sizing or buffering would change the base layers, so each round's database must be
+# base 1.5's file. Its timing at each grade (make metal-timing) and the changed endpoints' slack (make metal-slack)
+# come first. The three sign-off runs go two at a time, six threads each, beside the own checks: the masks of base
+# 1.3 against each revision's GDS (gating, mcon to met3 alone), scan shift with capture, four-state on the 1.5 RTL,
+# skew at each grade, floorplan, touched and unchanged parts against base 1.3, the capacity of base 1.3 (gating) and
+# of base 1.5 (recorded), base 1.3's release hash, the repair buffers and the aims.
+METAL_SIGNOFF_JOBS ?= 6
+FAST_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(FAST_NAME)
+SKEW_AT = CLK_PIX_PERIOD=$(2) python3 scripts/clock_skew.py --odb $(1) --kit $(KIT) --out build/clock_skew/$(3) --threads 2 \
+	--jobs 3 | tee build/clock_skew/$(3).txt
+signoff: finish metal-slack metal-timing eco eco-fast $(ECO_DESIGN) $(FAST_DESIGN)
+	mkdir -p build/clock_skew build/aims build/capacity build/masks; \
+	status=0; \
+	signoff run signoff/bde.toml -j $(METAL_SIGNOFF_JOBS) $(SIGNOFF_VARS) > build/signoff_bde-$(REV).log 2>&1 & base_pid=$$!; \
+	signoff run signoff/bde_eco.toml -j $(METAL_SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) > build/signoff_bde_eco-$(REV).log 2>&1 & \
+		eco_pid=$$!; \
+	if echo "$(RELEASED_SHA1)  $(START_ODB)" | sha1sum --check --status; then \
+		echo "release 1.5: $(START_ODB) is the released base 1.3"; \
+	else echo "release 1.5: FAIL: $(START_ODB) is not the released base 1.3 (sha1 $(RELEASED_SHA1))"; status=1; fi; \
+	for odb in $(ECO_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; do \
+		if cmp -s $(RESULTS)/6_final.odb $$odb; then echo "release 1.5: $$odb is base 1.5's database"; \
+		else echo "release 1.5: FAIL: the round changed base 1.5, a base-layer change: $$odb"; status=1; fi; \
+	done; \
+	sha1sum $(START_ODB) $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; \
+	for gds in $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(FAST_RESULTS)/6_final.gds; do \
+		name=$$(basename $$(dirname $$gds)); \
+		$(MASK_DIFF) $(METAL_BASE)/6_final.gds $$gds --report build/masks/base-1.3_$(REV)_$$name.txt || status=1; \
+	done; \
+	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
+	$(call SKEW_AT,$(RESULTS)/6_final.odb,$(ECO_PERIOD),$(RUN)_at_$(ECO_PERIOD)) || status=1; \
+	$(call SKEW_AT,$(RESULTS)/6_final.odb,$(FAST_PERIOD),$(RUN)_at_$(FAST_PERIOD)) || status=1; \
+	tests/four_state.sh --design $(DESIGN) --out build/verif/four_state_$(REV) || status=1; \
+	openroad -python -no_splash -exit scripts/eco_touched.py --base $(START_ODB) --final $(RESULTS)/6_final.odb \
+		$(METAL_TOUCHED_OPTIONS) || status=1; \
+	openroad -python -no_splash -exit scripts/eco_unchanged.py --base $(START_ODB) --final $(RESULTS)/6_final.odb \
+		|| status=1; \
+	$(CAPACITY) --odb $(START_ODB) | tee build/capacity/base-1.3.txt || status=1; \
+	$(CAPACITY) --odb $(RESULTS)/6_final.odb | tee build/capacity/$(RUN).txt || \
+		echo "capacity of base 1.5: recorded, gates nothing (its change uses slots of the luma banks and the read data)"; \
+	for item in base:$(RESULTS) eco:$(ECO_RESULTS) fast:$(FAST_RESULTS); do \
+		$(REPAIR_BUFFERS) --odb $${item#*:}/6_final.odb > build/aims/$${item%%:*}-$(REV)_buffers.txt || status=1; \
+		cat build/aims/$${item%%:*}-$(REV)_buffers.txt; \
+	done; \
+	wait $$base_pid || status=1; \
+	signoff run signoff/bde_fast.toml -j $(METAL_SIGNOFF_JOBS) $(FAST_SIGNOFF_VARS) > build/signoff_bde_fast-$(REV).log 2>&1 & \
+		fast_pid=$$!; \
+	wait $$eco_pid || status=1; \
+	wait $$fast_pid || status=1; \
+	cat build/signoff_bde-$(REV).log build/signoff_bde_eco-$(REV).log build/signoff_bde_fast-$(REV).log; \
+	python3 scripts/release_aims.py $(AIMS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
+else ifneq ($(REV),1.4)
 signoff: finish eco $(ECO_DESIGN)
 	mkdir -p build/clock_skew build/aims; \
 	status=0; \
@@ -343,6 +460,8 @@ WRITE_VIEWS = mkdir -p $(2) && \
 # release 1.4 delivers the fast revision's views (build/views/1.4/fast); base 1.3's and ECO 1.3's are release 1.3's
 ifeq ($(REV),1.4)
 views: views-fast
+else ifeq ($(REV),1.5)
+views: views-base views-eco views-fast
 else
 views: views-base views-eco
 endif
@@ -401,7 +520,11 @@ picture:
 # For release 1.4 the picture is the fast revision's, with the cells that its rounds added or resized against base 1.3
 # marked (with 1.2's and 1.3's spare cells) where there are any.
 layout-picture:
-ifeq ($(REV),1.4)
+ifeq ($(REV),1.5)
+	openroad -python -no_splash -exit scripts/eco_marks.py --base $(METAL_BASE)/6_final.odb --final $(RESULTS)/6_final.odb \
+		--out $(WORK)/marks.txt --used-spares
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png -rd marks=$(WORK)/marks.txt
+else ifeq ($(REV),1.4)
 	if cmp -s $(RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; then marks=""; \
 		echo "the fast revision's database is base 1.3's: no cell to mark"; \
 	else openroad -python -no_splash -exit scripts/eco_marks.py --base $(RESULTS)/6_final.odb --final $(FAST_RESULTS)/6_final.odb \
@@ -436,22 +559,27 @@ HEADROOM_PERIODS ?= 10.0 9.5 9.0
 HEADROOM_TABLE_ODB ?= $(RESULTS)/6_final.odb
 HEADROOM_TABLE = $(CURDIR)/build/headroom/$(RUN)
 HEADROOM_CORNERS = ss_100C_1v60:slow:max tt_025C_1v80:typical:nom ff_n40C_1v95:fast:min
+HEADROOM_GATE ?=
+HEADROOM_LISTED ?=
 headroom-table:
 	mkdir -p $(HEADROOM_TABLE)
-	if [ ! -f $(HEADROOM_TABLE)/ff_n40C_1v95.spef ]; then \
+	sha1sum < $(HEADROOM_TABLE_ODB) > $(HEADROOM_TABLE)/odb.new
+	if ! cmp -s $(HEADROOM_TABLE)/odb.new $(HEADROOM_TABLE)/odb.sha1 || [ ! -f $(HEADROOM_TABLE)/ff_n40C_1v95.spef ]; then \
+		rm -f $(HEADROOM_TABLE)/*.spef $(HEADROOM_TABLE)/odb.sha1; \
 		ECO_EXTRACT_ODB=$(HEADROOM_TABLE_ODB) ECO_EXTRACT_OUT=$(HEADROOM_TABLE) ECO_EXTRACT_CORNERS="ss_100C_1v60 \
 		$(RCX_RULES).max.calibre tt_025C_1v80 $(RCX_RULES).nom.calibre ff_n40C_1v95 $(RCX_RULES).min.calibre" \
-		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(HEADROOM_TABLE)/extract.log -exit eco/extract.tcl > /dev/null; fi
+		openroad -no_splash -no_init -threads $(NUM_CORES) -log $(HEADROOM_TABLE)/extract.log -exit eco/extract.tcl > /dev/null && \
+		mv $(HEADROOM_TABLE)/odb.new $(HEADROOM_TABLE)/odb.sha1; fi
 	for period in $(HEADROOM_PERIODS); do for mode in func shift; do for item in $(HEADROOM_CORNERS); do \
 		echo $$period $$mode $$item; done; done; done | \
 	xargs -P 4 -L 1 bash -c 'IFS=: read corner sram rules <<< "$$2"; mkdir -p $(HEADROOM_TABLE)/$$0; \
 		paths=""; if [ $$0 = $(firstword $(HEADROOM_PERIODS)) ]; then paths=3; fi; \
-		HEADROOM_PATHS=$$paths HEADROOM_ODB=$(HEADROOM_TABLE_ODB) HEADROOM_MODE=$$1 CLK_PIX_PERIOD=$$0 \
+		HEADROOM_PATHS=$$paths HEADROOM_ODB=$(HEADROOM_TABLE_ODB) HEADROOM_MODE=$$1 CLK_PIX_PERIOD=$$0 HEADROOM_ENDPOINTS=$(HEADROOM_LISTED) \
 		HEADROOM_CELLS=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib HEADROOM_SRAM=$(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_$$sram.lib \
 		HEADROOM_SPEF=$(HEADROOM_TABLE)/$$corner.spef HEADROOM_OUT=$(HEADROOM_TABLE)/$$0/$${1}_$$corner \
 		openroad -no_splash -no_init -threads 2 -log $(HEADROOM_TABLE)/$$0/$${1}_$$corner.log \
 			-exit scripts/headroom_classes.tcl > /dev/null'
-	python3 scripts/headroom_table.py $(HEADROOM_TABLE) --periods $(HEADROOM_PERIODS) | tee $(HEADROOM_TABLE)/table.txt
+	python3 scripts/headroom_table.py $(HEADROOM_TABLE) --periods $(HEADROOM_PERIODS) $(HEADROOM_GATE) | tee $(HEADROOM_TABLE)/table.txt
 
 # sign-off's early checks on the last placed database of the run (global placement in CI)
 early:
@@ -462,12 +590,12 @@ early:
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 # The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
-# CI runs the bench, coverage and mutants of the two latest releases (1.2 and 1.3), each on its own RTL and cases,
-# and the flow of the latest release that runs the flow (1.1; releases 1.2 and 1.3 are functional ECOs on it).
+# CI runs the bench, coverage and mutants of the two latest releases with RTL of their own (1.3 and 1.5), each on its
+# own RTL and cases, and the flow of the latest release that runs the flow (1.1; the later releases are ECOs on it).
 CI_SIGNOFF_JOBS ?= 4
 CI_REV ?= 1.1
 # releases with a design file of their own
-CI_BENCH_REVS ?= 1.2 1.3
+CI_BENCH_REVS ?= 1.3 1.5
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_pid=$$!; \
@@ -485,16 +613,23 @@ ci:
 	if [ $$status -ne 0 ]; then echo "make ci: FAIL"; else echo "make ci: PASS"; fi; \
 	exit $$status
 
-# The fast level of release 1.4 shares 1.3's RTL and bench: CI checks its lock and its design file, made here.
-CI_FAST_REV ?= 1.4
+# The fast level of release 1.4 shares 1.3's RTL and bench, and the ECO and fast levels of release 1.5 share 1.5's: CI
+# checks their locks and their design files, made here.
+CI_FAST_REVS ?= 1.4 1.5
+CI_ECO_REV ?= 1.5
 ci-signoff:
 	status=0; for rev in $(CI_BENCH_REVS); do \
 		signoff run signoff/bde.toml -j $(CI_SIGNOFF_JOBS) -D rev=$$rev -D design=design-$$rev.json \
 			--out build/signoff/ci-$$rev --only lock,design,bench,coverage,mutants || status=1; \
 	done; \
-	$(MAKE) --no-print-directory fast-design REV=$(CI_FAST_REV) && \
-	signoff run signoff/bde_fast.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_FAST_REV) --out build/signoff/ci-fast-$(CI_FAST_REV) \
-		--only lock,design || status=1; \
+	for rev in $(CI_FAST_REVS); do \
+		$(MAKE) --no-print-directory fast-design REV=$$rev && \
+		signoff run signoff/bde_fast.toml -j $(CI_SIGNOFF_JOBS) -D rev=$$rev \
+			--out build/signoff/ci-fast-$$rev --only lock,design || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-design REV=$(CI_ECO_REV) && \
+	signoff run signoff/bde_eco.toml -j $(CI_SIGNOFF_JOBS) -D rev=$(CI_ECO_REV) \
+		--out build/signoff/ci-eco-$(CI_ECO_REV) --only lock,design || status=1; \
 	exit $$status
 
 four-state:

@@ -17,6 +17,31 @@ if {![llength $listed]} {
   utl::error FLW 1000 "no nets listed in $::env(METAL_NETS)"
 }
 
+# Pins in METAL_ACCESSES left a routed net at an access via (INSTANCE/PIN X Y): their new nets must take the same one.
+set accesses {}
+if {[info exists ::env(METAL_ACCESSES)] && $::env(METAL_ACCESSES) ne ""} {
+  foreach line [split [read_text $::env(METAL_ACCESSES)] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 3} {
+      lappend accesses $words
+    } elseif {[llength $words]} {
+      utl::error FLW 1018 "unparsed line in $::env(METAL_ACCESSES): $line"
+    }
+  }
+}
+
+# Listed nets in METAL_EXTENDED keep their wiring and gain a branch to their new pins (INSTANCE/PIN after the name).
+set extended [dict create]
+if {[info exists ::env(METAL_EXTENDED)] && $::env(METAL_EXTENDED) ne ""} {
+  foreach line [split [read_text $::env(METAL_EXTENDED)] "\n"] {
+    # names hold escaped brackets, so the line is split by words, not read as a list
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words]} {
+      dict set extended [lindex $words 0] [lrange $words 1 end]
+    }
+  }
+}
+
 proc read_design {def} {
   global tech_lef cell_lefs
   read_lef $tech_lef
@@ -51,66 +76,298 @@ if {$session eq "scratch"} {
   set block [ord::get_db_block]
   set started [clock milliseconds]
 
-  # Every other net is held as special wiring with its own shapes, so the router neither moves nor lowers it.
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set decoder [odb::dbWireDecoder]
+  # Every other net is held as special wiring of its own shapes, so that the router neither moves nor lowers it.
+  proc hold_wire {net owner} {
+    global held_shapes held_patches
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set decoder [odb::dbWireDecoder]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return
+    }
+    set swire [odb::dbSWire_create $owner ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set box [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_shapes
+      }
+    }
+
+    # Patches (DEF RECT) are left out by the path iterator: the decoder gives their layer and point, and the wire's
+    # own data their offsets.
+    set patches {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      if {([$wire getOpcode $index] & 31) == 14} {
+        lappend patches $index
+      }
+    }
+    if {[llength $patches]} {
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+          lassign [$decoder getPoint] x y
+        } elseif {$opcode == 8} {
+          set patches [lassign $patches index]
+          odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + [$wire getData $index]}] \
+            [expr {$y + [$wire getData [expr {$index + 1}]]}] [expr {$x + [$wire getData [expr {$index + 2}]]}] \
+            [expr {$y + [$wire getData [expr {$index + 3}]]}] NONE
+          incr held_shapes
+          incr held_patches
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+
   set held 0
-  set held_shapes 0
-  set held_patches 0
+  set ::held_shapes 0
+  set ::held_patches 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $listed} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-          } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-          }
-          incr held_shapes
-        }
-      }
-
-      # Patches (DEF RECT) are left out by the path iterator: the decoder gives their layer and point, and the wire's
-      # own data their offsets.
-      set patches {}
-      for {set index 0} {$index < [$wire length]} {incr index} {
-        if {([$wire getOpcode $index] & 31) == 14} {
-          lappend patches $index
-        }
-      }
-      if {[llength $patches]} {
-        $decoder begin $wire
-        while {[set opcode [$decoder next]] != 12} {
-          if {$opcode == 4 || $opcode == 5} {
-            lassign [$decoder getPoint] x y
-          } elseif {$opcode == 8} {
-            set patches [lassign $patches index]
-            odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + [$wire getData $index]}] \
-              [expr {$y + [$wire getData [expr {$index + 1}]]}] [expr {$x + [$wire getData [expr {$index + 2}]]}] \
-              [expr {$y + [$wire getData [expr {$index + 3}]]}] NONE
-            incr held_shapes
-            incr held_patches
-          }
-        }
-      }
-      odb::dbWire_destroy $wire
-    }
+    hold_wire $net $net
     $net setSpecial
     incr held
   }
-  puts "metal: $held nets held as special wiring with $held_shapes shapes, $held_patches of them patches"
+
+  # An extended net's wiring is held by a net of its own for this session, since the router routes no net that
+  # has special wiring. The net keeps, beside its new pins, the one old pin nearest to them as the branch's anchor,
+  # and its other pins leave it, since the held wiring serves them. The branch meets the anchor pin at an access
+  # point of its own, and the pin joins it to the held wiring.
+  # the layer of a held shape, the bottom layer for a via
+  proc sbox_layer {sbox} {
+    if {![$sbox isVia]} {
+      return [[$sbox getTechLayer] getName]
+    }
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+      set via [$sbox getBlockVia]
+    }
+    return [[$via getBottomLayer] getName]
+  }
+
+  set hold_count 0
+  set holders [dict create]
+  set kept_accesses {}
+  set anchor_cells {}
+  set anchor_rule [expr {[info exists ::env(METAL_ANCHOR)] ? $::env(METAL_ANCHOR) : "driver"}]
+  set free [expr {round(([info exists ::env(METAL_ANCHOR_FREE)] ? $::env(METAL_ANCHOR_FREE) : 2.0) * \
+    [$block getDbUnitsPerMicron])}]
+  dict for {name words} $extended {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 1013 "extended net $name is missing or has no wiring"
+    }
+    set holder [odb::dbNet_create $block "metal_hold_[incr hold_count]"]
+    $holder setSpecial
+    hold_wire $net $holder
+    dict set holders [$holder getName] $name
+
+    # new pins, and the anchors of a net cut into pieces
+    set new_terms {}
+    set anchors {}
+    foreach word $words {
+      if {![regexp {^(new|anchor):(.+)$} $word -> kind pin]} {
+        utl::error FLW 1017 "unparsed word $word for extended net $name"
+      }
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+        utl::error FLW 1014 "$kind pin $pin of extended net $name is not on it"
+      }
+      if {$kind eq "new"} {
+        lappend new_terms $iterm
+      } else {
+        lappend anchors $iterm
+      }
+    }
+
+    # Without listed anchors the branch leaves from one old pin: the driver's output, where the held wiring starts
+    # (METAL_ANCHOR driver), or the one nearest to the new pins. Two branches leaving pins of one small cell crowd
+    # each other, so each anchor takes a cell of its own.
+    if {![llength $anchors]} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $new_terms {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set cx [expr {$sum_x / max(1, [llength $new_terms])}]
+      set cy [expr {$sum_y / max(1, [llength $new_terms])}]
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        if {$iterm in $new_terms || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getInst] getName] in $anchor_cells} continue
+        if {$anchor_rule eq "driver" && ![$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set anchors [list $iterm]
+        }
+      }
+    }
+    if {![llength $anchors] || [llength [$net getBTerms]]} {
+      utl::error FLW 1015 "extended net $name has no old pin to anchor its branch, or has a port"
+    }
+    foreach anchor $anchors {
+      lappend anchor_cells [[$anchor getInst] getName]
+    }
+    set apart 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ni $anchors && $iterm ni $new_terms && [$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+        incr apart
+      }
+    }
+
+    # The held wiring within METAL_ANCHOR_FREE um of each anchor's access via leaves it, on met1 to met3 and their
+    # vias, so that the branch can take the same access point and way out; the splice keeps the base wiring whole.
+    set freed {}
+    foreach anchor $anchors {
+      set pin_box [$anchor getBBox]
+      foreach swire [$holder getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] || [sbox_layer $sbox] ne "li1"} continue
+          if {[$sbox xMax] < [$pin_box xMin] || [$sbox xMin] > [$pin_box xMax] || [$sbox yMax] < [$pin_box yMin] ||
+              [$sbox yMin] > [$pin_box yMax]} continue
+          lappend freed [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    set removed 0
+    foreach swire [$holder getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [sbox_layer $sbox]
+        foreach box $freed {
+          lassign $box x0 y0 x1 y1
+          if {$layer in {li1 met1 met2 met3} && [$sbox xMax] >= $x0 - $free &&
+              [$sbox xMin] <= $x1 + $free && [$sbox yMax] >= $y0 - $free && [$sbox yMin] <= $y1 + $free} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+            break
+          }
+        }
+      }
+    }
+    foreach box $freed {
+      lassign $box x0 y0 x1 y1
+      lappend kept_accesses [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $anchors]
+    }
+    puts "metal: extended net $name: anchors [lmap anchor $anchors { string cat [[$anchor getInst] getName] / \
+      [[$anchor getMTerm] getName] }], [llength $new_terms] new pins, $apart pins held apart, $removed held shapes\
+      at the anchors freed"
+  }
+  puts "metal: $held nets held as special wiring with $::held_shapes shapes, $::held_patches of them patches"
+
+  # A new via on a pin where the base had none may reach past the pin's li1, so every pin that had an access via
+  # keeps it: mcon is blocked around the pin but for the old cut and its spacing.
+  set mcon [[ord::get_db_tech] findLayer mcon]
+  set window [expr {[$mcon getWidth] / 2 + [$mcon getSpacing]}]
+  foreach access $accesses {
+    lassign $access pin x y
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 1019 "access pin $pin is not in the patched database"
+    }
+    lappend kept_accesses [list $x $y [list $iterm]]
+  }
+  # li1 shapes of a pin, shrunk by METAL_ACCESS_SHRINK um (none by default)
+  proc pin_rects {iterm shrink} {
+    set transform [[$iterm getInst] getTransform]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "li1"} continue
+        # the instance's orientation and offset on both corners, since the binding transforms no rectangle
+        lassign [$transform getOffset] offset_x offset_y
+        set xs {}
+        set ys {}
+        foreach {px py} [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] {
+          switch -- [$transform getOrient] {
+            R0 { set qx $px; set qy $py }
+            R180 { set qx [expr {-$px}]; set qy [expr {-$py}] }
+            MX { set qx $px; set qy [expr {-$py}] }
+            MY { set qx [expr {-$px}]; set qy $py }
+            default { utl::error FLW 1020 "pin of [[$iterm getInst] getName] in orientation [$transform getOrient]" }
+          }
+          lappend xs [expr {$qx + $offset_x}]
+          lappend ys [expr {$qy + $offset_y}]
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        lappend rects [list [expr {[lindex $xs 0] + $shrink}] [expr {[lindex $ys 0] + $shrink}] \
+          [expr {[lindex $xs 1] - $shrink}] [expr {[lindex $ys 1] - $shrink}]]
+      }
+    }
+    return $rects
+  }
+
+  # a rectangle less a window, as up to four rectangles
+  proc less_window {rect window} {
+    lassign $rect x0 y0 x1 y1
+    lassign $window wx0 wy0 wx1 wy1
+    if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
+      return [list $rect]
+    }
+    set parts {}
+    foreach part [list [list $x0 $y0 $x1 [expr {min($y1, $wy0)}]] [list $x0 [expr {max($y0, $wy1)}] $x1 $y1] \
+        [list $x0 [expr {max($y0, $wy0)}] [expr {min($x1, $wx0)}] [expr {min($y1, $wy1)}]] \
+        [list [expr {max($x0, $wx1)}] [expr {max($y0, $wy0)}] $x1 [expr {min($y1, $wy1)}]]] {
+      lassign $part px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} {
+        lappend parts $part
+      }
+    }
+    return $parts
+  }
+
+  set shrink [expr {round([info exists ::env(METAL_ACCESS_SHRINK)] ? $::env(METAL_ACCESS_SHRINK) * [$block getDbUnitsPerMicron] : 0)}]
+  set windows {}
+  foreach access $kept_accesses {
+    lassign $access x y
+    lappend windows [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+  }
+  set blocks 0
+  set done {}
+  foreach access $kept_accesses {
+    lassign $access x y iterms
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax] || $iterm in $done} continue
+      lappend done $iterm
+      set rects [pin_rects $iterm $shrink]
+      foreach cut $windows {
+        set rects [concat {*}[lmap rect $rects { less_window $rect $cut }]]
+      }
+      foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$rx1 > $rx0 && $ry1 > $ry0} {
+          odb::dbObstruction_create $block $mcon $rx0 $ry0 $rx1 $ry1
+          incr blocks
+        }
+      }
+    }
+  }
+  puts "metal: [llength $kept_accesses] access vias kept, $blocks mcon blocks around them"
+  set listing [open $out/accesses.txt w]
+  foreach access $kept_accesses {
+    puts $listing [lrange $access 0 1]
+  }
+  close $listing
 
   # The metal fill stays in place, so it is given to the router as obstructions up to met3.
   set blocked 0
@@ -128,9 +385,32 @@ if {$session eq "scratch"} {
   set_routing_layers -signal met1-met3 -clock met1-met3
   global_route -allow_congestion -verbose
   set drc_report $out/scratch_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  set violations [regexp -all -line {^\s*violation type} [read_text $drc_report]]
+  set iterations [expr {[info exists ::env(METAL_ITERATIONS)] ? $::env(METAL_ITERATIONS) : 64}]
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  # A violation between an extended net and the net that holds its wiring is none in the layout, where both are
+  # one net: it is counted apart.
+  set violations 0
+  set same_net 0
+  foreach {all srcs} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read_text $drc_report]] {
+    set names [lsort [lmap word $srcs { string map {net: {}} $word }]]
+    set own 0
+    foreach candidate $names {
+      if {[dict exists $holders $candidate] && [llength $names] == 2 && [dict get $holders $candidate] in $names} {
+        set own 1
+      }
+    }
+    if {$own} {
+      incr same_net
+    } else {
+      incr violations
+    }
+  }
+  if {$violations + $same_net != [regexp -all -line {^\s*violation type} [read_text $drc_report]]} {
+    utl::error FLW 1016 "the routing report's violations and their sources do not match: $drc_report"
+  }
+  puts "metal: $same_net violations between an extended net and its held wiring, one net in the layout"
   set lengths [open $out/wire_length.txt w]
+  set unrouted {}
   foreach name $listed {
     set net [$block findNet $name]
     # a net left with its driver alone has nothing to route
@@ -139,16 +419,20 @@ if {$session eq "scratch"} {
       continue
     }
     if {[$net getWire] eq "NULL"} {
-      utl::error FLW 1001 "net $name has no wiring after detailed routing"
+      lappend unrouted $name
+      continue
     }
     puts $lengths [format "%s %.2f" $name [wire_length $net]]
   }
   close $lengths
+  write_def $out/scratch.def
+  if {[llength $unrouted]} {
+    utl::error FLW 1001 "[llength $unrouted] nets have no wiring after detailed routing: $unrouted"
+  }
   puts "metal: $violations routing violations"
   if {$violations > 0} {
     utl::error FLW 1002 "the changed nets do not route clean on met1 to met3: $violations violations, see $drc_report"
   }
-  write_def $out/scratch.def
   exit
 }
 
@@ -223,7 +507,7 @@ foreach name $listed {
   if {$net eq "NULL"} {
     utl::error FLW 1007 "listed net $name is not in the patched database"
   }
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+  if {[$net isSpecial] || ([$net getWire] ne "NULL" && ![dict exists $extended $name])} {
     utl::error FLW 1008 "listed net $name still has wiring in the patched database"
   }
 }
@@ -243,9 +527,19 @@ dict set times patched [expr {([clock milliseconds] - $started) / 1000.0}]
 dict set times scratch [run_session scratch]
 
 # splice, checked against the base
+# Nets in METAL_TRIMMED only lost pins and keep their trimmed base wiring from the patched database.
 set started [clock milliseconds]
+set trimmed_option {}
+if {[info exists ::env(METAL_TRIMMED)] && $::env(METAL_TRIMMED) ne ""} {
+  set trimmed_option [list --trimmed $::env(METAL_TRIMMED)]
+}
+if {[dict size $extended]} {
+  lappend trimmed_option --extended $::env(METAL_EXTENDED)
+}
 if {[catch {exec python3 scripts/def_splice.py --patched $out/patched.def --scratch $out/scratch.def \
-    --base $::env(METAL_BASE_DEF) --nets $::env(METAL_NETS) --lef $tech_lef --out $out/spliced.def >& $out/splice.log}]} {
+    --base $::env(METAL_BASE_DEF) --nets $::env(METAL_NETS) --lef $tech_lef --out $out/spliced.def \
+    --accesses $out/accesses.txt \
+    {*}$trimmed_option >& $out/splice.log}]} {
   utl::error FLW 1010 "the splice failed, see $out/splice.log"
 }
 dict set times splice [expr {([clock milliseconds] - $started) / 1000.0}]

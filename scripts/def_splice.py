@@ -2,6 +2,7 @@
 """Splices the wiring of a metal-only change's nets, routed in a scratch session, into the patched DEF."""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -88,6 +89,32 @@ def lef_vias(path):
     return vias
 
 
+def lef_layers(path):
+    """Type and width in microns of each layer in a technology LEF."""
+    layers = {}
+    name = None
+    for line in read_lines(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER" and words[1] != "LEF58_TYPE" and line.startswith("LAYER"):
+            name = words[1]
+            layers[name] = {"type": None, "width": None}
+        elif name and words[:1] == ["END"] and words[1:2] == [name]:
+            name = None
+        elif name and words[:1] == ["TYPE"] and len(words) >= 2:
+            layers[name]["type"] = words[1]
+        elif name and words[:1] == ["WIDTH"] and len(words) >= 2 and layers[name]["width"] is None:
+            layers[name]["width"] = float(words[1])
+    return layers
+
+
+def def_units(lines, path):
+    for line in lines:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) >= 4:
+            return int(words[3])
+    raise SpliceError(f"{path}: no UNITS DISTANCE MICRONS line")
+
+
 def def_vias(lines, path):
     """Layers of each via in the VIAS section of a DEF."""
     vias = {}
@@ -171,6 +198,150 @@ def wiring_faults(name, wiring, vias):
     return faults
 
 
+def connections(header):
+    """Connections of a net's entry, and the rest of its header from the first attribute on."""
+    words = header.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()[2:]
+    pins = []
+    position = 0
+    while position < len(words) and words[position] == "(":
+        end = words.index(")", position)
+        pins.append(" ".join(words[position + 1:end]))
+        position = end + 1
+    return pins, " ".join(words[position:])
+
+
+def wiring_pieces(name, wiring, layers, vias, units):
+    """Segments, vias and patches of a net's wiring: ('segment', layer, rect), ('via', name, layer, x, y) and
+    ('rect', layer, rect), with rectangles in database units."""
+    found = []
+    for words in statements(wiring):
+        text = " ".join(words)
+        layer = words[0]
+        if layers.get(layer, {}).get("type") != "ROUTING":
+            raise SpliceError(f"net {name}: statement on {layer} is not on a routing layer ({text})")
+        previous = None
+        position = 1
+        while position < len(words):
+            word = words[position]
+            if word == "(":
+                end = words.index(")", position) if ")" in words[position:] else -1
+                values = words[position + 1:end]
+                if end < 0 or len(values) not in (2, 3):
+                    raise SpliceError(f"net {name}: unparsed point in ({text})")
+                x = previous[0] if values[0] == "*" else int(values[0])
+                y = previous[1] if values[1] == "*" else int(values[1])
+                ext = int(values[2]) if len(values) == 3 else None
+                point = (x, y, ext)
+                if previous is not None and (x, y) != previous[:2]:
+                    if x != previous[0] and y != previous[1]:
+                        raise SpliceError(f"net {name}: diagonal segment in ({text})")
+                    half = round(layers[layer]["width"] * units) // 2
+                    rect = []
+                    for axis in (0, 1):
+                        low, high = sorted((previous, point), key=lambda item: item[axis])
+                        if low[axis] == high[axis]:
+                            rect.append((low[axis] - half, high[axis] + half))
+                        else:
+                            rect.append((low[axis] - (half if low[2] is None else low[2]),
+                                         high[axis] + (half if high[2] is None else high[2])))
+                    found.append(("segment", layer, (rect[0][0], rect[1][0], rect[0][1], rect[1][1])))
+                previous = point
+                position = end + 1
+            elif word == "RECT" and position + 6 < len(words) and words[position + 1] == "(" \
+                    and words[position + 6] == ")" and previous is not None:
+                dx0, dy0, dx1, dy1 = (int(value) for value in words[position + 2:position + 6])
+                x, y = previous[:2]
+                found.append(("rect", layer, (x + dx0, y + dy0, x + dx1, y + dy1)))
+                position += 7
+            elif word in vias and previous is not None:
+                routing = [other for other in vias[word] if layers.get(other, {}).get("type") == "ROUTING"]
+                if layer not in routing or len(routing) != 2:
+                    raise SpliceError(f"net {name}: via {word} does not leave {layer} ({text})")
+                found.append(("via", word, layer, previous[0], previous[1]))
+                layer = routing[0] if routing[1] == layer else routing[1]
+                previous = (previous[0], previous[1], None)
+                position += 1
+            else:
+                raise SpliceError(f"net {name}: unparsed word {word} in a trimmed net's wiring ({text})")
+    return found
+
+
+def trimmed_faults(name, base_text, patched_text, layers, vias, units, new_pins=()):
+    """A net that lost pins: its connections are the base's less some (and, for a net that is extended too, with its
+    new pins), and its wiring lies within the base's."""
+    base_header, base_wiring = split_entry(base_text)
+    patched_header, patched_wiring = split_entry(patched_text)
+    base_pins, base_rest = connections(base_header)
+    patched_pins, patched_rest = connections(patched_header)
+    faults = []
+    added = sorted(set(patched_pins) - set(base_pins) - set(new_pins))
+    lost = sorted(set(base_pins) - set(patched_pins))
+    if added:
+        faults.append(f"trimmed net {name} gained pins: {', '.join(added)}")
+    if not lost:
+        faults.append(f"trimmed net {name} lost no pin")
+    if len(set(patched_pins)) != len(patched_pins):
+        faults.append(f"trimmed net {name} lists a pin twice")
+    if base_rest != patched_rest:
+        faults.append(f"trimmed net {name} has other attributes than in the base ({patched_rest[:80]})")
+
+    kinds = set(WIRING.findall(patched_wiring)) - set(WIRING.findall(base_wiring))
+    if kinds:
+        faults.append(f"trimmed net {name} has {' '.join(sorted(kinds))} wiring, which the base net has not")
+
+    base_pieces = wiring_pieces(name, base_wiring, layers, vias, units)
+    patched_pieces = wiring_pieces(name, patched_wiring, layers, vias, units)
+    base_segments = [piece for piece in base_pieces if piece[0] == "segment"]
+    unused = collections.Counter(piece for piece in base_pieces if piece[0] != "segment")
+    for piece in patched_pieces:
+        if piece[0] == "segment":
+            inside = any(layer == piece[1] and rect[0] <= piece[2][0] and rect[1] <= piece[2][1]
+                         and piece[2][2] <= rect[2] and piece[2][3] <= rect[3] for _, layer, rect in base_segments)
+            if not inside:
+                faults.append(f"trimmed net {name}: {piece[1]} segment {piece[2]} lies outside its base segments")
+        elif unused[piece] > 0:
+            unused[piece] -= 1
+        elif piece[0] == "via":
+            faults.append(f"trimmed net {name}: via {piece[1]} from {piece[2]} at ({piece[3]} {piece[4]}) is not a "
+                          f"base via")
+        else:
+            faults.append(f"trimmed net {name}: {piece[1]} patch {piece[2]} is not a base patch")
+    summary = (f"{name}: trimmed, {len(base_pieces)} base shapes, {len(patched_pieces)} kept, {len(lost)} of "
+               f"{len(base_pins)} pins lost")
+    return faults, summary
+
+
+ACCESS_VIA = re.compile(r"NEW li1 \( (-?\d+) (-?\d+) \) (L1M1\w*)")
+ANY_ACCESS_VIA = re.compile(r"\( (-?\d+) (-?\d+) \) (L1M1\w*)")
+
+
+def snap(name, text, points, reach):
+    """Access vias of a routed net within reach of a kept access point, moved onto it: the router may take a point a
+    grid step away from the base's on a narrow pin, and the li1 pad would then change."""
+    moves = []
+    faults = []
+
+    def near(x, y):
+        return next(((px, py) for px, py in points if abs(px - x) <= reach and abs(py - y) <= reach), None)
+
+    def move(match):
+        x, y = int(match.group(1)), int(match.group(2))
+        point = near(x, y)
+        if point is None or point == (x, y):
+            return match.group(0)
+        moves.append(f"{name}: {match.group(3)} at ({x} {y}) moved onto the kept access ({point[0]} {point[1]})")
+        return f"NEW li1 ( {point[0]} {point[1]} ) {match.group(3)}"
+    result = ACCESS_VIA.sub(move, text)
+    standalone = {(int(match.group(1)), int(match.group(2))) for match in ACCESS_VIA.finditer(result)}
+    for match in ANY_ACCESS_VIA.finditer(result):
+        x, y = int(match.group(1)), int(match.group(2))
+        point = near(x, y)
+        if point is not None and point != (x, y) and (x, y) not in standalone:
+            faults.append(f"net {name}: access via {match.group(3)} at ({x} {y}) ends a path off the kept access "
+                          f"({point[0]} {point[1]})")
+    return result, moves, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True, help="DEF of the patched database, changed nets without wiring")
@@ -179,12 +350,46 @@ def main():
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--lef", required=True, help="technology LEF, for the layers of its vias")
     parser.add_argument("--out", required=True, help="spliced DEF")
+    parser.add_argument("--accesses", help="access points (X Y in database units) that the routed nets must keep; "
+                        "an access via within 30 units of one is moved onto it")
+    parser.add_argument("--extended", help="listed nets that keep their base wiring, whole or trimmed, and gain the "
+                        "scratch session's branch: a net a line with its new pins (new:INSTANCE/PIN) and, for a net "
+                        "cut into pieces, one pin of each (anchor:INSTANCE/PIN)")
+    parser.add_argument("--trimmed", help="nets that only lost pins and keep part of their base wiring, one a line; "
+                        "they stay as in the patched DEF")
     args = parser.parse_args()
 
     with open(args.nets) as file:
         listed = [line.strip() for line in file if line.strip()]
     if not listed:
         raise SpliceError(f"no nets listed in {args.nets}")
+    points = []
+    if args.accesses:
+        with open(args.accesses) as file:
+            for number, line in enumerate(file, 1):
+                words = line.split()
+                if len(words) != 2 or not all(re.fullmatch(r"-?\d+", word) for word in words):
+                    raise SpliceError(f"{args.accesses}:{number}: unparsed line")
+                points.append((int(words[0]), int(words[1])))
+    moved = []
+    extended = {}
+    if args.extended:
+        with open(args.extended) as file:
+            for line in file:
+                words = line.split()
+                if words:
+                    if any(not word.startswith(("new:", "anchor:")) for word in words[1:]):
+                        raise SpliceError(f"{args.extended}: unparsed line: {line.strip()}")
+                    extended[words[0]] = {"new": [word[4:] for word in words[1:] if word.startswith("new:")],
+                                          "anchor": [word[7:] for word in words[1:] if word.startswith("anchor:")]}
+        if not extended:
+            raise SpliceError(f"no nets listed in {args.extended}")
+    trimmed = []
+    if args.trimmed:
+        with open(args.trimmed) as file:
+            trimmed = [line.strip() for line in file if line.strip()]
+        if not trimmed:
+            raise SpliceError(f"no nets listed in {args.trimmed}")
 
     patched = read_lines(args.patched)
     scratch = read_lines(args.scratch)
@@ -210,20 +415,49 @@ def main():
             faults.append(f"net {name} is missing from the scratch DEF")
             continue
         patched_header, patched_wiring = split_entry(entry_text(patched, patched_nets, name))
-        scratch_header, scratch_wiring = split_entry(entry_text(scratch, scratch_nets, name))
-        if patched_wiring:
-            faults.append(f"net {name} has wiring in the patched DEF")
+        scratch_text, moves, snap_faults = snap(name, entry_text(scratch, scratch_nets, name), points, 30)
+        moved.extend(moves)
+        faults.extend(snap_faults)
+        scratch_header, scratch_wiring = split_entry(scratch_text)
         if not scratch_wiring:
             faults.append(f"net {name} has no wiring in the scratch DEF")
+        faults.extend(wiring_faults(name, scratch_wiring, vias))
+        if name in extended:
+            # An extended net keeps its base wiring whole and gains the branch that the scratch session routed from
+            # one of its pins (the anchor) to its new pins; the scratch session held its other pins apart.
+            if name not in trimmed and (name not in base_nets or not patched_wiring
+                                        or patched_wiring != split_entry(entry_text(base, base_nets, name))[1]):
+                faults.append(f"extended net {name} does not keep its base wiring in the patched DEF")
+            patched_pins, patched_rest = connections(patched_header)
+            base_pins, base_rest = connections(split_entry(entry_text(base, base_nets, name))[0]) \
+                if name in base_nets else ([], "")
+            scratch_pins, _ = connections(scratch_header)
+            added = sorted(set(patched_pins) - set(base_pins))
+            if (set(base_pins) - set(patched_pins) and name not in trimmed) or patched_rest != base_rest:
+                faults.append(f"extended net {name} lost pins or changed attributes")
+            if sorted(" ".join(pin.rsplit("/", 1)) for pin in extended[name]["new"]) != added:
+                faults.append(f"extended net {name} gained other pins ({', '.join(added)}) than listed")
+            anchors = len(extended[name]["anchor"]) or 1
+            if not set(added) <= set(scratch_pins) or not set(scratch_pins) <= set(patched_pins) \
+                    or len(set(scratch_pins) - set(added)) != anchors:
+                faults.append(f"extended net {name}: the scratch DEF routes other pins than its new pins and "
+                              f"{anchors} anchor{'s' if anchors > 1 else ''}")
+            entry = entry_text(patched, patched_nets, name).rstrip()
+            if not entry.endswith(";"):
+                raise SpliceError(f"extended net {name}: unparsed end of its entry")
+            branch = WIRING.sub("NEW", scratch_wiring.strip().rstrip(";").rstrip(), count=1)
+            replaced[name] = [entry[:-1].rstrip() + "\n      " + branch + " ;\n"]
+            continue
+        if patched_wiring:
+            faults.append(f"net {name} has wiring in the patched DEF")
         if normalized(patched_header) != normalized(scratch_header):
             faults.append(f"net {name} has other connections in the scratch DEF than in the patched DEF")
-        faults.extend(wiring_faults(name, scratch_wiring, vias))
 
         # Wiring above met3 in the base would be lost with the old wires and change the upper masks.
         if name in base_nets:
             _, base_wiring = split_entry(entry_text(base, base_nets, name))
             faults.extend(f"base {fault}" for fault in wiring_faults(name, base_wiring, vias))
-        replaced[name] = scratch[scratch_nets[name][0]:scratch_nets[name][1]]
+        replaced[name] = [scratch_text]
 
     # spliced DEF: the patched DEF with the changed nets' entries from the scratch DEF
     spliced = patched[:patched_start + 1]
@@ -232,9 +466,27 @@ def main():
     spliced.extend(patched[patched_end:])
     spliced_start, spliced_end, spliced_nets = nets_section(spliced, args.out)
 
-    # every unlisted net as in the base
+    # Trimmed nets keep the patched DEF's entry, which must be the base's less the lost pins and their branches.
+    layers = lef_layers(args.lef) if trimmed else {}
+    units = def_units(base, args.base) if trimmed else 0
+    trim_lines = []
+    for name in trimmed:
+        if name in listed and name not in extended:
+            faults.append(f"net {name} is both listed and trimmed")
+        elif name not in base_nets or name not in spliced_nets or name not in patched_nets:
+            faults.append(f"trimmed net {name} is missing from the base or the patched DEF")
+        else:
+            # a net trimmed and extended: its kept wiring is the patched DEF's, the branch comes on top
+            kept = entry_text(patched, patched_nets, name) if name in extended else entry_text(spliced, spliced_nets, name)
+            new_pins = [" ".join(pin.rsplit("/", 1)) for pin in extended.get(name, {"new": []})["new"]]
+            trim_faults, line = trimmed_faults(name, entry_text(base, base_nets, name), kept, layers, vias, units,
+                                               new_pins)
+            faults.extend(trim_faults)
+            trim_lines.append(line)
+
+    # every other net as in the base
     changed = []
-    for name in sorted((base_nets.keys() | spliced_nets.keys()) - set(listed)):
+    for name in sorted((base_nets.keys() | spliced_nets.keys()) - set(listed) - set(trimmed)):
         if name not in base_nets or name not in spliced_nets:
             changed.append(name)
         elif entry_text(base, base_nets, name) != entry_text(spliced, spliced_nets, name):
@@ -256,11 +508,15 @@ def main():
 
     with open(args.out, "wb") as file:
         file.write("".join(spliced).encode("latin-1"))
+    for line in moved:
+        print(f"def_splice: {line}")
     for name in listed:
         wiring = split_entry(entry_text(spliced, spliced_nets, name))[1]
         print(f"def_splice: {name}: {len(list(statements(wiring)))} wiring statements spliced")
-    print(f"def_splice: {len(listed)} nets spliced; {len(spliced_nets) - len(listed)} unlisted nets and everything "
-          f"outside NETS as in the base")
+    for line in trim_lines:
+        print(f"def_splice: {line}")
+    print(f"def_splice: {len(listed)} nets spliced; {len(trimmed)} trimmed nets within their base wiring; "
+          f"{len(spliced_nets) - len(listed) - len(trimmed)} other nets and everything outside NETS as in the base")
 
 
 if __name__ == "__main__":

@@ -420,6 +420,9 @@ def main():
     parser.add_argument("--metal-json", help="write the change as reconnections and select gates for the spare-cell "
                         "mapping (scripts/spare_map.py) instead of a patch")
     parser.add_argument("--spare-prefix", default="spare_", help="spare cells of the database, left out of the matching")
+    parser.add_argument("--select-anywhere", action="store_true",
+                        help="with --metal-json, search every database net for a select where the endpoint's fan-in "
+                        "holds none")
     parser.add_argument("--replace-gates", action="store_true",
                         help="where a changed endpoint's net comes from a two-input gate and its new value is an AND of "
                         "one of the gate's inputs with the other inverted, replace the gate by an and2b_1 on those nets")
@@ -642,13 +645,57 @@ def replacement(old, new_words, net):
     return None
 
 
+def anywhere_select(old, new_words, data, near):
+    """A database net anywhere under which the new value is a constant and outside which it is the present one, for
+    an endpoint whose fan-in holds none: (net, constant) or None. A net that is exactly the difference comes first,
+    then the nearest driver."""
+    difference = new_words ^ old.value.get(data, ZERO)
+    if not difference.any():
+        return None
+    exact = signature(difference)
+    found = []
+    for net, select in old.value.items():
+        driver = old.driver.get(net)
+        if driver is None or driver[0] in ("port", "const") or old.kind(driver[0]) != "logic":
+            continue
+        if (difference & ~select).any():
+            continue
+        if not (new_words & select).any():
+            found.append((signature(select) != exact, near(net), net, 0))
+        elif not (~new_words & select).any():
+            found.append((signature(select) != exact, near(net), net, 1))
+    if not found:
+        return None
+    return min(found)[2:]
+
+
+def gate_sources(old, new_words, data, select, value):
+    """Nets that give the new value behind the gate on the select: the inputs of the present net's two-input driver
+    that do (so the driver can be left without loads), then the present net itself."""
+    def gives(net):
+        words = old.value.get(net, ZERO)
+        words = words | old.value[select] if value else words & ~old.value[select]
+        return signature(words) == signature(new_words)
+    sources = []
+    driver = old.driver.get(data)
+    if driver is not None and driver[0] not in ("port", "const") and old.kind(driver[0]) == "logic":
+        cell_type, pins = old.cells[driver[0]]
+        inputs = [pins.get(pin) for pin in old.library[cell_type]["inputs"]]
+        if len(inputs) == 2 and None not in inputs:
+            sources.extend(net for net in inputs if net != select and gives(net))
+    if gives(data):
+        sources.append(data)
+    return sources
+
+
 def metal_patch(args, old, new, added, changed, by_value, say):
     """The change as existing nets only: an endpoint either takes a database net that already carries its new value,
-    or keeps its net behind one gate on an existing select net, to be built from spare cells."""
+    or keeps its net behind one gate on an existing select net, to be built from spare cells. The select is searched
+    in the endpoint's fan-in first and, with --select-anywhere, among every net of the database."""
     if added:
         fail(f"new registers need base layers: {added[:5]}")
 
-    def nearest(candidates, inst):
+    def distance_from(inst):
         here = location(inst)
 
         def distance(name):
@@ -657,7 +704,12 @@ def metal_patch(args, old, new, added, changed, by_value, say):
                 there = location(old.inst_of[driver[0]])
                 return abs(there[0] - here[0]) + abs(there[1] - here[1])
             return 0
-        return min(sorted(candidates), key=distance)
+        return distance
+
+    def copies(net):
+        """The net and every other database net of the same value (buffered copies), the net first."""
+        same = by_value.get(signature(old.value.get(net, ZERO)), [])
+        return [net] + sorted(other for other in same if other != net)
 
     entries = []
     for name, pin, old_name in changed:
@@ -668,17 +720,29 @@ def metal_patch(args, old, new, added, changed, by_value, say):
         bit = new.cells[name][1][pin]
         key = signature(new.value.get(bit, ZERO))
         if key in by_value:
-            net = nearest(by_value[key], inst)
+            net = min(sorted(by_value[key]), key=distance_from(inst))
             entries.append({"endpoint": f"{old_name}/{pin}", "form": "net", "net": net, "before": data})
             say(f"  {old_name}/{pin}: {data} -> {net} (an existing net)")
             continue
         found = database_select(old, new.value.get(bit, ZERO), data)
+        where = "fan-in"
+        if found is None and args.select_anywhere:
+            found = anywhere_select(old, new.value.get(bit, ZERO), data, distance_from(inst))
+            where = "database"
         if found is None:
             fail(f"{old_name}/{pin} needs more than one gate on one existing select net")
         select, value = found
-        entries.append({"endpoint": f"{old_name}/{pin}", "form": "gate", "data": data, "select": select,
-                        "value": found[1]})
-        say(f"  {old_name}/{pin}: {'OR' if found[1] else 'AND NOT'} {select} behind {data}")
+        sources = gate_sources(old, new.value.get(bit, ZERO), data, select, value)
+        if not sources:
+            fail(f"{old_name}/{pin}: no net gives the new value behind the gate on {select}")
+        entry = {"endpoint": f"{old_name}/{pin}", "form": "gate", "data": data, "select": select, "value": value,
+                 "found": where, "sources": sources, "select_copies": copies(select)}
+        driver = old.driver.get(select)
+        if driver is not None and driver[0] in old.cells and re.search(r"__and2_\d+$", old.cells[driver[0]][0]):
+            entry["select_inputs"] = [copies(old.cells[driver[0]][1][input_pin]) for input_pin in ("A", "B")]
+        entries.append(entry)
+        say(f"  {old_name}/{pin}: {'OR' if value else 'AND NOT'} {select} (from the {where}) behind {data}; "
+            f"data from {', '.join(sources)}")
     with open(args.metal_json, "w") as output:
         json.dump(entries, output, indent=1)
         output.write("\n")

@@ -8,18 +8,32 @@
 foreach name {HEADROOM_ODB HEADROOM_CELLS HEADROOM_SRAM HEADROOM_SPEF HEADROOM_MODE HEADROOM_OUT CLK_PIX_PERIOD} {
   if {![info exists ::env($name)]} { utl::error FLW 970 "headroom: $name is not set" }
 }
-foreach name {HEADROOM_ODB HEADROOM_CELLS HEADROOM_SRAM HEADROOM_SPEF} {
+foreach name [concat {HEADROOM_ODB HEADROOM_CELLS HEADROOM_SRAM} [expr {$::env(HEADROOM_SPEF) eq "placement" ? "" : "HEADROOM_SPEF"}]] {
   if {![file readable $::env($name)]} { utl::error FLW 971 "headroom: $::env($name) is missing" }
 }
 read_liberty $::env(HEADROOM_CELLS)
 read_liberty $::env(HEADROOM_SRAM)
 read_db $::env(HEADROOM_ODB)
-read_spef $::env(HEADROOM_SPEF)
+
+# HEADROOM_SPEF=placement estimates every net from its pin places, for a layout whose changed nets have no wiring yet
+if {$::env(HEADROOM_SPEF) eq "placement"} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(HEADROOM_SPEF)
+}
 set ::clock_tree_built 1
 set mode $::env(HEADROOM_MODE)
 read_sdc flow/constraints/bde_$mode.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
 
 set apb_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr}
 proc port_matches {name patterns} {
@@ -107,6 +121,23 @@ foreach {check side limit} {setup max 0.0 hold min 0.05} {
     set access [expr {$data_at - $clock_at}]
     puts $out [format "access sram_read %s clock %s data %s access %.3f slack %.3f longest %.3f" $mode $clock_pin $data_pin \
       $access $worst(sram_read) [expr {$access + $worst(sram_read)}]]
+  }
+}
+
+# transition and capacitance limits of the mode's constraints and the libraries
+puts $out [format "limits %s slew %d capacitance %d" $mode [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
+
+# With HEADROOM_ENDPOINTS set, the worst setup and hold slack at each pin that the file lists.
+if {[info exists ::env(HEADROOM_ENDPOINTS)] && $::env(HEADROOM_ENDPOINTS) ne ""} {
+  foreach name [split [string trim [read_text $::env(HEADROOM_ENDPOINTS)]] "\n"] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { utl::error FLW 974 "headroom: no pin $name" }
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} { utl::error FLW 975 "headroom: no $check path to $name in mode $mode" }
+      puts $out [format "endpoint %s %s %s slack %.3f" $check $mode $name [get_property [lindex $paths 0] slack]]
+    }
   }
 }
 

@@ -24,6 +24,8 @@ CLASSES = [
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MODES = ["func", "shift"]
 LINE = re.compile(r"^(setup|hold) (\w+) (\w+) endpoints (\d+) failing (\d+) worst (-?\d+\.\d+) at (\S+)$")
+LIMITS = re.compile(r"^limits (\w+) slew (\d+) capacitance (\d+)$")
+ENDPOINT = re.compile(r"^endpoint (setup|hold) (\w+) (\S+) slack (-?\d+\.\d+)$")
 ACCESS = re.compile(r"^access sram_read (\w+) clock (\S+) data (\S+) access (-?\d+\.\d+) slack (-?\d+\.\d+)"
                     r" longest (-?\d+\.\d+)$")
 
@@ -41,6 +43,14 @@ def read_summary(path):
         for line in handle:
             line = line.strip()
             if not line or line.startswith("#"):
+                continue
+            limits = LIMITS.match(line)
+            if limits:
+                rows[("limits",)] = tuple(int(limits.group(index)) for index in (2, 3))
+                continue
+            endpoint = ENDPOINT.match(line)
+            if endpoint:
+                rows[("endpoint", endpoint.group(1), endpoint.group(3))] = float(endpoint.group(4))
                 continue
             access = ACCESS.match(line)
             if access:
@@ -65,6 +75,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--periods", nargs="+", required=True)
+    parser.add_argument("--gate", action="store_true",
+                        help="fail on any failing endpoint, on any transition or capacitance violation, and "
+                        "on a session without its limits line")
     args = parser.parse_args()
 
     data = {}
@@ -104,12 +117,40 @@ def main():
                 print(f"  SRAM read, func, {corner}: access in the worst path {access[0]:.3f} ns after the clock pin's"
                       f" falling edge; the capture flops meet up to {access[1]:.3f} ns ({access[2]})")
         worst = min((row[2], key, row[3]) for key, rows in data.items() if key[0] == period
-                    for (check, _cls), row in rows.items() if check == "setup")
+                    for (check, *_rest), row in rows.items() if check == "setup")
         worst_hold = min((row[2], key, row[3]) for key, rows in data.items() if key[0] == period
-                         for (check, _cls), row in rows.items() if check == "hold")
+                         for (check, *_rest), row in rows.items() if check == "hold")
+        endpoints = sorted({key[2] for rows in data.values() for key in rows if key[0] == "endpoint"})
+        if endpoints:
+            print(f"  listed endpoints, worst setup / hold slack in ns by corner (ss / tt / ff), func")
+            for name in endpoints:
+                cells = []
+                for check in ("setup", "hold"):
+                    for corner in CORNERS:
+                        value = data[(period, "func", corner)].get(("endpoint", check, name))
+                        cells.append("-" if value is None else f"{value:+.3f}")
+                print(f"    {name:<56} {' '.join(f'{cell:>7}' for cell in cells[:3])}  {' '.join(f'{cell:>7}' for cell in cells[3:])}")
+        limit_counts = [0, 0]
+        for mode in MODES:
+            for corner in CORNERS:
+                counts = data[(period, mode, corner)].get(("limits",))
+                if counts is None:
+                    if args.gate:
+                        fail(f"{period}/{mode}_{corner}.txt has no limits line")
+                    continue
+                limit_counts = [total + count for total, count in zip(limit_counts, counts)]
+        total_limits = sum(limit_counts)
+        print(f"  limit violations summed over modes and corners: slew {limit_counts[0]}, capacitance "
+              f"{limit_counts[1]}")
+        total_failing += total_limits
         print(f"  worst setup {worst[0]:+.3f} ns ({worst[1][1]}, {worst[1][2]}) at {worst[2]}")
         print(f"  worst hold {worst_hold[0]:+.3f} ns ({worst_hold[1][1]}, {worst_hold[1][2]}) at {worst_hold[2]}")
-    print(f"headroom table: {len(data)} sessions read, {total_failing} failing endpoint-corner pairs over all periods")
+    print(f"headroom table: {len(data)} sessions read, {total_failing} failing endpoint-corner pairs and limit "
+          f"violations over all periods")
+    if args.gate:
+        if total_failing:
+            fail(f"{total_failing} failing endpoint-corner pairs and limit violations")
+        print("headroom table: PASS")
 
 
 if __name__ == "__main__":

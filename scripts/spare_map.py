@@ -142,6 +142,433 @@ def tree_length(points):
     return total
 
 
+# Direct slots by form: the cells, the select-side pins (on a copy of the select, or of its AND inputs), the data
+# pin, the joins inside the slot, the output and the inputs left on the tie.
+def recipe(cells, side, data, inside, output, tied=()):
+    return {"cells": cells, "side": side, "data": data, "inside": inside, "output": output, "tied": tied}
+
+
+DIRECT_SLOTS = {
+    # data OR select on an and2 select: on its inputs, or on the select itself
+    "or_and2": [recipe(("a21oi_1", stage), [("input0", "a21oi_1", "A1"), ("input1", "a21oi_1", "A2")],
+                       [("a21oi_1", "B1")], [(("a21oi_1", "Y"), [(stage, "A")])], (stage, "Y"))
+                for stage in ("inv_1", "inv_2")]
+    + [recipe(("nor2_1", stage), [("select", "nor2_1", "B")], [("nor2_1", "A")], [(("nor2_1", "Y"), [(stage, "A")])],
+              (stage, "Y")) for stage in ("inv_1", "inv_2")],
+    # data OR select on another select, as a nor2 or as an a21oi with both AND inputs on the select
+    "or": [recipe(("nor2_1", stage), [("select", "nor2_1", "B")], [("nor2_1", "A")], [(("nor2_1", "Y"), [(stage, "A")])],
+                  (stage, "Y")) for stage in ("inv_1", "inv_2")]
+    + [recipe(("a21oi_1", stage), [("select", "a21oi_1", "A1"), ("select", "a21oi_1", "A2")], [("a21oi_1", "B1")],
+              [(("a21oi_1", "Y"), [(stage, "A")])], (stage, "Y")) for stage in ("inv_1", "inv_2")],
+    # data AND NOT select: a mux with A1 on the tie (X = S ? A1 : A0), or the data inverted (by an inverter, or by a
+    # nand2 on both inputs) into a nor2 on the select or an a21oi with B1 on it (Y = !(!data | select))
+    "and_not": [recipe(("mux2_1",), [("select", "mux2_1", "S")], [("mux2_1", "A0")], [], ("mux2_1", "X"), ("A1",))]
+    + [recipe((stage, "nor2_1"), [("select", "nor2_1", "B")], [(stage, "A")], [((stage, "Y"), [("nor2_1", "A")])],
+              ("nor2_1", "Y")) for stage in ("inv_1", "inv_2")]
+    + [recipe(("nand2_1", "a21oi_1"), [("select", "a21oi_1", "B1")], [("nand2_1", "A"), ("nand2_1", "B")],
+              [(("nand2_1", "Y"), [("a21oi_1", "A1"), ("a21oi_1", "A2")])], ("a21oi_1", "Y"))]
+    + [recipe(("nand2_1", "nor2_1"), [("select", "nor2_1", "B")], [("nand2_1", "A"), ("nand2_1", "B")],
+              [(("nand2_1", "Y"), [("nor2_1", "A")])], ("nor2_1", "Y"))],
+}
+
+
+def map_direct(args, block, library, change, groups, tie_of, free, place, say, report, net_points, estimate,
+               kind_cell, pin_cap, check_and_write):
+    """Each gate on its own select: data OR select on an and2 select as an a21oi_1 with A1 and A2 on the select's
+    inputs and B1 on the data, into an inverter; data OR select on another select as a nor2_1 into an inverter; data
+    AND NOT select as a mux2_1 with S on the select, A0 on the data and A1 left on the group's tie (low)."""
+    bits = []
+    reconnect = []
+    for entry in change:
+        name, pin = entry["endpoint"].rsplit("/", 1)
+        inst = block.findInst(eco_patch.escaped(name))
+        if inst is None:
+            fail(f"no instance {name}")
+        if entry["form"] == "net":
+            net = block.findNet(eco_patch.escaped(entry["net"]))
+            if net is None:
+                fail(f"no net {entry['net']}")
+            reconnect.append((inst, pin, net))
+            continue
+        select = block.findNet(eco_patch.escaped(entry["select"]))
+        sources = [block.findNet(eco_patch.escaped(source)) for source in entry["sources"]]
+        if select is None or None in sources:
+            fail(f"{entry['endpoint']}: a net of the change is not in the database")
+        # the select side may take any database net of the same value (a buffered copy), the net itself first
+        def nets_of(names):
+            nets = [block.findNet(eco_patch.escaped(name)) for name in names]
+            return [net for net in nets if net is not None and not net.isSpecial()]
+        sides = {"select": nets_of(entry.get("select_copies", [entry["select"]]))}
+        if not entry["value"]:
+            form = "and_not"
+        elif "select_inputs" in entry:
+            form = "or_and2"
+            sides["input0"], sides["input1"] = (nets_of(names) for names in entry["select_inputs"])
+        else:
+            form = "or"
+        # The present net comes first as the data: it keeps its driver's access, where a net left with its driver
+        # alone would lose it.
+        data = block.findNet(eco_patch.escaped(entry["data"]))
+        sources = [data] + [source for source in sources if source.getName() != data.getName()]
+        bits.append({"inst": inst, "pin": pin, "data": data, "select": select, "form": form, "sources": sources,
+                     "sides": sides})
+
+    def endpoint(bit):
+        return (bit["inst"].getName(), bit["pin"])
+
+    def side_choices(bit, number, slot):
+        """For each select-side pin of a slot, the cheapest nets of the right value by the wire that they add."""
+        choices = []
+        for side, cell, pin in slot["side"]:
+            nets = bit["sides"][side]
+            ranked = []
+            for net in nets:
+                points, sinks, driver = net_points(net)
+                # a copy driven by a port or by a cell whose tables this reader does not take (a register) is left out
+                if driver is None or not library.cell(driver[0])[driver[1]]["tables"]:
+                    continue
+                grown = estimate(driver, points + [place[number]], sinks + pin_cap(cell, pin))
+                if not grown["ok"]:
+                    continue
+                added = grown["wire"] - tree_length(points) * args.detour
+                ranked.append((added + args.pin_penalty * len(points), net.getName(), net))
+            choices.append([(cost, net, cell, pin) for cost, _, net in sorted(ranked)[:args.side_choices]])
+        return choices
+
+    # A group's tie must trim clean once the slots' inputs leave it (scripts/wire_trim.py); checked on a copy of the
+    # database, so that this one keeps its connections in their order.
+    import wire_trim
+    copy = odb.dbDatabase.create()
+    odb.read_db(copy, args.odb)
+    copy_block = copy.getChip().getBlock()
+    trims = {}
+
+    def tie_trims(number, pins):
+        key = (number, frozenset(pins))
+        if key not in trims:
+            tie = copy_block.findNet(tie_of[number].getName())
+            iterms = [copy_block.findInst(groups[number][kind].getName()).findITerm(pin) for kind, pin in sorted(pins)]
+            tie.setDoNotTouch(False)
+            for iterm in iterms:
+                iterm.getInst().setDoNotTouch(False)
+                iterm.disconnect()
+            try:
+                wire_trim.trim(copy_block, tie, lost=iterms, apply=False, cut=True)
+                trims[key] = None
+            except wire_trim.TrimError as error:
+                trims[key] = str(error)
+            for iterm in iterms:
+                iterm.connect(tie)
+        return trims[key]
+
+    def cut_pins(number, slot):
+        """The slot's inputs that leave the tie."""
+        pins = set()
+        for cell in slot["cells"]:
+            for iterm in groups[number][cell].getITerms():
+                if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND") \
+                        and not (cell == slot["cells"][0] and iterm.getMTerm().getName() in slot["tied"]):
+                    pins.add((cell, iterm.getMTerm().getName()))
+        return pins
+
+    # free spares within reach of each bit, and the bit's slots with their own estimates
+    short = []
+    options = []
+    for bit in bits:
+        flop = centre(bit["inst"])
+        near = sorted((manhattan(flop, place[number]), number) for number in groups
+                      if manhattan(flop, place[number]) <= args.reach)
+        counts = {kind: sum(kind in free[number] for _, number in near) for kind in KINDS}
+        say(f"bit {bit['inst'].getName()}/{bit['pin']} ({bit['form']} on {bit['select'].getName()}): "
+            f"{len(near)} groups within {args.reach:.0f} um: "
+            + ", ".join(f"g{number:02d} at {distance:.0f} um" for distance, number in near[:8])
+            + (" ..." if len(near) > 8 else ""))
+        say("  free within reach: " + ", ".join(f"{kind} {counts[kind]}" for kind in KINDS))
+        found = []
+        untrimmed = 0
+        for distance, number in near:
+            for slot in DIRECT_SLOTS[bit["form"]]:
+                cells = slot["cells"]
+                if not all(cell in free[number] for cell in cells):
+                    continue
+                trim_fault = tie_trims(number, cut_pins(number, slot))
+                if trim_fault is not None:
+                    untrimmed += 1
+                    if args.verbose:
+                        say(f"    g{number:02d} {'+'.join(cells)}: {trim_fault}")
+                    continue
+                output = estimate((kind_cell(slot["output"][0]), slot["output"][1]), [place[number], flop],
+                                  library.cell(bit["inst"].getMaster().getName())[bit["pin"]]["capacitance"])
+                choices = side_choices(bit, number, slot)
+                if not all(choices):
+                    continue
+                for rank, source in enumerate(bit["sources"]):
+                    points, sinks, driver = net_points(source, {endpoint(bit)})
+                    data = estimate(driver, points + [place[number]],
+                                    sinks + sum(pin_cap(cell, pin) for cell, pin in slot["data"]))
+                    added = data["wire"] - tree_length(points) * args.detour
+                    cost = added + args.pin_penalty * len(points) + output["wire"] + rank
+                    for picks in itertools.product(*choices):
+                        found.append({"group": number, "cells": cells, "slot": slot, "source": source, "data": data,
+                                      "output": output, "cost": cost + sum(pick[0] for pick in picks),
+                                      "side": [(net, cell, pin) for _, net, cell, pin in picks],
+                                      "ok": data["ok"] and output["ok"], "distance": distance})
+        say(f"  slots whose group's tie would not trim clean: {untrimmed}")
+        good = sorted((item for item in found if item["ok"]), key=lambda item: item["cost"])
+        if not good:
+            short.append(f"{bit['inst'].getName()}/{bit['pin']}: no free {bit['form']} slot "
+                         f"within {args.reach:.0f} um keeps its data and output nets within the limits")
+            say(f"  short: {short[-1]}")
+            for item in sorted(found, key=lambda item: item["cost"])[:3]:
+                say(f"  closest: g{item['group']:02d} data {item['source'].getName()} {item['data']['slew']:.3f} ns, "
+                    f"output {item['output']['slew']:.3f} ns")
+        options.append(good[:args.top])
+        if args.verbose:
+            for item in good[:args.top]:
+                say(f"    option g{item['group']:02d} {'+'.join(item['cells'])} cost {item['cost']:.0f}")
+    if short:
+        report.close()
+        fail("; ".join(short))
+
+    # bits that share a select-side net are chosen together, so that its added loads are estimated as one
+    cluster_of = list(range(len(bits)))
+
+    def root(index):
+        while cluster_of[index] != index:
+            index = cluster_of[index]
+        return index
+    side_names = {}
+    for index, bit in enumerate(bits):
+        for net in {net for item in options[index] for net, _, _ in item["side"]}:
+            if net.getName() in side_names and root(index) != root(side_names[net.getName()]):
+                cluster_of[root(index)] = root(side_names[net.getName()])
+            side_names.setdefault(net.getName(), index)
+    clusters = {}
+    for index in range(len(bits)):
+        clusters.setdefault(root(index), []).append(index)
+
+    chosen = {}
+    taken = set()
+    side_estimates = {}
+    for members in clusters.values():
+        best = None
+        tried = 0
+
+        def joint_estimates(picks):
+            added = {}
+            for index, item in zip(members, picks):
+                for net, cell, pin in item["side"]:
+                    added.setdefault(net.getName(), (net, []))[1].append((place[item["group"]], pin_cap(cell, pin)))
+            estimates = {}
+            for name, (net, loads) in added.items():
+                points, sinks, driver = net_points(net)
+                estimates[name] = estimate(driver, points + [point for point, _ in loads],
+                                           sinks + sum(cap for _, cap in loads))
+                estimates[name]["before"] = tree_length(points) * args.detour
+            return estimates
+
+        # depth first, cut where a shared net breaks its limits or the cost passes the best so far
+        def search(position, picks, used):
+            nonlocal best, tried
+            estimates = joint_estimates(picks)
+            if not all(item["ok"] for item in estimates.values()):
+                return
+            total = sum(item["cost"] for item in picks)
+            if best is not None and total >= best[0]:
+                return
+            if position == len(members):
+                tried += 1
+                # a group that holds two slots must still trim clean with both
+                by_group = {}
+                for item in picks:
+                    by_group.setdefault(item["group"], set()).update(cut_pins(item["group"], item["slot"]))
+                if any(tie_trims(number, pins) is not None for number, pins in by_group.items()
+                       if sum(item["group"] == number for item in picks) > 1):
+                    return
+                total += sum(item["wire"] - item["before"] for item in estimates.values())
+                if best is None or total < best[0]:
+                    best = (total, list(picks), estimates)
+                return
+            for item in options[members[position]]:
+                cells = {(item["group"], cell) for cell in item["cells"]}
+                if cells & used or cells & taken:
+                    continue
+                search(position + 1, picks + [item], used | cells)
+        search(0, [], set())
+        names = ", ".join(f"{bits[index]['inst'].getName()}/{bits[index]['pin']}" for index in members)
+        say(f"choices tried for {names}: {tried}")
+        if best is None:
+            # the estimates of the cheapest choice of distinct cells, for the record
+            for first in options[members[0]][:3]:
+                for item in (options[members[1]] if len(members) > 1 else [None]):
+                    picks = [first] + ([item] if item else [])
+                    if item and {(first["group"], cell) for cell in first["cells"]} & \
+                            {(item["group"], cell) for cell in item["cells"]}:
+                        continue
+                    for name, value in joint_estimates(picks).items():
+                        say(f"  closest: g{first['group']:02d}{' and g%02d' % item['group'] if item else ''}: {name} "
+                            f"wire {value['wire']:.0f} um, load {value['load'] * 1000:.1f} fF, slew {value['slew']:.3f} ns")
+                    break
+            report.close()
+            fail(f"no choice of free spares keeps the select-side nets of {names} within the limits")
+        for index, item in zip(members, best[1]):
+            chosen[index] = item
+            taken.update((item["group"], cell) for cell in item["cells"])
+        side_estimates.update(best[2])
+    for name, item in sorted(side_estimates.items()):
+        say(f"  estimate {name} with its added loads: wire {item['wire']:.0f} um (was {item['before']:.0f}), "
+            f"load {item['load'] * 1000:.1f} fF, slew {item['slew']:.3f} ns")
+
+    # edits: free names first, then each bit on its slot
+    taken_names = [item.getName() for item in list(block.getNets()) + list(block.getInsts())
+                   if item.getName().startswith(args.prefix)]
+    if taken_names:
+        fail(f"the prefix {args.prefix} is taken in the database: {' '.join(sorted(taken_names)[:5])}")
+    changed_nets = set()
+    gained = set()
+    lost = {}
+    new_pins = {}
+    created_nets = set()
+    created = 0
+
+    def new_net():
+        nonlocal created
+        net = odb.dbNet_create(block, f"{args.prefix}net{created}")
+        if net is None:
+            fail(f"cannot create net {args.prefix}net{created}")
+        created += 1
+        created_nets.add(net.getName())
+        return net
+
+    # the access vias of a pin on its net's routed wire, where its new net must reach it again to leave li1 as it is
+    decoded = {}
+
+    def access_points(net, iterm):
+        if net.getName() not in decoded:
+            decoded[net.getName()] = wire_trim.pieces(wire_trim.decode(net.getWire(), net.getName()))
+        pin_rects = [rect for layer, rect in wire_trim.iterm_rects(iterm) if layer == "li1"]
+        return sorted({(piece["x"], piece["y"]) for piece in decoded[net.getName()].values()
+                       if piece["kind"] == "via" and piece["from"] == "li1"
+                       and any(layer == "li1" and wire_trim.touches(rect, pin_rect)
+                               for layer, rect in wire_trim.via_rects(piece["via"], piece["x"], piece["y"])
+                               for pin_rect in pin_rects)})
+
+    accesses = []
+
+    def join(inst, pin, net):
+        iterm = inst.findITerm(pin)
+        before = iterm.getNet()
+        if before is not None:
+            changed_nets.add(before.getName())
+            lost.setdefault(before.getName(), []).append(iterm)
+            if before.getWire() is not None:
+                accesses.extend((f"{inst.getName()}/{pin}", x, y) for x, y in access_points(before, iterm))
+            iterm.disconnect()
+        iterm.connect(net)
+        changed_nets.add(net.getName())
+        gained.add(net.getName())
+        new_pins.setdefault(net.getName(), []).append(f"{inst.getName()}/{pin}")
+        say(f"  {inst.getName()}/{pin}: {before.getName() if before else 'open'} -> {net.getName()}")
+
+    used_cells = []
+    used_groups = set()
+
+    def take(number, kind):
+        inst = groups[number][kind]
+        inst.setDoNotTouch(False)
+        tie_of[number].setDoNotTouch(False)
+        used_cells.append(inst)
+        used_groups.add(number)
+        return inst
+
+    faulted = False
+    for index, bit in enumerate(bits):
+        item = chosen[index]
+        number, cells, source = item["group"], item["cells"], item["source"]
+        say(f"bit {bit['inst'].getName()}/{bit['pin']}: g{number:02d} {'+'.join(cells)} at {item['distance']:.0f} um "
+            f"from its register, data from {source.getName()}; data net {item['data']['slew']:.3f} ns, output "
+            f"{item['output']['wire']:.0f} um {item['output']['slew']:.3f} ns")
+        slot = item["slot"]
+        members = {cell: take(number, cell) for cell in cells}
+        for net, cell, pin in item["side"]:
+            join(members[cell], pin, net)
+        for cell, pin in slot["data"]:
+            join(members[cell], pin, source)
+        middle = None
+        for (from_cell, from_pin), loads in slot["inside"]:
+            middle = new_net()
+            join(members[from_cell], from_pin, middle)
+            for to_cell, to_pin in loads:
+                join(members[to_cell], to_pin, middle)
+        output = new_net()
+        join(members[slot["output"][0]], slot["output"][1], output)
+        if args.fault and not faulted and middle is not None and bit["form"] != "and_not":
+            # the fault takes the first OR's register input ahead of its inverter, of the wrong polarity
+            join(bit["inst"], bit["pin"], middle)
+            faulted = True
+        else:
+            join(bit["inst"], bit["pin"], output)
+
+    for inst, pin, net in reconnect:
+        join(inst, pin, net)
+        say(f"reconnected {inst.getName()}/{pin} to {net.getName()}")
+
+    for inst in used_cells:
+        inst.setDoNotTouch(True)
+    for number in groups:
+        tie_of[number].setDoNotTouch(True)
+
+    # A net that only lost pins keeps the wiring that still serves, cut back to the pins that it keeps, and one that
+    # only gained pins keeps all of its wiring and gets a branch to the new pins; the route stage holds that wiring.
+    # Every other changed net, and a net whose trim fails, is routed again whole.
+    lost_only = sorted(name for name in changed_nets - gained if block.findNet(name) is not None)
+    gained_only = sorted(name for name in gained - set(lost) - created_nets)
+    both = sorted((gained & set(lost)) - created_nets)
+    trimmed = []
+    extended = []
+    anchors = {}
+    rerouted = []
+    for name in sorted(changed_nets):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        if (name in lost_only and args.trim) or (name in both and args.trim and args.extend):
+            import wire_trim
+            try:
+                figures = wire_trim.trim(block, net, say, lost=lost[name], gained=new_pins.get(name, ()), cut=True)
+                trimmed.append(name)
+                # a net cut into pieces is joined again from one pin of each
+                if len(figures["pieces"]) > 1:
+                    anchors[name] = [pins[0] for pins in figures["pieces"]]
+                if name in both or name in anchors:
+                    extended.append(name)
+                continue
+            except wire_trim.TrimError as error:
+                say(f"  {name}: not trimmed ({error}); routed again whole")
+        elif name in gained_only and args.extend:
+            extended.append(name)
+            continue
+        odb.dbWire_destroy(net.getWire())
+        rerouted.append(name)
+    say(f"cells used: {len(used_cells)} in {len(used_groups)} groups, nets created: {created}, "
+        f"nets changed: {len(changed_nets)}: {len(trimmed)} trimmed, {len(extended)} extended, {len(rerouted)} routed "
+        f"again whole, {len(created_nets)} new")
+    for title, names in (("trimmed", trimmed), ("extended", extended), ("routed again whole", rerouted)):
+        say(f"  {title}: {' '.join(names) or 'none'}")
+    if args.out_trimmed:
+        with open(args.out_trimmed, "w") as listing:
+            listing.write("".join(name + "\n" for name in trimmed))
+    if args.out_accesses:
+        with open(args.out_accesses, "w") as listing:
+            listing.write("".join(f"{pin} {x} {y}\n" for pin, x, y in accesses))
+    if args.out_extended:
+        with open(args.out_extended, "w") as listing:
+            listing.write("".join(" ".join([name] + [f"new:{pin}" for pin in new_pins.get(name, [])]
+                                           + [f"anchor:{pin}" for pin in anchors.get(name, [])]) + "\n"
+                                  for name in extended))
+    check_and_write(changed_nets - (set(trimmed) - set(extended)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -159,7 +586,29 @@ def main():
     parser.add_argument("--wire-cap", type=float, default=0.215e-3, help="pF/um, the highest of met1 to met3")
     parser.add_argument("--detour", type=float, default=1.25, help="routed length over the spanning tree")
     parser.add_argument("--fault", choices=["polarity"],
-                        help="give the first mux the select in place of its inverse, to see the check fail")
+                        help="give the first mux the select in place of its inverse (with --direct: the first OR's "
+                        "register input from ahead of its inverter), to see the check fail")
+    parser.add_argument("--direct", action="store_true",
+                        help="map each gate directly on its select: an OR on an and2 select as an a21oi_1 on the "
+                        "select's inputs into an inverter, an OR on another select as a nor2_1 into an inverter, an "
+                        "AND NOT as a mux2_1 with its A1 left on the tie; no inverted select")
+    parser.add_argument("--prefix", default="eco13_", help="prefix of the nets that the mapping creates")
+    parser.add_argument("--trim", action="store_true",
+                        help="with --direct, keep the wiring of nets that only lost pins, cut back to the pins they keep "
+                        "(scripts/wire_trim.py), instead of routing them again")
+    parser.add_argument("--out-trimmed", help="with --direct, the nets kept trimmed, one a line")
+    parser.add_argument("--out-accesses", help="with --direct, each pin that leaves a routed net and its access via "
+                        "there (INSTANCE/PIN X Y in database units), one a line")
+    parser.add_argument("--extend", action="store_true",
+                        help="with --direct, keep the wiring of nets that only gained pins, to be extended by a branch")
+    parser.add_argument("--out-extended", help="with --extend, each extended net with its new pins (new:INSTANCE/PIN) "
+                        "and, for a net cut into pieces, one pin of each (anchor:INSTANCE/PIN), one net a line")
+    parser.add_argument("--pin-penalty", type=float, default=0.0,
+                        help="with --direct, um of cost for each pin of a net that the change extends")
+    parser.add_argument("--side-choices", type=int, default=3,
+                        help="with --direct, the cheapest nets of the select's value tried for each select-side pin")
+    parser.add_argument("--verbose", action="store_true", help="with --direct, say why each slot is left out")
+    parser.add_argument("--top", type=int, default=12, help="with --direct, the cheapest slots of each bit searched")
     args = parser.parse_args()
 
     library = Library(args.lib)
@@ -203,31 +652,6 @@ def main():
     say(f"spare groups: {len(groups)}; free cells by kind: "
         + ", ".join(f"{kind} {sum(kind in kinds for kinds in free.values())}" for kind in KINDS))
 
-    # the bits of each sample, by select net; the data behind an OR of the same select is taken from ahead of it
-    samples = {}
-    reconnect = []
-    for entry in change:
-        name, pin = entry["endpoint"].rsplit("/", 1)
-        inst = block.findInst(eco_patch.escaped(name))
-        if inst is None:
-            fail(f"no instance {name}")
-        if entry["form"] == "net":
-            reconnect.append((inst, pin, entry["net"]))
-            continue
-        if entry["value"] != 0:
-            fail(f"{entry['endpoint']}: only an AND NOT of the select is mapped")
-        data = block.findNet(eco_patch.escaped(entry["data"]))
-        select = block.findNet(eco_patch.escaped(entry["select"]))
-        sources = [data]
-        driver = next((iterm for iterm in data.getITerms() if iterm.isOutputSignal()), None)
-        if driver is not None and re.search(r"__or2_\d+$", driver.getInst().getMaster().getName()):
-            inputs = [iterm.getNet() for iterm in driver.getInst().getITerms()
-                      if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND")]
-            others = [net for net in inputs if net.getName() != select.getName()]
-            if len(inputs) == 2 and len(others) == 1:
-                sources.insert(0, others[0])
-        samples.setdefault(select.getName(), []).append({"inst": inst, "pin": pin, "data": data, "sources": sources})
-
     # pin places of a net, and the estimate of a driver on a net with added and removed pins
     def net_points(net, leave_out=()):
         points, sinks = [], 0.0
@@ -264,6 +688,73 @@ def main():
 
     def pin_cap(kind, pin):
         return library.cell(kind_cell(kind))[pin]["capacitance"]
+
+    def check_and_write(changed_nets):
+        # the edited database against the new netlist on fresh random values
+        liberty = eco_patch.read_liberty(args.lib)
+        eco_patch.SEED = "bde-metal"
+        mapped = eco_patch.read_database(block, liberty)
+        new = eco_patch.read_new(args.json, liberty)
+        match, added, _ = eco_patch.match_registers(mapped, new, "spare_")
+        if added:
+            fail(f"registers only in the new netlist: {added[:5]}")
+        new_state = {name for name in new.cells if new.kind(name) in ("register", "latch")}
+        mapped.simulate(lambda name: name)
+        new.simulate(lambda name: match.get(name, "new:" + name))
+        left = eco_patch.changed_endpoints(mapped, new, match, new_state, ["scan_out*"])
+        say(f"check: {len(left)} endpoints of the mapped database differ from the new netlist")
+        for name, pin, _ in left[:20]:
+            say(f"  {name}/{pin}")
+        if left:
+            report.close()
+            fail("the mapping does not match the new netlist")
+
+        # free spares left, and the worst distance from a logic cell to a free spare of each kind
+        free_after = {number: {kind for kind, inst in members.items() if kind in KINDS and is_free(inst, number)}
+                      for number, members in groups.items()}
+        logic = [centre(inst) for inst in block.getInsts()
+                 if inst.getMaster().getType() == "CORE" and not SPARE.match(inst.getName())
+                 and not re.search(r"(fill|decap|tap|conb)", inst.getMaster().getName())]
+        for kind in KINDS:
+            places = [place[number] for number in groups if kind in free_after[number]]
+            worst = max(min(manhattan(point, other) for other in places) for point in logic) if places else float("inf")
+            say(f"free {kind}: {len(places)} left, worst distance from a logic cell {worst:.1f} um (Manhattan)")
+
+        odb.write_db(db, args.out_odb)
+        with open(args.out_nets, "w") as listing:
+            listing.write("\n".join(sorted(name for name in changed_nets if block.findNet(name) is not None)) + "\n")
+        report.close()
+
+
+    if args.direct:
+        map_direct(args, block, library, change, groups, tie_of, free, place, say, report, net_points, estimate,
+                   kind_cell, pin_cap, check_and_write)
+        return
+
+    # the bits of each sample, by select net; the data behind an OR of the same select is taken from ahead of it
+    samples = {}
+    reconnect = []
+    for entry in change:
+        name, pin = entry["endpoint"].rsplit("/", 1)
+        inst = block.findInst(eco_patch.escaped(name))
+        if inst is None:
+            fail(f"no instance {name}")
+        if entry["form"] == "net":
+            reconnect.append((inst, pin, entry["net"]))
+            continue
+        if entry["value"] != 0:
+            fail(f"{entry['endpoint']}: only an AND NOT of the select is mapped")
+        data = block.findNet(eco_patch.escaped(entry["data"]))
+        select = block.findNet(eco_patch.escaped(entry["select"]))
+        sources = [data]
+        driver = next((iterm for iterm in data.getITerms() if iterm.isOutputSignal()), None)
+        if driver is not None and re.search(r"__or2_\d+$", driver.getInst().getMaster().getName()):
+            inputs = [iterm.getNet() for iterm in driver.getInst().getITerms()
+                      if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND")]
+            others = [net for net in inputs if net.getName() != select.getName()]
+            if len(inputs) == 2 and len(others) == 1:
+                sources.insert(0, others[0])
+        samples.setdefault(select.getName(), []).append({"inst": inst, "pin": pin, "data": data, "sources": sources})
 
     # The inverted select is a NAND of the select's AND inputs, made in one group: the AND's inputs come from strong
     # drivers, while the AND itself cannot carry a net to the nearest group.
@@ -454,12 +945,16 @@ def main():
     # edits
     changed_nets = set()
     created = 0
+    taken_names = [item.getName() for item in list(block.getNets()) + list(block.getInsts())
+                   if item.getName().startswith(args.prefix)]
+    if taken_names:
+        fail(f"the prefix {args.prefix} is taken in the database: {' '.join(sorted(taken_names)[:5])}")
 
     def new_net():
         nonlocal created
-        net = odb.dbNet_create(block, f"eco13_net{created}")
+        net = odb.dbNet_create(block, f"{args.prefix}net{created}")
         if net is None:
-            fail(f"cannot create net eco13_net{created}")
+            fail(f"cannot create net {args.prefix}net{created}")
         created += 1
         return net
 
@@ -547,41 +1042,7 @@ def main():
     say(f"cells used: {len(used_cells)} in {len(used_groups)} groups, nets created: {created}, "
         f"nets changed: {len(changed_nets)}")
 
-    # the edited database against the new netlist on fresh random values
-    liberty = eco_patch.read_liberty(args.lib)
-    eco_patch.SEED = "bde-metal"
-    mapped = eco_patch.read_database(block, liberty)
-    new = eco_patch.read_new(args.json, liberty)
-    match, added, _ = eco_patch.match_registers(mapped, new, "spare_")
-    if added:
-        fail(f"registers only in the new netlist: {added[:5]}")
-    new_state = {name for name in new.cells if new.kind(name) in ("register", "latch")}
-    mapped.simulate(lambda name: name)
-    new.simulate(lambda name: match.get(name, "new:" + name))
-    left = eco_patch.changed_endpoints(mapped, new, match, new_state, ["scan_out*"])
-    say(f"check: {len(left)} endpoints of the mapped database differ from the new netlist")
-    for name, pin, _ in left[:20]:
-        say(f"  {name}/{pin}")
-    if left:
-        report.close()
-        fail("the mapping does not match the new netlist")
-
-    # free spares left, and the worst distance from a logic cell to a free spare of each kind
-    free_after = {number: {kind for kind, inst in members.items() if kind in KINDS and is_free(inst, number)}
-                  for number, members in groups.items()}
-    logic = [centre(inst) for inst in block.getInsts()
-             if inst.getMaster().getType() == "CORE" and not SPARE.match(inst.getName())
-             and not re.search(r"(fill|decap|tap|conb)", inst.getMaster().getName())]
-    for kind in KINDS:
-        places = [place[number] for number in groups if kind in free_after[number]]
-        worst = max(min(manhattan(point, other) for other in places) for point in logic) if places else float("inf")
-        say(f"free {kind}: {len(places)} left, worst distance from a logic cell {worst:.1f} um (Manhattan)")
-
-    odb.write_db(db, args.out_odb)
-    with open(args.out_nets, "w") as listing:
-        listing.write("\n".join(sorted(name for name in changed_nets if block.findNet(name) is not None)) + "\n")
-    report.close()
-
+    check_and_write(changed_nets)
 
 if __name__ == "__main__":
     main()
