@@ -11,9 +11,11 @@ the plan of release 1.2 (the correction map as a functional ECO), rows N-1
 to N-5 from the review of the plan of release 1.3 (the chroma marker as a
 metal-only change on the spare cells), rows F-1 to F-5 from the review of
 the plan that replaced it (the chroma marker as a functional ECO on base 1.2,
-with spare groups placed for capacity), and rows G-1 to G-5 from the review of
+with spare groups placed for capacity), rows G-1 to G-5 from the review of
 the plan of release 1.4 (a 100 MHz speed grade by a timing ECO round on base
-1.3). The metal-only attempt stopped at the
+1.3), and rows H-1 to H-5 from the review of the plan of release 1.5 (the
+exact luma marker as a metal-only change on release 1.3's spares), with H-6 to
+H-9 found while it was built. The metal-only attempt stopped at the
 mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
 
 .. list-table::
@@ -464,4 +466,101 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
      - ``make headroom-table REV=1.4``: at 9.5 ns 20 setup endpoints fail,
        all register to register at ss, and no hold endpoint fails at any
        corner (runs/release_1.4.rst).
+   * - H-1
+     - The spare mapping maps only "data AND NOT select" and always builds an
+       inverted select, and a group has no tie-high net, so the OR of the four
+       luma bits stops the mapping.
+     - major
+     - ``scripts/spare_map.py --direct`` maps each gate on its own select: an
+       OR on an and2 select as an ``a21oi_1`` on the select's AND inputs or a
+       ``nor2_1`` on the select, each into an inverter, an AND NOT as a
+       ``mux2_1`` with A1 on the tie or an inverted data into a ``nor2_1``; no
+       inverted select and no tie-high.
+     - ``make metal REV=1.5``: 6 bits on 11 spares in 5 groups, the mapping's
+       simulation against the 1.5 netlist finds 0 differing endpoints, and
+       with ``--fault polarity`` (one OR's register input taken ahead of its
+       inverter) it finds 1 and stops (runs/release_1.5.rst).
+   * - H-2
+     - New nets would be named from ``eco13_net0``, which base 1.3 already
+       holds, so the first edit fails.
+     - major
+     - The prefix is an option (``eco15_`` for 1.5) and is checked free among
+       the database's nets and instances before any edit.
+     - ``make metal REV=1.5`` creates ``eco15_net0`` to ``eco15_net10``; with
+       ``--prefix eco12_`` the mapping stops before any edit ("the prefix
+       eco12_ is taken").
+   * - H-3
+     - ``PARAM`` bit 10 has no PARAM decode in its cone, so the select search
+       in the endpoint's fan-in stops there.
+     - major
+     - ``scripts/eco_patch.py --select-anywhere`` searches every database net
+       by its simulated value where the fan-in has none, preferring a net
+       that is exactly the difference, then the nearest driver.
+     - The change of 1.5 (runs/release_1.5.rst): bits 10 and 8 and luma bit 0
+       of both samples take their select from the database (``eco12_net74``,
+       ``eco12_net37``, ``eco12_net48``); without the option the derivation
+       stops on luma bit 0.
+   * - H-4
+     - ``bde_eco`` and ``bde_fast`` keep ``logic`` in frozen tables of their
+       own, which an included file cannot override, and ``logic`` fails
+       against base 1.3 once spares carry function.
+     - major
+     - ``bde-1.5`` is frozen against base 1.3's DEF keeping ports,
+       base_layers, pins, pin order, outline and clock tree with via3, met4,
+       via4 and met5 as layers (``signoff/base-1.5.toml``); ``bde_eco-1.5``
+       and ``bde_fast-1.5`` keep their tables against base 1.5's DEF, whose
+       rounds change nothing.
+     - Sign-off ``frozen`` of the three 1.5 variants; the mask comparison of
+       base 1.3 against each 1.5 revision's GDS in ``make signoff REV=1.5``.
+   * - H-5
+     - The capacity rule, which the specification runs on every release from
+       1.3 on, fails on 1.5 once its slots are used, so it would be relaxed
+       without saying so.
+     - minor
+     - The rule gates the base that a change starts from (base 1.3); on base
+       1.5 the check is recorded with the free slots left for each bank. The
+       specification (Release 1.5) and the README's spare-cell row say so.
+     - ``make signoff REV=1.5``: capacity of base 1.3 gating, of base 1.5
+       recorded (build/capacity).
+   * - H-6
+     - A tie net rerouted whole moves the access vias of the pins that keep
+       it, and some li1 pads reach past their pin, so li1 changes; trimming it
+       at the granularity of DEF statements left stubs over the freed pins.
+     - major
+     - ``scripts/wire_trim.py`` cuts the tie's wire back at segment level to
+       the pins it keeps; where kept wire runs over a freed pin's access it is
+       cut there too and the pieces are joined again from one pin of each.
+     - ``make metal REV=1.5``: 5 tie nets trimmed, one cut into 3 pieces and
+       joined again; masks of base 1.3 against base 1.5 PASS with li1 and every
+       layer below mcon unchanged.
+   * - H-7
+     - A net that gains a pin, rerouted whole, must reach every old pin again;
+       in the dense sample banks the router left shorts it could not mend.
+     - major
+     - Such a net keeps its base wiring and gains a branch from one anchor pin
+       (its driver), routed with the wiring held by a net of its own; a via
+       the branch lays on the kept one is left out, and every pin that changes
+       net keeps its base access via (mcon blocked around it, snapped within
+       30 nm).
+     - ``make metal REV=1.5``: 0 routing violations, and sign-off ``routing``
+       and ``parasitics`` of ``bde-1.5``.
+   * - H-8
+     - A database read back from the spliced DEF is flat, and the timer then
+       finds no instance of a hierarchical name in the extracted parasitics,
+       so the timing of that database was 2 ns too good.
+     - major
+     - ``scripts/wire_copy.py`` puts the changed wires into the patched
+       database, which keeps base 1.3's hierarchy, and checks every instance,
+       connection and wire against the DEF's.
+     - The stage's own timing of base 1.5 (``make metal-timing``): worst setup
+       +0.328 ns at 10.0 ns as base 1.3, and no parasitics warning.
+   * - H-9
+     - The route of the changed nets may take the space freed around an
+       anchor, which the splice fills again with the extended net's wiring.
+     - major
+     - Only 0.5 um around each anchor's via is freed, wires are cut at its
+       edge, and the scratch session counts any changed net within spacing of
+       freed wiring as a violation.
+     - ``make metal REV=1.5``: with 2 um freed the check reports two nets
+       over freed wiring; with 0.5 um none.
 

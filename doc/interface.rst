@@ -95,10 +95,12 @@ Offset  Name        Access Reset       Fields
 0x014   CORRECTED   RO     0x00000000  [31:0] corrected pixels of the last reported frame
 0x018   FRAME       RO     0x00000000  [15:0] sequence number of the last reported frame
 0x01C   PARAM       RO     W | 0x100,  [7:0] window width W, [15:8] version: 1 in releases
-                           W | 0x200   1.0 and 1.1, 2 in release 1.2, 3 in release 1.3
-                           (1.2),
+                           W | 0x200   1.0 and 1.1, 2 in release 1.2, 3 in releases 1.3
+                           (1.2),      and 1.4, 4 in release 1.5
                            W | 0x300
-                           (1.3)
+                           (1.3),
+                           W | 0x400
+                           (1.5)
 ======= =========== ====== =========== ==================================================
 
 ``CTRL``, ``MIN_SPACING`` and ``FLATNESS`` are staging registers. Reading one
@@ -119,6 +121,13 @@ corrected then shows near white, and one whose chroma alone was corrected
 shows neutral gray at its own brightness. Neither 514 nor 1018 is a multiple
 of four, so each still marks exactly the reconstructed samples of its
 component.
+
+From release 1.5 a reconstructed luma sample reads 1023 under the map. 1023
+is a new code on ``vout_data``: no processed sample exceeds 1022, so it appears
+only while the map is applied and only on a reconstructed luma sample. A
+capture can then tell a marked luma sample from video near full-scale white
+without knowing the map setting. Chroma keeps 514, which a sample of 128 or
+129 can also reach without the map.
 
 ``OVERLONG`` is set when a line of the frame was longer than 1920 pixels, and
 ``OFFSET`` when a line's data enable offset differed from that of the frame's

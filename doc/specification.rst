@@ -193,18 +193,25 @@ with its own code: with the map applied, a luma sample reads 1018 and a chroma
 sample reads 514 exactly when it was reconstructed. 514 is a clamped output
 too, so the formatter still sees no new code.
 
+From release 1.5 a reconstructed luma sample leaves as 1023 under the map,
+and a reconstructed chroma sample still leaves as 514. No processed sample
+exceeds 4 x 255 + 2 = 1022, so 1023 is a new code on ``vout_data`` that appears
+only while the map is applied, and a luma sample reads 1023 exactly when it was
+reconstructed, with no exception near white.
+
 The map changes neither the corrected-pixel count nor the frame reports, the
 latency or the throughput. A component that is disabled (``CTRL.ENABLE`` or
 its own enable clear) has no reconstructed samples, so the map changes nothing
 for it.
 
-Note that near full-scale white a reconstructed sample can leave as 1018
+Note that up to release 1.3, near full-scale white a sample can leave as 1018
 without the map too. A luma sample of 255 next to a band of 254 has a box
 average between 1016 and 1020, which the clamp raises to at least 1018, and a
 sample of 254 next to a band of 255 is clamped to at most 1018. Such a sample
 looks the same with and without the map, and only the corrected-pixel count
-of the frame shows whether it was reconstructed. From release 1.3 the same
-can happen to chroma around 128: a sample of 128 whose box average is 514 or
+of the frame shows whether it was reconstructed. Release 1.5's luma marker
+removes this case. From release 1.3 the same can happen to chroma around 128,
+and it still does in release 1.5: a sample of 128 whose box average is 514 or
 more leaves as 514 (4 x 128 + 2), and so does a sample of 129 whose average is
 514 or less (4 x 129 - 2).
 
@@ -705,3 +712,36 @@ delivered unchanged in release 1.4.
 At 100 MHz the half-cycle SRAM read leaves the least margin that rests on the
 macro's typical-only model; the integration notes give the longest access the
 capture registers meet at each grade.
+
+Release 1.5: exact luma marker
+------------------------------
+
+Release 1.5 changes one output code of the correction map and the version. A
+reconstructed luma sample leaves as 1023 instead of 1018 while the map is
+applied, and a reconstructed chroma sample keeps 514 (see the correction map
+under the reconstruction). ``PARAM[15:8]`` reads 4, so ``PARAM`` reads
+W | 0x400 (0x428 at W = 40). Nothing else changes: the map's staging, reset
+and timing, the corrected-pixel count, the frame reports, the latency, the
+throughput, the ports, the clocks, the modes, the budgets and the limits are
+release 1.3's. The package carries the change (``rtl/rev1.5``, listed by
+``design-1.5.json``), and the bench runs read ``tests/cases-1.5``.
+
+Release 1.5 is the first metal-only change. Release 1.3's database (its base,
+its ECO revision and release 1.4's fast revision are one file) is treated as
+made below mcon: every cell, spare cells and fill included, keeps its master,
+place and orientation, and the change reaches the block through met1 to met3
+and their vias alone, on free spare cells that keep their names. In 1.3's
+gates the four luma bits that the marker changes (bits 2 and 0 of both
+samples) go from "data AND NOT select" to "data OR select", ``PARAM`` bit 9
+goes back to its 1.1 net, bit 8 takes "data AND NOT read select" and bit 10
+"data OR read select", where the read select is the net that release 1.2 built
+for ``PARAM``. The one database is signed off at the three grades, 77, 80 and
+100 MHz, as base 1.5, ECO 1.5 and fast 1.5, and the ECO rounds at 12.5 and 10.0
+ns must find nothing to repair on it, since any repair would change the base
+layers.
+
+The capacity rule gates the base that a change starts from, base 1.3 here.
+Release 1.5 uses slots of the luma banks and of the read data, so on its own
+database the capacity check is recorded with the free slots left for each bank
+and gates nothing.
+

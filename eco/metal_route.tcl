@@ -71,10 +71,42 @@ proc wire_length {net} {
   return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-if {$session eq "scratch"} {
-  read_design $out/patched.def
+# The changed nets are routed in one scratch session. With METAL_ROUNDS 2 and extended nets, the extended nets'
+# branches go first (METAL_SESSION scratch), then, that wiring and the branches held, the other changed nets
+# (scratch_nets).
+set two_rounds [expr {[info exists ::env(METAL_ROUNDS)] && $::env(METAL_ROUNDS) == 2 && [dict size $extended]}]
+if {$session in {scratch scratch_nets}} {
+  set round [expr {$session eq "scratch" && $two_rounds ? "branches" : "nets"}]
+  if {$session eq "scratch" && !$two_rounds} {
+    set round all
+  }
+  set others [lmap name $listed { expr {[dict exists $extended $name] ? [continue] : $name} }]
+  if {$session eq "scratch_nets"} {
+    read_design $out/scratch_branches.def
+  } else {
+    read_design $out/patched.def
+  }
   set block [ord::get_db_block]
   set started [clock milliseconds]
+
+  # a rectangle less a window, as up to four rectangles
+  proc less_window {rect window} {
+    lassign $rect x0 y0 x1 y1
+    lassign $window wx0 wy0 wx1 wy1
+    if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
+      return [list $rect]
+    }
+    set parts {}
+    foreach part [list [list $x0 $y0 $x1 [expr {min($y1, $wy0)}]] [list $x0 [expr {max($y0, $wy1)}] $x1 $y1] \
+        [list $x0 [expr {max($y0, $wy0)}] [expr {min($x1, $wx0)}] [expr {min($y1, $wy1)}]] \
+        [list [expr {max($x0, $wx1)}] [expr {max($y0, $wy0)}] $x1 [expr {min($y1, $wy1)}]]] {
+      lassign $part px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} {
+        lappend parts $part
+      }
+    }
+    return $parts
+  }
 
   # Every other net is held as special wiring of its own shapes, so that the router neither moves nor lowers it.
   proc hold_wire {net owner} {
@@ -135,11 +167,37 @@ if {$session eq "scratch"} {
   set held 0
   set ::held_shapes 0
   set ::held_patches 0
+  set routed [expr {$round eq "branches" ? [dict keys $extended] : $round eq "all" ? $listed : $others}]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $listed} continue
+    if {[$net isSpecial] || [$net getName] in $listed && $session eq "scratch"} continue
+    if {[$net getName] in $others && $session eq "scratch_nets"} continue
     hold_wire $net $net
     $net setSpecial
     incr held
+  }
+
+  # the held wiring freed around the anchors in the first session, held again
+  if {$session eq "scratch_nets"} {
+    foreach line [split [read_text $out/freed.txt] "\n"] {
+      set words [regexp -all -inline {\S+} $line]
+      if {![llength $words]} continue
+      set holder [$block findNet [lindex $words 0]]
+      if {$holder eq "NULL"} {
+        utl::error FLW 1021 "no net [lindex $words 0] for the freed wiring"
+      }
+      set swire [odb::dbSWire_create $holder ROUTED]
+      if {[lindex $words 1] eq "via"} {
+        lassign $words name kind via_name x y
+        set via [[ord::get_db_tech] findVia $via_name]
+        if {$via eq "NULL"} {
+          set via [$block findVia $via_name]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $words name kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      }
+    }
   }
 
   # An extended net's wiring is held by a net of its own for this session, since the router routes no net that
@@ -163,9 +221,10 @@ if {$session eq "scratch"} {
   set kept_accesses {}
   set anchor_cells {}
   set anchor_rule [expr {[info exists ::env(METAL_ANCHOR)] ? $::env(METAL_ANCHOR) : "driver"}]
-  set free [expr {round(([info exists ::env(METAL_ANCHOR_FREE)] ? $::env(METAL_ANCHOR_FREE) : 2.0) * \
+  set free [expr {round(([info exists ::env(METAL_ANCHOR_FREE)] ? $::env(METAL_ANCHOR_FREE) : 0.5) * \
     [$block getDbUnitsPerMicron])}]
-  dict for {name words} $extended {
+  set freed_listing [open $out/freed_[expr {$session eq "scratch" ? "branches" : "nets"}].txt w]
+  dict for {name words} [expr {$round in {branches all} ? $extended : {}}] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       utl::error FLW 1013 "extended net $name is missing or has no wiring"
@@ -248,6 +307,8 @@ if {$session eq "scratch"} {
       }
     }
     set removed 0
+    set kept_apart {}
+    set kept_parts {}
     foreach swire [$holder getSWires] {
       foreach sbox [$swire getWires] {
         set layer [sbox_layer $sbox]
@@ -255,11 +316,46 @@ if {$session eq "scratch"} {
           lassign $box x0 y0 x1 y1
           if {$layer in {li1 met1 met2 met3} && [$sbox xMax] >= $x0 - $free &&
               [$sbox xMin] <= $x1 + $free && [$sbox yMax] >= $y0 - $free && [$sbox yMin] <= $y1 + $free} {
+            if {[$sbox isVia]} {
+              set via [$sbox getTechVia]
+              if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+              }
+              set via_box [$via getBBox]
+              lappend kept_apart [list via $via [expr {[$sbox xMin] - [$via_box xMin]}] \
+                [expr {[$sbox yMin] - [$via_box yMin]}]]
+            } else {
+              # a wire is cut at the zone's edge, and only its part inside is freed
+              set zone [list [expr {$x0 - $free}] [expr {$y0 - $free}] [expr {$x1 + $free}] [expr {$y1 + $free}]]
+              set rect [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+              set inside [list [expr {max([$sbox xMin], [lindex $zone 0])}] [expr {max([$sbox yMin], [lindex $zone 1])}] \
+                [expr {min([$sbox xMax], [lindex $zone 2])}] [expr {min([$sbox yMax], [lindex $zone 3])}]]
+              lappend kept_apart [list rect [$sbox getTechLayer] {*}$inside]
+              foreach part [less_window $rect $zone] {
+                lappend kept_parts [list [$sbox getTechLayer] {*}$part]
+              }
+            }
             odb::dbSBox_destroy $sbox
             incr removed
             break
           }
         }
+      }
+    }
+    if {[llength $kept_parts]} {
+      set swire [odb::dbSWire_create $holder ROUTED]
+      foreach part $kept_parts {
+        lassign $part layer px0 py0 px1 py1
+        odb::dbSBox_create $swire $layer $px0 $py0 $px1 $py1 NONE
+      }
+    }
+    foreach shape $kept_apart {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        puts $freed_listing "[$holder getName] via [$via getName] $x $y"
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        puts $freed_listing "[$holder getName] rect [$layer getName] $x0 $y0 $x1 $y1"
       }
     }
     foreach box $freed {
@@ -269,6 +365,10 @@ if {$session eq "scratch"} {
     puts "metal: extended net $name: anchors [lmap anchor $anchors { string cat [[$anchor getInst] getName] / \
       [[$anchor getMTerm] getName] }], [llength $new_terms] new pins, $apart pins held apart, $removed held shapes\
       at the anchors freed"
+  }
+  close $freed_listing
+  if {$round in {branches all}} {
+    file rename -force $out/freed_branches.txt $out/freed.txt
   }
   puts "metal: $held nets held as special wiring with $::held_shapes shapes, $::held_patches of them patches"
 
@@ -316,24 +416,6 @@ if {$session eq "scratch"} {
     return $rects
   }
 
-  # a rectangle less a window, as up to four rectangles
-  proc less_window {rect window} {
-    lassign $rect x0 y0 x1 y1
-    lassign $window wx0 wy0 wx1 wy1
-    if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
-      return [list $rect]
-    }
-    set parts {}
-    foreach part [list [list $x0 $y0 $x1 [expr {min($y1, $wy0)}]] [list $x0 [expr {max($y0, $wy1)}] $x1 $y1] \
-        [list $x0 [expr {max($y0, $wy0)}] [expr {min($x1, $wx0)}] [expr {min($y1, $wy1)}]] \
-        [list [expr {max($x0, $wx1)}] [expr {max($y0, $wy0)}] $x1 [expr {min($y1, $wy1)}]]] {
-      lassign $part px0 py0 px1 py1
-      if {$px1 > $px0 && $py1 > $py0} {
-        lappend parts $part
-      }
-    }
-    return $parts
-  }
 
   set shrink [expr {round([info exists ::env(METAL_ACCESS_SHRINK)] ? $::env(METAL_ACCESS_SHRINK) * [$block getDbUnitsPerMicron] : 0)}]
   set windows {}
@@ -363,7 +445,7 @@ if {$session eq "scratch"} {
     }
   }
   puts "metal: [llength $kept_accesses] access vias kept, $blocks mcon blocks around them"
-  set listing [open $out/accesses.txt w]
+  set listing [open $out/accesses_$round.txt w]
   foreach access $kept_accesses {
     puts $listing [lrange $access 0 1]
   }
@@ -381,21 +463,30 @@ if {$session eq "scratch"} {
   puts "metal: $blocked fill shapes on met1 to met3 taken as obstructions"
   puts [format "metal: held in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
-  # changed nets
+  # the changed nets of this session
   set_routing_layers -signal met1-met3 -clock met1-met3
-  global_route -allow_congestion -verbose
-  set drc_report $out/scratch_drc.rpt
   set iterations [expr {[info exists ::env(METAL_ITERATIONS)] ? $::env(METAL_ITERATIONS) : 64}]
+  foreach name $listed {
+    if {$name ni $routed && $session eq "scratch"} {
+      [$block findNet $name] setSpecial
+    }
+  }
+  set lengths [open $out/wire_length_$round.txt w]
+  set unrouted {}
+  global_route -allow_congestion -verbose
+  set drc_report $out/scratch_drc_$round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+
   # A violation between an extended net and the net that holds its wiring is none in the layout, where both are
-  # one net: it is counted apart.
+  # one net: it is counted apart in the first session.
   set violations 0
   set same_net 0
   foreach {all srcs} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read_text $drc_report]] {
     set names [lsort [lmap word $srcs { string map {net: {}} $word }]]
     set own 0
     foreach candidate $names {
-      if {[dict exists $holders $candidate] && [llength $names] == 2 && [dict get $holders $candidate] in $names} {
+      if {$round in {branches all} && [dict exists $holders $candidate] && [llength $names] == 2 &&
+          [dict get $holders $candidate] in $names} {
         set own 1
       }
     }
@@ -408,10 +499,74 @@ if {$session eq "scratch"} {
   if {$violations + $same_net != [regexp -all -line {^\s*violation type} [read_text $drc_report]]} {
     utl::error FLW 1016 "the routing report's violations and their sources do not match: $drc_report"
   }
-  puts "metal: $same_net violations between an extended net and its held wiring, one net in the layout"
-  set lengths [open $out/wire_length.txt w]
-  set unrouted {}
-  foreach name $listed {
+
+  # The freed parts are the extended net's own in the layout: another changed net routed over them, or within a
+  # wire's spacing, would short to it once the splice puts them back.
+  set intrusions 0
+  if {[file exists $out/freed.txt] && $round ne "nets"} {
+    set freed_rects {}
+    foreach line [split [read_text $out/freed.txt] "\n"] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words 1] eq "rect"} {
+        lassign $words holder kind layer x0 y0 x1 y1
+        lappend freed_rects [list [dict get $holders $holder] $layer $x0 $y0 $x1 $y1]
+      } elseif {[lindex $words 1] eq "via"} {
+        lassign $words holder kind via_name x y
+        set via [[ord::get_db_tech] findVia $via_name]
+        if {$via eq "NULL"} {
+          set via [$block findVia $via_name]
+        }
+        foreach via_box [$via getBoxes] {
+          set layer [[$via_box getTechLayer] getName]
+          lappend freed_rects [list [dict get $holders $holder] $layer [expr {$x + [$via_box xMin]}] \
+            [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+        }
+      }
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach name $routed {
+      set net [$block findNet $name]
+      if {[$net getWire] eq "NULL"} continue
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          set boxes {}
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set via_box [$via getBBox]
+            set ox [expr {[$shape xMin] - [$via_box xMin]}]
+            set oy [expr {[$shape yMin] - [$via_box yMin]}]
+            foreach box [$via getBoxes] {
+              lappend boxes [list [[$box getTechLayer] getName] [expr {$ox + [$box xMin]}] [expr {$oy + [$box yMin]}] \
+                [expr {$ox + [$box xMax]}] [expr {$oy + [$box yMax]}]]
+            }
+          } else {
+            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            set gap [[[ord::get_db_tech] findLayer $layer] getSpacing]
+            foreach rect $freed_rects {
+              lassign $rect owner rect_layer rx0 ry0 rx1 ry1
+              if {$owner ne $name && $rect_layer eq $layer && $x1 + $gap > $rx0 && $x0 - $gap < $rx1 &&
+                  $y1 + $gap > $ry0 && $y0 - $gap < $ry1} {
+                incr intrusions
+                puts "metal: $name reaches the freed wiring of $owner on $layer at ($x0 $y0)"
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  incr violations $intrusions
+  foreach name $routed {
     set net [$block findNet $name]
     # a net left with its driver alone has nothing to route
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -424,15 +579,33 @@ if {$session eq "scratch"} {
     }
     puts $lengths [format "%s %.2f" $name [wire_length $net]]
   }
+  foreach name $listed {
+    if {$name ni $routed && $session eq "scratch"} {
+      [$block findNet $name] clearSpecial
+    }
+  }
+  write_def $out/scratch_$round.def
   close $lengths
-  write_def $out/scratch.def
   if {[llength $unrouted]} {
     utl::error FLW 1001 "[llength $unrouted] nets have no wiring after detailed routing: $unrouted"
   }
+  puts "metal: $same_net violations between an extended net and its held wiring, one net in the layout"
   puts "metal: $violations routing violations"
+  set listing [open $out/violations_$round.txt w]
+  puts $listing "$violations $same_net"
+  close $listing
   if {$violations > 0} {
-    utl::error FLW 1002 "the changed nets do not route clean on met1 to met3: $violations violations, see $drc_report"
+    utl::error FLW 1002 "the changed nets do not route clean on met1 to met3: $violations violations, see\
+      $out/scratch_drc_*.rpt"
   }
+  exit
+}
+
+if {$session eq "netlist"} {
+  read_db $out/6_final.odb
+  set ::env(REPORTS_DIR) $out
+  source $::env(FLOW_HOME)/scripts/util.tcl
+  write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
   exit
 }
 
@@ -469,10 +642,9 @@ if {$session eq "final"} {
     utl::error FLW 1005 "the spliced design has unrouted nets"
   }
 
-  write_db $out/6_final.odb
-  set ::env(REPORTS_DIR) $out
-  source $::env(FLOW_HOME)/scripts/util.tcl
-  write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
+  # Read from DEF, the database is flat: scripts/wire_copy.py puts its changed wires into the patched database,
+  # which keeps the base's hierarchy, and checks that the two are otherwise equal.
+  write_db $out/routed_flat.odb
   file copy -force [file rootname $::env(METAL_BASE_DEF)].sdc $out/6_final.sdc
 
   # The spliced DEF stands as the final DEF. Written again from this database, it would list the supply pins in
@@ -525,6 +697,26 @@ write_def $out/patched.def
 dict set times patched [expr {([clock milliseconds] - $started) / 1000.0}]
 
 dict set times scratch [run_session scratch]
+if {$two_rounds} {
+  dict set times scratch_nets [run_session scratch_nets]
+}
+set violations 0
+set same_net 0
+set lengths [open $out/wire_length.txt w]
+set accesses_file [open $out/accesses.txt w]
+foreach round [expr {$two_rounds ? {branches nets} : {all}}] {
+  puts -nonewline $accesses_file [read_text $out/accesses_$round.txt]
+  lassign [read_text $out/violations_$round.txt] count own
+  incr violations $count
+  incr same_net $own
+  puts -nonewline $lengths [read_text $out/wire_length_$round.txt]
+}
+close $lengths
+close $accesses_file
+file copy -force $out/scratch_[expr {$two_rounds ? "nets" : "all"}].def $out/scratch.def
+set listing [open $out/violations.txt w]
+puts $listing "$violations $same_net"
+close $listing
 
 # splice, checked against the base
 # Nets in METAL_TRIMMED only lost pins and keep their trimmed base wiring from the patched database.
@@ -535,16 +727,34 @@ if {[info exists ::env(METAL_TRIMMED)] && $::env(METAL_TRIMMED) ne ""} {
 }
 if {[dict size $extended]} {
   lappend trimmed_option --extended $::env(METAL_EXTENDED)
+  if {$two_rounds} {
+    lappend trimmed_option --scratch-branches $out/scratch_branches.def
+  }
 }
 if {[catch {exec python3 scripts/def_splice.py --patched $out/patched.def --scratch $out/scratch.def \
     --base $::env(METAL_BASE_DEF) --nets $::env(METAL_NETS) --lef $tech_lef --out $out/spliced.def \
-    --accesses $out/accesses.txt \
-    {*}$trimmed_option >& $out/splice.log}]} {
+    --accesses $out/accesses.txt {*}$trimmed_option >& $out/splice.log}]} {
   utl::error FLW 1010 "the splice failed, see $out/splice.log"
 }
 dict set times splice [expr {([clock milliseconds] - $started) / 1000.0}]
 
 dict set times final [run_session final]
+
+# the final database with the base's hierarchy, and its netlist
+set started [clock milliseconds]
+set changed_nets $out/changed_nets.txt
+set listing [open $changed_nets w]
+puts $listing [join $listed "\n"]
+if {[info exists ::env(METAL_TRIMMED)] && $::env(METAL_TRIMMED) ne ""} {
+  puts -nonewline $listing [read_text $::env(METAL_TRIMMED)]
+}
+close $listing
+if {[catch {exec openroad -python -no_splash -exit scripts/wire_copy.py --patched [file normalize $::env(METAL_PATCHED_ODB)] \
+    --routed $out/routed_flat.odb --nets $changed_nets --out $out/6_final.odb >& $out/wire_copy.log}]} {
+  utl::error FLW 1022 "the wire copy failed, see $out/wire_copy.log"
+}
+dict set times copy [expr {([clock milliseconds] - $started) / 1000.0}]
+dict set times netlist [run_session netlist]
 
 # GDS as the ECO rounds stream it, with the technology's LEF paths counted from this folder
 set started [clock milliseconds]
@@ -563,11 +773,12 @@ if {$failed || ![file exists $out/6_final.gds] || [regexp -nocase {warning|error
 dict set times gds [expr {([clock milliseconds] - $started) / 1000.0}]
 
 # summary
-set violations [regexp -all -line {^\s*violation type} [read_text $out/scratch_drc.rpt]]
+lassign [read_text $out/violations.txt] violations same_net
 set antennas [string trim [read_text $out/antennas.txt]]
 set summary [open $out/summary.txt w]
 puts $summary "metal-only routing of [llength $listed] nets from [file normalize $::env(METAL_PATCHED_ODB)]"
-puts $summary "routing violations $violations, antenna violations $antennas"
+puts $summary "routing violations $violations (and $same_net between an extended net and its held wiring, one net in\
+  the layout), antenna violations $antennas"
 puts $summary [format "%-40s %12s" net "wire um"]
 foreach line [split [string trim [read_text $out/wire_length.txt]] "\n"] {
   puts $summary [format "%-40s %12s" {*}$line]

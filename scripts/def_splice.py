@@ -350,6 +350,8 @@ def main():
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--lef", required=True, help="technology LEF, for the layers of its vias")
     parser.add_argument("--out", required=True, help="spliced DEF")
+    parser.add_argument("--scratch-branches", help="DEF of the scratch session's first round, with the extended nets' "
+                        "branches")
     parser.add_argument("--accesses", help="access points (X Y in database units) that the routed nets must keep; "
                         "an access via within 30 units of one is moved onto it")
     parser.add_argument("--extended", help="listed nets that keep their base wiring, whole or trimmed, and gain the "
@@ -396,6 +398,9 @@ def main():
     base = read_lines(args.base)
     patched_start, patched_end, patched_nets = nets_section(patched, args.patched)
     _, _, scratch_nets = nets_section(scratch, args.scratch)
+    if args.scratch_branches:
+        branches = read_lines(args.scratch_branches)
+        _, _, branch_nets = nets_section(branches, args.scratch_branches)
     base_start, base_end, base_nets = nets_section(base, args.base)
 
     # The spliced DEF keeps the patched DEF's via definitions, so a changed net may use only those and the LEF's.
@@ -411,11 +416,16 @@ def main():
         if name not in patched_nets:
             faults.append(f"net {name} is missing from the patched DEF")
             continue
-        if name not in scratch_nets:
+        if name not in scratch_nets and not (name in extended and args.scratch_branches):
             faults.append(f"net {name} is missing from the scratch DEF")
             continue
         patched_header, patched_wiring = split_entry(entry_text(patched, patched_nets, name))
-        scratch_text, moves, snap_faults = snap(name, entry_text(scratch, scratch_nets, name), points, 30)
+        source, source_nets = (branches, branch_nets) if name in extended and args.scratch_branches \
+            else (scratch, scratch_nets)
+        if name not in source_nets:
+            faults.append(f"net {name} is missing from its scratch DEF")
+            continue
+        scratch_text, moves, snap_faults = snap(name, entry_text(source, source_nets, name), points, 30)
         moved.extend(moves)
         faults.extend(snap_faults)
         scratch_header, scratch_wiring = split_entry(scratch_text)
@@ -446,6 +456,15 @@ def main():
             if not entry.endswith(";"):
                 raise SpliceError(f"extended net {name}: unparsed end of its entry")
             branch = WIRING.sub("NEW", scratch_wiring.strip().rstrip(";").rstrip(), count=1)
+            # A via that the branch lays where the kept wiring has the same one is left out: two equal cuts read as
+            # a short.
+            kept_vias = {" ".join(words) for words in statements(patched_wiring) if len(words) == 6}
+            parts = [part.strip() for part in branch.split("NEW") if part.strip()]
+            dropped = [part for part in parts if len(part.split()) == 6 and " ".join(part.split()) in kept_vias]
+            if dropped:
+                moved.extend(f"{name}: the branch's {' '.join(part.split())} is the kept wiring's and is left out"
+                             for part in dropped)
+                branch = "NEW " + "\n      NEW ".join(part for part in parts if part not in dropped)
             replaced[name] = [entry[:-1].rstrip() + "\n      " + branch + " ;\n"]
             continue
         if patched_wiring:

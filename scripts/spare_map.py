@@ -535,12 +535,22 @@ def map_direct(args, block, library, change, groups, tie_of, free, place, say, r
         if (name in lost_only and args.trim) or (name in both and args.trim and args.extend):
             import wire_trim
             try:
-                figures = wire_trim.trim(block, net, say, lost=lost[name], gained=new_pins.get(name, ()), cut=True)
-                trimmed.append(name)
-                # a net cut into pieces is joined again from one pin of each
+                # A net that would fall into pieces is routed again whole instead, with every pin that it keeps held
+                # to its base access via, as the pins that leave it are.
+                figures = wire_trim.trim(block, net, None, lost=lost[name], gained=new_pins.get(name, ()), cut=True,
+                                         apply=False)
                 if len(figures["pieces"]) > 1:
-                    anchors[name] = [pins[0] for pins in figures["pieces"]]
-                if name in both or name in anchors:
+                    for iterm in net.getITerms():
+                        accesses.extend((f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", x, y)
+                                        for x, y in access_points(net, iterm))
+                    say(f"  {name}: the trim would leave {len(figures['pieces'])} pieces; routed again whole, every "
+                        f"pin on its base access via")
+                    odb.dbWire_destroy(net.getWire())
+                    rerouted.append(name)
+                    continue
+                wire_trim.trim(block, net, say, lost=lost[name], gained=new_pins.get(name, ()), cut=True)
+                trimmed.append(name)
+                if name in both:
                     extended.append(name)
                 continue
             except wire_trim.TrimError as error:
