@@ -41,6 +41,15 @@ differ. The function, the registers and ``PARAM`` are release 1.3's: the grade
 is chosen by the clock that the chip gives the block, and software cannot read
 it. The variant is ``bde_fast-1.4``.
 
+Release 1.5 changes the luma marker of the correction map to 1023, a new code
+on ``vout_data`` that appears only while ``CTRL.MAP`` is applied, and reads
+version 4 in ``PARAM``. It is a metal-only change of release 1.3's database:
+the cells, their places, the pins, the outline, the macros, the power grid,
+the clock tree, the scan chains and met4 and met5 are release 1.3's, so its
+abstract and the chip around the block do not change, and the three grades
+are one GDS with the clocks of the table below. The variants are
+``bde-1.5``, ``bde_eco-1.5`` and ``bde_fast-1.5``.
+
 How each release was built, signed off and rebuilt is in the release notes.
 
 ======== ===================== =========== ============ ====================================

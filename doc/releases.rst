@@ -9,8 +9,11 @@ release 1.3 a functional ECO on base 1.2, after its first attempt as a
 metal-only change stopped at the mapping onto the spare cells. Release 1.4
 adds a third revision to release 1.3, the fast revision signed off at
 100 MHz (10.0 ns) after a timing ECO round on base 1.3; it has no base of its
-own. Release 1.4 is the latest signed-off release and the default of
-``make``.
+own. Release 1.5 is the first metal-only change: release 1.3's database with
+the luma marker 1023 and version 4 made through met1 to met3 on its spare
+cells, at the three grades. Release 1.4 is the latest released release and
+the default of ``make``; release 1.5 is signed off in the working build and
+waits for its release build.
 
 Every release builds from the same tree in folders of its own, so an older
 release can still be rebuilt after the default moves on. We rebuild the
@@ -465,3 +468,44 @@ Folder       Contents
 ``runs/``    Run table, sign-off figures (``signoff.csv``) and a record of
              each run that decided something.
 ============ ==================================================================
+
+Release 1.5
+-----------
+
+Release 1.5 changes the luma marker of the correction map to 1023 and the
+version to 4 (specification, Release 1.5: exact luma marker). Its RTL is 1.3's
+with ``rtl/rev1.5/bde_pkg.sv`` (``design-1.5.json``), its cases
+``tests/cases-1.5``.
+
+``REV=1.5`` has a base of its own, ``build/flow/base-1.5``, made by the
+metal-only stage from base 1.3 (``make metal-stage``, run by ``make finish``
+after base 1.3 is built or kept and ``make check-start`` has matched its
+release hash, 17be4a5b...):
+
+- ``make metal-change`` synthesizes the 1.5 RTL with release 1.1's script and
+  derives the change against base 1.3 (``scripts/eco_patch.py --metal-json
+  --select-anywhere``),
+- ``make metal`` maps it onto free spares (``scripts/spare_map.py --direct``,
+  nets prefixed ``eco15_``), trims or extends the changed nets, routes them on
+  met1 to met3 with every other net held (``eco/metal_route.tcl``), splices
+  them into the patched DEF (``scripts/def_splice.py``), copies the wires into
+  the patched database (``scripts/wire_copy.py``) and streams the GDS,
+- ``make metal-slack`` records the changed endpoints' setup slack at 10.0 ns
+  before and after the mapping, and ``make metal-timing`` times the stage's
+  database on its own extraction at 12.987, 12.5 and 10.0 ns in both modes at
+  every corner and fails on any violation.
+
+The ECO rounds at 12.5 ns (``build/flow/eco_base-1.5``) and 10.0 ns
+(``build/flow/eco_fast_base-1.5``) run on base 1.5 as checks and must leave
+its database as it is. The variants are ``bde-1.5`` (``signoff/base-1.5.toml``:
+frozen against base 1.3's DEF with ``base_layers`` and via3 to met5),
+``bde_eco-1.5`` and ``bde_fast-1.5`` (their tables against base 1.5's DEF).
+``make signoff REV=1.5`` runs the three sign-offs two at a time with the own
+checks: the masks of base 1.3 against each revision's GDS (gating, mcon to
+met3 alone), base 1.3's release hash, the rounds' databases against base
+1.5's, scan shift with capture, skew at each grade, floorplan, four-state on
+the 1.5 RTL, touched (``--metal-only``, reconnected instances against 1%) and
+unchanged parts against base 1.3, the capacity of base 1.3 (gating) and of
+base 1.5 (recorded), the repair buffers and the aims of ``flow/aims-1.5.toml``.
+The record is runs/release_1.5.rst.
+

@@ -329,7 +329,9 @@ floorplan checks             ``tests/scan_shift.sh``) and
                              of the spares database with one spare flop renamed
                              ``stray_sdfxtp_1`` both failed: the chains held
                              3,995 flops against 3,996 in the netlist, and the
-                             renamed flop shared the group's tie net.
+                             renamed flop shared the group's tie net. From
+                             release 1.5 they tell used from free spares (see
+                             the checks of the 1.5 metal-only change).
 ``scripts/release_aims.py``  Each aim has a direction and the 1.1 figure it is
 with directions              reported against. On copies of 1.1's reports with
                              the base's hold set to 0.031 ns it printed
@@ -710,3 +712,65 @@ random-start runs and the other window widths. The bench stops at its first
 mismatch, and every marker change above first shows in the earlier map frames
 of ``settings``, so no run shows that the appended frame alone would catch
 it. What that frame adds is checked in the model and the generator.
+
+Checks of the 1.5 metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's layout is a metal-only change on base 1.3, so the own checks
+gained these parts, each seen failing once on a bad input (the bad copies of
+databases and DEF files were made under ``build/`` and are not kept):
+
+=============================== ==================================================
+Check                           Seen failing
+=============================== ==================================================
+Used and free spares            ``scripts/spare_cells.py`` tells a used spare
+(``tests/scan_chains.py``,      from a free one by its connections, and the four
+``scripts/check_floorplan.py``, checks count both by kind. Each failed on a spare
+``scripts/eco_touched.py``,     driving logic with its inputs tied, a half-used
+``scripts/eco_unchanged.py``)   spare, a used spare flop on a clock, a spare on
+                                the clock network, a spare driving a scan pin, a
+                                tie reaching logic and an open spare input; the
+                                scan shift stopped at the chain list on the used
+                                flop.
+``eco_touched.py --metal-only`` Fails on any added, removed, resized or moved
+and ``--reconnected-limit``     instance: one moved flop failed it. 200 pairs of
+                                swapped D pins failed the 1% limit (1.357%).
+``eco_unchanged.py``            Compares each clock pin's root and inversions. A
+clock roots                     pclk flop moved to a clk_pix leaf failed it.
+``scripts/spare_map.py``        The mapped database is simulated against the
+``--direct``                    1.5 netlist. With ``--fault polarity`` (one OR's
+                                register input taken ahead of its inverter) 1
+                                endpoint differed and it stopped; with ``--prefix
+                                eco12_`` it stopped before any edit, since base
+                                1.3 holds that prefix.
+``scripts/wire_trim.py``        Stops on a gained pin, a pin no longer reached,
+                                kept wiring in pieces, an unread opcode, kept
+                                shapes outside the old ones and the wrong list of
+                                lost pins (17 bad inputs).
+``scripts/def_splice.py``       Besides its earlier checks it compares trimmed
+``--trimmed``, ``--extended``   nets with their base wiring and extended nets
+                                with their pins and kept wiring; 20 bad inputs
+                                failed it (pins gained or listed twice, segments
+                                outside their base ones, a via moved 5 nm, and
+                                others).
+``scripts/wire_copy.py``        Copying half of the changed nets failed it (17
+                                nets differ in wires), and so did a routed
+                                database without the change (other connections).
+``scripts/headroom_table.py``   On the flat database of the first route, whose
+``--gate``                      parasitics did not annotate, 12 hold
+                                endpoint-corner pairs failed and the table
+                                failed.
+``scripts/metal_slack.py``      Fails on a missing session; seen with the
+                                mapped database's estimate left out.
+``scripts/mask_diff.py``        The first two routes of the stage changed li1 by
+                                8 and 3 slivers and failed: ``masks: FAIL
+                                (changed: li1 67/20)``.
+=============================== ==================================================
+
+The mask comparison, the scan shift with capture, skew at each grade, the
+floorplan, touched and unchanged parts against base 1.3, the capacity of base
+1.3 and of base 1.5, and the three sign-offs run in ``make signoff REV=1.5``
+(runs/release_1.5.rst). The equiv and rtl checks of the sign-off prove the
+mapped gates against the 1.5 RTL; the spare mapping's own simulation only
+checks the mapping before routing.
+

@@ -1,0 +1,146 @@
+Release 1.5: exact luma marker, a metal-only change
+===================================================
+
+Release 1.5 makes a reconstructed luma sample leave as 1023 under the correction map, in place of 1018, and reads
+version 4 in ``PARAM`` (0x428 at W = 40). Chroma keeps 514. The change is made through metal only, on the spare cells
+of release 1.3's database (``6_final.odb`` sha1 17be4a5b..., the one file of base 1.3, ECO 1.3 and fast 1.4), and that
+one changed database is signed off at the three grades: base 1.5 at 77 MHz, ECO 1.5 at 80 MHz and fast 1.5 at 100
+MHz.
+
+Every run below was made in the working build, on base 1.3 as ``make finish REV=1.3`` builds it, with the scripts of
+commit 96148c4 and the records of the commit that adds this file. The release build from a fresh clone has not been
+run yet, so no figure here is a release figure.
+
+The change by bit
+~~~~~~~~~~~~~~~~~
+
+The 1.5 RTL, synthesized with release 1.1's script, against base 1.3's database (``make metal-change REV=1.5``,
+``scripts/eco_patch.py --metal-json --select-anywhere``): 4,000 registers matched, 7 endpoints changed.
+
+=============================================== ============================================================
+Endpoint                                        Change in base 1.3's gates
+=============================================== ============================================================
+luma 0 bit 0 (``u_recon/g_luma[0].u_sample/_3176_/D``)  OR ``eco12_net37`` (Y0's select, found in the database)
+luma 0 bit 2 (``sample[2]``)                    OR ``eco12_net37`` (found in the fan-in)
+luma 1 bit 0                                    OR ``eco12_net48`` (Y1's select, found in the database)
+luma 1 bit 2                                    OR ``eco12_net48`` (found in the fan-in)
+``prdata[10]``                                  OR ``eco12_net74`` (the PARAM-read select of 1.2, found in the database)
+``prdata[8]``                                   AND NOT ``eco12_net74`` (found in the database)
+``prdata[9]``                                   back to ``u_regfile/_057_``, its 1.1 net
+=============================================== ============================================================
+
+Bit 0 of each luma sample is a register with a synchronous reset on ``use_average`` in 1.1's netlist, so its 1.2
+gate takes ``set_map`` alone, and its fan-in holds no net equal to the bank's select; the search over every net by
+value finds the select there, as it does for ``prdata[10]``, whose cone has no PARAM decode. Without
+``--select-anywhere`` the derivation stops on luma bit 0.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_map.py --direct`` maps each gate on its own select, with no inverted select: an OR on an and2
+select as an ``a21oi_1`` on the select's AND inputs or a ``nor2_1`` on the select (or a buffered copy of it), into an
+inverter; an OR on another select as a ``nor2_1`` or an ``a21oi_1`` into an inverter; an AND NOT as a ``mux2_1`` with
+A1 on the group's tie, or the data inverted into a ``nor2_1`` or an ``a21oi_1``. Every slot is within 150 um of its
+register, every new or extended net is estimated at ss before routing (0.45 ns bar), and a slot whose group's tie
+cannot be cut back clean is left out. The selects of the luma banks are ``and2_4`` and ``and2_2`` in base 1.3 (sized
+up by 1.2's rounds), so the cheapest choice puts the ORs on the select itself; the ``a21oi_1`` form was a candidate in
+every group within reach.
+
+============================= ====== ================= ============ ================== =====================
+Bit                           Group  Cells             To register  Data from          Estimates at ss (ns)
+============================= ====== ================= ============ ================== =====================
+luma 0 bit 0                  g48    nor2_1 + inv_1    79 um        ``_0001_`` (1.1)   data 0.368, output 0.319
+luma 0 bit 2                  g69    nor2_1 + inv_1    21 um        ``eco12_net39``    data 0.158, output 0.171
+luma 1 bit 0                  g74    nor2_1 + inv_1    27 um        ``eco12_net47``    data 0.155, output 0.184
+luma 1 bit 2                  g78    nor2_1 + inv_1    45 um        ``eco12_net50``    data 0.250, output 0.230
+``prdata[10]``                g79    nor2_1 + inv_1    10 um        ``_056_``          data 0.314, output 0.137
+``prdata[8]``                 g79    mux2_1            27 um        ``_058_``          data 0.233, output 0.158
+============================= ====== ================= ============ ================== =====================
+
+Selects with their added loads: ``eco12_net37`` 0.411 ns, ``eco12_net48`` 0.406 ns, ``eco12_net74`` 0.338 ns. 11
+spares in 5 groups are used and keep their names; 11 nets are created, ``eco15_net0`` to ``eco15_net10`` (the prefix
+is checked free first), and 28 nets change. Free spares left: mux2_1 78, nand2_1 79, a21oi_1 79, inv_1 74, inv_2 79,
+nor2_1 74, buf_2 79 and 79 spare flops (700 of 711). The mapped database is simulated against the 1.5 netlist: 0
+endpoints differ. With ``--fault polarity`` (one OR's register input taken ahead of its inverter) 1 endpoint differs
+and the mapping stops; with ``--prefix eco12_`` it stops before any edit.
+
+Nets cut and joined
+~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may not move an access via whose li1 pad reaches past its pin, since li1 would change. So no
+changed net is routed again whole where it can be helped:
+
+- Nets that only lost pins keep their wiring cut back to the pins they keep (``scripts/wire_trim.py``, at segment
+  level, every kept shape exactly as before): the ties of g48, g69, g74 and g78, and the old register inputs
+  ``eco12_net36``, ``eco12_net47``, ``eco12_net50`` and ``eco12_net75`` (a driver left alone keeps its via and one
+  segment for the minimum area).
+- Nets that gained pins keep their base wiring and get a branch from their driver, routed in a scratch session with
+  that wiring held by a net of its own and freed within 0.5 um of the driver's via: the selects ``eco12_net37``,
+  ``eco12_net48``, ``eco12_net74``, the data nets ``_0001_``, ``eco12_net39``, ``eco12_net47``, ``eco12_net50``,
+  ``_056_``, ``_058_`` and ``_057_`` (``prdata[9]``). A via that the branch lays on the kept one is left out (twelve
+  were), and another changed net within spacing of freed wiring counts as a violation.
+- The tie of g79 would fall into three pieces, its remaining wire running over two freed pins, so it is routed again
+  whole; every one of its kept pins, like every pin that changes net, is held to its base access via (mcon blocked
+  around it, and a via the router lays within 30 nm moved onto it: four were, by 10 to 30 nm).
+
+Route (``eco/metal_route.tcl``, met1 to met3, every other net held): 22 nets routed, 0 routing violations, 0 antenna
+violations. The splice (``scripts/def_splice.py``) checks every trimmed net against its base wiring, every extended
+net's kept wiring and pins, and every other net and everything outside NETS against base 1.3's DEF. A database read
+back from DEF is flat, and the timer then annotates no parasitics on hierarchical names (1,001 warnings, and a
+worst setup 2 ns too good at 10.0 ns), so ``scripts/wire_copy.py`` puts the routed wires into the mapped database,
+which keeps base 1.3's hierarchy, and compares every instance, connection and wire with the DEF's (439,641 instances
+and 30,244 nets equal). The stage takes about 2 minutes on 4 threads (``make metal-stage REV=1.5``).
+
+Masks
+~~~~~
+
+``scripts/mask_diff.py`` of base 1.3's GDS against base 1.5's, mcon to met3 allowed: ``masks: PASS``. li1, licon1,
+poly, diffusion, the wells and implants, via3, met4, via4 and met5 are the same; every cell instance keeps its name,
+master and transformation. The layers that change (shape counts of base 1.3 and base 1.5, XOR polygons):
+
+========= =========== =========== ======
+Layer     Base 1.3    Base 1.5    XOR
+========= =========== =========== ======
+mcon      8,711,344   8,711,355   14
+met1      6,515,717   6,515,798   70
+via       1,984,310   1,984,355   83
+met2      4,101,172   4,101,276   53
+via2      223,468     223,480     12
+met3      436,926     436,946     6
+========= =========== =========== ======
+
+The first two routes of this stage changed li1 (8 and then 3 slivers of 0.6 to 9.4 nm at moved access vias); the
+access holds above removed them.
+
+Timing of the changed endpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup slack in func at ss (ns): base 1.3 on its extraction (the headroom run of 1.4), the estimate after the mapping
+(``make metal-slack``: base 1.3 plus the difference of pin-place estimates of base 1.3 and the mapped database), and
+base 1.5 on its own extraction (``make metal-timing``) at each grade. ``prdata`` is clocked by ``pclk``, so its slack
+does not depend on the grade.
+
+======================= ======= ======= ======= ========== ======= ======= =======
+Endpoint                1.3 at  1.3 at  1.3 at  estimate   1.5 at  1.5 at  1.5 at
+                        12.987  12.5    10.0    at 10.0    12.987  12.5    10.0
+======================= ======= ======= ======= ========== ======= ======= =======
+luma 0 bit 0            +6.554  +6.067  +3.567  +3.257     +6.277  +5.790  +3.290
+luma 0 bit 2            +6.900  +6.413  +3.913  +3.535     +6.544  +6.057  +3.557
+luma 1 bit 0            +7.017  +6.530  +4.030  +3.755     +6.724  +6.237  +3.737
+luma 1 bit 2            +6.837  +6.350  +3.850  +3.280     +6.264  +5.777  +3.277
+``prdata[10]``          +7.663  +7.663  +7.663  +7.209     +7.035  +7.035  +7.035
+``prdata[8]``           +7.470  +7.470  +7.470  +6.227     +6.075  +6.075  +6.075
+``prdata[9]``           +7.040  +7.040  +7.040  +7.468     +7.425  +7.425  +7.425
+======================= ======= ======= ======= ========== ======= ======= =======
+
+Hold of these endpoints at ff is +0.40 ns or more. ``make metal-timing`` (both modes, every corner, each grade,
+gating): worst setup +3.315 / +2.828 / +0.328 ns at 12.987 / 12.5 / 10.0 ns, all at base 1.3's worst endpoint
+(``u_line_store/address[65]``), worst hold +0.068 ns at ff, no failing endpoint, no transition or capacitance
+violation: ``headroom table: PASS``.
+
+One database, three grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rounds run on base 1.5 as checks. At 12.5 ns (``make eco REV=1.5``) and at 10.0 ns (``make eco-fast
+REV=1.5``) each found 0 failing setup and hold endpoints and changed nothing, so ECO 1.5 and fast 1.5 are base 1.5's
+database file.

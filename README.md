@@ -7,18 +7,19 @@ flat bands with single-LSB steps, each banded sample is replaced by a five-line
 box average clamped to within half an input LSB, and every other sample leaves
 as its value times four. From release 1.2 a correction map (`CTRL[3]`) shows
 where the block acts. With it set, every reconstructed sample leaves as the
-marker code 1018, and release 1.3 gives chroma its own marker, 514. Four line
+marker code 1018, release 1.3 gives chroma its own marker, 514, and release
+1.5 moves the luma marker to 1023, a code no processed sample reaches. Four line
 delays are held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block
 never stalls and has a fixed latency of two lines plus 27 clocks. It is built
 in sky130hd in revisions from one routed layout: the base at 77 MHz, the ECO
 revision at 80 MHz and, from release 1.4, the fast revision at 100 MHz.
 
-![Base 1.3 layout](runs/base-1.3_layout.png)
+![Base 1.5 layout](runs/base-1.5_layout.png)
 
-Base 1.3 layout, which release 1.4's fast revision shares (its round changed
-nothing; runs/bde_fast-1.4_layout.png): met2 to met4 and the eight SRAMs, with the 12 gates that the
-1.3 change added in red, release 1.2's spare groups in blue and the 18 groups
-placed for capacity in cyan.
+Base 1.5 layout, the metal-only change of base 1.3 that its ECO and fast
+revisions share: met2 to met4 and the eight SRAMs, with the 11 spare cells that
+the change uses in red and the 700 free spares in blue (runs/base-1.3_layout.png
+shows base 1.3 with the gates of its functional ECO).
 
 ## Targets and results
 
@@ -72,6 +73,7 @@ notes.
 | 1.2 | dd0644d (records cde280b) | correction map (`CTRL[3]`) and version 2, a functional ECO on base 1.1 with 61 spare-cell groups | signed off; rebuilt byte for byte and signed off again at 1bb9dcd and, after the switch to 1.3, at dca7f84 | runs/release_1.2.rst, runs/rebuild_1.2.rst |
 | 1.3 | dca7f84 (records 2d7debc) | chroma marker 514 and version 3, a functional ECO on base 1.2 with 18 spare groups for capacity, after a metal-only attempt that stopped at the spare mapping | signed off (`SIGNOFF PASS` of both revisions with `--release`); rebuilt byte for byte in the 1.4 build | runs/release_1.3.rst |
 | 1.4 | 084e20f (records 210ba77) | 100 MHz speed grade: release 1.3's two revisions and a fast revision by a timing ECO round at 10.0 ns on base 1.3, which found nothing to repair | signed off (`SIGNOFF PASS` of `bde_fast-1.4` with `--release`), the latest release and the default of `make` | runs/release_1.4.rst |
+| 1.5 | not yet released | luma marker 1023 and version 4, a metal-only change of release 1.3's database on 11 of its spare cells, one database at 77, 80 and 100 MHz | built and signed off in the working build (see the 1.5 column); the release build from a fresh clone, its `--record` and `--release` runs are still to come | runs/release_1.5.rst |
 
 ## Tools
 
@@ -88,10 +90,10 @@ The test command, which CI runs from a clean clone:
     make ci
 
 It runs `signoff run signoff/bde.toml --only lock,design,bench,coverage,mutants`
-on the RTL and cases of releases 1.2 and 1.3 and the four-state simulation of
-both, and `signoff run signoff/bde_fast.toml --only lock,design` on release
-1.4's fast level, beside release 1.1's flow through detailed placement (releases 1.2 and
-1.3 have no flow of their own). Then the flow's checks in every mode, the
+on the RTL and cases of releases 1.3 and 1.5 and the four-state simulation of
+both, and the `lock` and `design` checks of the fast levels of releases 1.4
+and 1.5 and the ECO level of 1.5, beside release 1.1's flow through detailed
+placement (the later releases are ECOs on it and have no flow of their own). Then the flow's checks in every mode, the
 floorplan and scan check and the early sign-off on the legal placement run side
 by side (runs/ci.rst).
 
@@ -104,7 +106,8 @@ by side (runs/ci.rst).
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `report-place`, `picture`, `layout-picture` | the flow's stages, their report and pictures |
 | `make skew`, `eco-headroom`, `early`, `widths` | clock skew, the base's ECO headroom at 12.5 ns, the early sign-off, synthesis at each window width |
 | `make capacity`, `check-start` | the spare capacity check on the base, and the release-hash check of the base that a functional ECO starts from |
-| `make metal REV=1.3`, `metal-trial`, `metal-trial-route` | the metal-only attempt at 1.3, which stops at the mapping, and its trials, kept for a later change |
+| `make metal-stage REV=1.5`, `metal`, `metal-change`, `metal-slack`, `metal-timing` | the metal-only stage of 1.5 from base 1.3 (change, spare mapping, route, splice, GDS), the changed endpoints' slack before and after the mapping, and the stage's own timing at the three grades |
+| `make metal REV=1.3`, `metal-trial`, `metal-trial-route` | the metal-only attempt at 1.3 on release 1.2's spares, which stops at the mapping, and its trials |
 
 `tests/run_bench.sh` runs the bench outside sign-off (`--width 24` or `48` for
 the short benches at the other widths, `--random-start` from random initial states).
@@ -118,9 +121,11 @@ missed, listed below by their keys. Releases 1.2, 1.3 and 1.4 have no open aim.
 |---|---|---|
 | SRAM read at 100 MHz | weakness | The half-cycle read of the fast revision meets at ss for an access of up to 4.05 ns after the falling edge (5.30 ns at 80 MHz, 5.55 ns at 77 MHz). The macro has a typical view only (0.434 ns in the path, with the 10% derate), while the kit's behavioural model presents data after 3 ns; scaled as the kit's flops slow from tt to ss (1.86 to 2.10 times), 3 ns would become 5.6 to 6.3 ns. So every grade's read margin, the 100 MHz grade's most, rests on the typical-only model (integration notes, SRAM read margins). |
 | Fast revision's headroom | weakness | +0.329 ns at 10.0 ns; at 9.5 ns 20 register-to-register endpoints fail (-0.172 ns, the write select of line buffer 3's north macro crossing about 1,600 um). A trial round at 9.5 ns on base 1.3 resized 5 cells in the line timing and left nothing failing (+0.048 ns at ss), but it was not signed off (runs/release_1.4.rst). |
-| ECO revision's `frozen` settings for a metal-only change | open for a later metal-only change | Not written: `bde_eco-1.3` is frozen against base 1.3 as `bde_eco-1.2` against base 1.2, and settings with `base_layers` and the upper layers wait for a metal-only release. |
-| Whole-net rerouting in `eco/metal_route.tcl` | open for a metal-only change | A used group's tie net moves the access vias of the spare pins that keep it. On the test edit li1 changed by a 5 nm sliver, which the mask comparison would fail. Trimming such nets to the branches that still serve kept li1 on the test edit but left five routing violations beside the kept stubs on the 1.3 trial (one with whole ties), so it is not in the project. |
-| Used and free spares | open for a metal-only change | The scan, floorplan, touched and unchanged-parts scripts fail where a `spare_` cell shares a net with another cell, so they cannot tell used from free spares yet. |
+| Release 1.5's release build | open | Base 1.5, ECO 1.5 and fast 1.5 are built and signed off in the working build only (runs/release_1.5.rst). The clean rebuild from a fresh clone with base 1.3 byte for byte, the `--record` and `--release` runs, the aims on the release reports and `make views` are still to run. |
+| Access vias in the metal-only route | weakness | Every pin that changes net keeps its base access via by mcon blocks around it in the scratch route and by moving a via laid within 30 nm onto it (four vias moved by 10 to 30 nm in 1.5). A via laid further off would change li1; the mask comparison catches it, and no rule of the stage prevents it. |
+| Tie nets in pieces | weakness | Where a tie's kept wiring runs over a freed pin (most `a21oi_1` and `mux2_1` pins), the stage routes the tie again whole with every pin held to its base via; joining the cut pieces by branches left a same-net met1 spacing violation in a trial. |
+| Luma ORs on the select | note | The mapping chose `nor2_1` slots on the luma selects (now `and2_4` and `and2_2`, 0.41 ns estimated with their added loads) over the `a21oi_1` form on their AND inputs, by cost. |
+| Capacity of base 1.5 | recorded | The capacity rule gates the base that a change starts from (base 1.3 passes). Base 1.5 has used slots of the luma banks and the read data, and its check fails with 10 of 11 slots for Y0, Cb and Y1; it is recorded, as the specification says. |
 | Capacity estimates | weakness | `scripts/spare_capacity.py` estimates nets from Liberty tables and spanning trees, not from extraction, and its search over the inverted selects is not exhaustive (it may fail where a choice exists, never pass without one). Bank Y0's worst estimate on base 1.3 is 0.447 ns against the bar of 0.45. |
 | Capacity groups | weakness | The planner put four groups at one target for Y1's inverted select, each added while the select's estimate stayed over the bar, and 24 of its 162 cells under signal met1. With 1.2's groups the block holds 711 spares (2.33%), over the 2% share that 1.2's groups were placed to. |
 | `aim_base_standard_cell_power_mw` | pending, release 1.1 | 25.11 mW against 25.0. The best layout (24.85 mW, `clkbuf_8` chunk buffers) broke the 150 ps clock pin slew. |
