@@ -331,9 +331,9 @@ signoff: finish metal-slack metal-timing eco eco-fast $(ECO_DESIGN) $(FAST_DESIG
 		else echo "release 1.5: FAIL: the round changed base 1.5, a base-layer change: $$odb"; status=1; fi; \
 	done; \
 	sha1sum $(START_ODB) $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; \
-	for gds in $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(FAST_RESULTS)/6_final.gds; do \
-		name=$$(basename $$(dirname $$gds)); \
-		$(MASK_DIFF) $(METAL_BASE)/6_final.gds $$gds --report build/masks/base-1.3_$(REV)_$$name.txt || status=1; \
+	for item in base:$(RESULTS) eco:$(ECO_RESULTS) fast:$(FAST_RESULTS); do \
+		$(MASK_DIFF) $(METAL_BASE)/6_final.gds $${item#*:}/6_final.gds \
+			--report build/masks/base-1.3_$${item%%:*}-$(REV).txt || status=1; \
 	done; \
 	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
 	$(call SKEW_AT,$(RESULTS)/6_final.odb,$(ECO_PERIOD),$(RUN)_at_$(ECO_PERIOD)) || status=1; \

@@ -528,11 +528,13 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
        at the granularity of DEF statements left stubs over the freed pins.
      - major
      - ``scripts/wire_trim.py`` cuts the tie's wire back at segment level to
-       the pins it keeps; where kept wire runs over a freed pin's access it is
-       cut there too and the pieces are joined again from one pin of each.
-     - ``make metal REV=1.5``: 5 tie nets trimmed, one cut into 3 pieces and
-       joined again; masks of base 1.3 against base 1.5 PASS with li1 and every
-       layer below mcon unchanged.
+       the pins it keeps. Where kept wire runs over a freed pin's access, the
+       tie is routed again whole with every pin it keeps held to its base
+       access via (joining the cut pieces by branches left a same-net spacing
+       violation in a trial).
+     - ``make metal REV=1.5``: 4 tie nets trimmed and g79's routed whole with
+       its pins held; masks of base 1.3 against base 1.5 PASS with li1 and
+       every layer below mcon unchanged.
    * - H-7
      - A net that gains a pin, rerouted whole, must reach every old pin again;
        in the dense sample banks the router left shorts it could not mend.

@@ -144,3 +144,22 @@ with an empty HOME passed in 8 minutes 11 seconds, beside the release 1.4 build:
 
 With release 1.4 signed off and the default of ``make``, ``.ci/run`` from a clean clone of commit 76cb5b9 with an
 empty HOME passed in 7 minutes 0 seconds (``make ci: PASS``, ``4 passed, 0 failed``).
+
+Release 1.5 work
+~~~~~~~~~~~~~~~~
+
+``make ci`` now runs the bench, coverage and mutants of releases 1.3 and 1.5 (each on its own RTL and cases) and
+their four-state simulations, and the ``lock`` and ``design`` checks of ``bde_fast-1.4``, ``bde_fast-1.5`` and
+``bde_eco-1.5``, whose design files it writes. ``.ci/run`` from a clean clone of commit 8925b65 with an empty HOME
+passed in 8 minutes 32 seconds, beside the working build's sign-off of 1.5::
+
+    SIGNOFF PARTIAL bde-1.3 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    SIGNOFF PARTIAL bde-1.5 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    SIGNOFF PARTIAL bde_fast-1.4 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    SIGNOFF PARTIAL bde_fast-1.5 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    SIGNOFF PARTIAL bde_eco-1.5 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    make ci: PASS
+    4 passed, 0 failed
+
+A first attempt ran two copies of ``.ci/run`` in one clone by mistake, and the second failed on the sign-off's own
+guard (``another run is using build/signoff/ci-1.5``); the clean run above is the one that counts.

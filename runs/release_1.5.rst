@@ -94,7 +94,9 @@ and 30,244 nets equal). The stage takes about 2 minutes on 4 threads (``make met
 Masks
 ~~~~~
 
-``scripts/mask_diff.py`` of base 1.3's GDS against base 1.5's, mcon to met3 allowed: ``masks: PASS``. li1, licon1,
+``scripts/mask_diff.py`` of base 1.3's GDS against base 1.5's, mcon to met3 allowed: ``masks: PASS``, and the
+same for ECO 1.5's and fast 1.5's GDS (``make signoff REV=1.5``; the two round reports shared a file name there,
+since fixed in the Makefile). li1, licon1,
 poly, diffusion, the wells and implants, via3, met4, via4 and met5 are the same; every cell instance keeps its name,
 master and transformation. The layers that change (shape counts of base 1.3 and base 1.5, XOR polygons):
 
@@ -102,11 +104,11 @@ master and transformation. The layers that change (shape counts of base 1.3 and 
 Layer     Base 1.3    Base 1.5    XOR
 ========= =========== =========== ======
 mcon      8,711,344   8,711,355   14
-met1      6,515,717   6,515,798   70
-via       1,984,310   1,984,355   83
-met2      4,101,172   4,101,276   53
-via2      223,468     223,480     12
-met3      436,926     436,946     6
+met1      6,515,717   6,515,809   82
+via       1,984,310   1,984,358   90
+met2      4,101,172   4,101,268   54
+via2      223,468     223,476     8
+met3      436,926     436,940     4
 ========= =========== =========== ======
 
 The first two routes of this stage changed li1 (8 and then 3 slivers of 0.6 to 9.4 nm at moved access vias); the
@@ -144,3 +146,69 @@ One database, three grades
 The ECO rounds run on base 1.5 as checks. At 12.5 ns (``make eco REV=1.5``) and at 10.0 ns (``make eco-fast
 REV=1.5``) each found 0 failing setup and hold endpoints and changed nothing, so ECO 1.5 and fast 1.5 are base 1.5's
 database file.
+
+Sign-off in the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff REV=1.5 NUM_CORES=4 -o finish`` (base 1.5 already made by ``make metal-stage``), 55 minutes: the
+changed endpoints' slack, the stage's timing (``headroom table: PASS``), both check rounds, then ``bde-1.5`` and
+``bde_eco-1.5`` side by side on 6 threads each with the own checks, then ``bde_fast-1.5``::
+
+    release 1.5: .../base-1.3/.../6_final.odb is the released base 1.3
+    release 1.5: .../eco_base-1.5/round1/6_final.odb is base 1.5's database
+    release 1.5: .../eco_fast_base-1.5/round1/6_final.odb is base 1.5's database
+    masks: PASS (three times)
+    PASS: scan shift; SCAN capture unloaded 4000 bits, 254 unknown, protocol errors 0
+    clock_skew: PASS (12.987, 12.5 and 10.0 ns); check_floorplan: PASS; FOUR-STATE PASS
+    eco_touched: reconnected 18 of 30511 (0.059%), 11 of them spare cells
+    eco_touched: PASS metal-only: 0 instances added, removed, resized or moved
+    eco_unchanged: PASS (4008 scan links, 4017 clock pins, 8 macros, 183 pins, grid)
+    capacity: PASS (base 1.3)
+    capacity: FAIL (Y0 10 of 11 slots; Cb 10 of 11 slots; Y1 10 of 11 slots)   base 1.5, recorded
+    repair buffers: 3517 of 30511 logic instances (each revision)
+    SIGNOFF FAIL bde-1.5 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL bde_eco-1.5 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL bde_fast-1.5 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    release aims: FAIL   (every aim met; the verdicts are not a pass until the records are in)
+
+Every check but ``record`` passed for the three variants; ``record`` waits for the rows of the release build. A first
+sign-off of ``bde-1.5``, on a route that joined the cut pieces of g79's tie by branches, failed ``routing`` on one
+same-net met1 spacing violation in that tie; routing g79's tie whole with its pins held removed it. Before that, a
+sign-off of the flat database failed ``parasitics`` (two extended nets read as open) and ``routing`` (shorts where
+other nets took space freed around an anchor), which the wire copy, the duplicate-via rule and the intrusion check
+answer.
+
+Aims of 1.5 (``flow/aims-1.5.toml``, on the working build's reports; each met, direction in brackets):
+
+=========================== ================= ================= =================== ==================
+Figure                      1.3 / 1.4         base 1.5          ECO 1.5             fast 1.5
+=========================== ================= ================= =================== ==================
+worst hold at ff (>=)       +0.068 each       +0.068 (0.050)    +0.068 (0.050)      +0.068 (0.050)
+worst setup at ss (>=)      +3.316 / +2.829   +3.316 (3.20)     +2.829 (2.72)       +0.329 (0.25)
+                            / +0.329
+standard-cell power (<=)    25.14 / 26.10 /   25.14 (25.3)      26.11 (26.3)        32.51 (32.8)
+                            32.51 mW
+clock power (<=)            8.44 / 8.76 /     8.44 (8.5)        8.76 (8.8)          10.90 (11.0)
+                            10.90 mW
+standard-cell area (<=)     280,528 um2       280,528           280,528             280,528
+repair buffers (<=)         3,517             3,517             3,517               3,517
+wire length (<=)            1,347,416 um      1,348,151 (1.351M) same                same
+=========================== ================= ================= =================== ==================
+
+Power rests on the SRAMs' typical-only model and is an estimate. The change adds 735 um of wire.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release build from a fresh clone (base 1.3 byte for byte, then ``--record``, the rows committed and
+  ``--release`` for the three variants, the aims on the release reports, ``make views`` for the three revisions) has
+  not finished in this work; it was started from commit 8925b65 and stays the next step. ``make`` still builds 1.4
+  by default.
+- The router's access vias are kept by blocking mcon around them and moving a via laid within 30 nm onto them; a
+  via laid further off would change li1, which only the mask comparison catches.
+- The luma ORs went onto the selects (``nor2_1``) rather than onto their AND inputs (``a21oi_1``), by cost; the
+  selects' estimates with the added loads are 0.41 ns against the 0.45 ns bar, and sign-off's electrical check
+  passed.
+- Whether the metal stage repeats byte for byte at a fixed thread count was not checked (every run of it here had
+  other scripts); the release build will show it, and its own checks and sign-off judge its result either way.
+

@@ -57,3 +57,12 @@ ci-1.4,ci,10.0,,,,,,,084e20f,.ci/run from a clean clone with an empty HOME: make
 trial_fast_9.5,eco,9.5,0.048,0.000,0.068,,,,084e20f,make eco-fast REV=1.4 FAST_PERIOD=9.5 (trial in its own folder; not signed off): 20 setup endpoints failing before (-0.172); 5 cells resized in u_line_timing; 15 nets routed again; 0 failing after (+0.048 at ss)
 release_fast-1.4,sign-off,10.0,0.329,0.000,0.068,0,0,280528,084e20f,make signoff REV=1.4 from a fresh clone in 85 min on 7 threads: bases 1.1 1.2 1.3 and ECO 1.3 byte for byte (17be4a5b); fast round at 10.0 ns changed nothing; own checks all passed (masks equal; touched 0 of 30511); all checks but record passed; then --record SIGNOFF PASS (30) and --release SIGNOFF PASS bde_fast-1.4 (31); 32.51 mW standard cells; 10.90 mW clock; 3517 repair buffers; release aims PASS
 ci-1.4-release,ci,10.0,,,,,,,76cb5b9,.ci/run from a clean clone with an empty HOME after the 1.4 release: make ci PASS; 4 passed; 0 failed (7 min 0 s)
+metal-1.5-first,metal,10.0,,,,,,,96148c4,make metal REV=1.5 in the working build (first routes): whole-net reroute of the changed nets left 1 to 5 met1 shorts at re-accessed pins of the ua nets; with trims and branches the masks failed on li1 (8 then 3 slivers at moved access vias); led to the access holds and the wire copy
+metal-1.5-flat,timing,10.0,2.344,0.000,0.041,,,,96148c4,make metal-timing on the database read back from DEF: parasitics of hierarchical names not annotated (1001 warnings); worst setup 2 ns too good and hold 0.041 ns; the headroom gate failed (12 pairs); led to scripts/wire_copy.py
+metal-1.5,metal,10.0,0.328,0.000,0.068,0,0,280528,96148c4,make metal-stage REV=1.5 (working build): 11 spares in 5 groups; 28 nets changed (11 trimmed; 10 extended; 1 tie routed again whole); 0 routing violations; masks of base 1.3 against base 1.5 PASS (mcon to met3 only); own timing at 12.987/12.5/10.0 ns worst +3.315/+2.828/+0.328; hold +0.068; headroom table PASS
+eco-1.5,eco,12.5,2.828,0.000,0.068,,,280528,96148c4,make eco REV=1.5 (check round on base 1.5): 0 failing endpoints; nothing changed; database = base 1.5's
+eco-fast-1.5,eco,10.0,0.328,0.000,0.068,,,280528,96148c4,make eco-fast REV=1.5 (check round on base 1.5): 0 failing endpoints; nothing changed; database = base 1.5's
+ci-1.5-work,ci,,,,,,,,8925b65,.ci/run from a clean clone with an empty HOME: make ci PASS with the 1.5 bench, coverage, mutants and four-state and the lock and design checks of bde_fast-1.4, bde_fast-1.5 and bde_eco-1.5; 4 passed; 0 failed (8 min 32 s)
+dev_signoff-1.5,sign-off,12.987,3.316,0.000,0.068,0,0,280528,96148c4,make signoff REV=1.5 -o finish in the working build (55 min): bde-1.5 30 passed; failed: record; own checks PASS (masks x3; scan; skew x3; floorplan; four-state; touched metal-only 18 reconnected 0.059%; unchanged; capacity base 1.3 PASS; base 1.5 recorded); aims met (verdict waits for record)
+dev_signoff_eco-1.5,sign-off,12.5,2.829,0.000,0.068,0,0,280528,96148c4,same run: bde_eco-1.5 30 passed; failed: record
+dev_signoff_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,96148c4,same run: bde_fast-1.5 30 passed; failed: record

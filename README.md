@@ -23,34 +23,37 @@ shows base 1.3 with the gates of its functional ECO).
 
 ## Targets and results
 
-| Target | Specification | 1.4 fast, 100 MHz | 1.3 base / ECO | 1.2 base, 77 MHz | 1.2 ECO, 80 MHz | 1.1 base / ECO | 1.0 base / ECO | Source |
-|---|---|---|---|---|---|---|---|---|
-| clk_pix period | 12.987 ns base, 12.5 ns ECO, 10.0 ns fast | 10.0 ns | 12.987 / 12.5 ns | 12.987 ns | 12.5 ns | 12.987 / 12.5 ns | 12.987 / 12.5 ns | sign-off `period_ns` |
-| Throughput | 2 pixels per clock, no stall | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench `workload` |
-| Latency beyond two lines | at most 30 clocks | 27 | 27 | 27 | 27 | 27 | 27 | every bench run |
-| Bench runs | all pass | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.2`, 24 of 24 | same | 12 of 12, 24 of 24 on the netlists | 12 of 12, 24 of 24 on the netlists | sign-off bench and gatesim |
-| Setup, every mode and corner (ss worst) | no violation | +0.329 ns | +3.316 / +2.829 ns | +3.316 ns | +2.829 ns | +3.317 / +2.830 ns | +3.427 / +3.174 ns | sign-off slack |
-| Hold, every mode and corner (ff worst) | no violation | +0.068 ns | +0.068 / +0.068 ns | +0.068 ns | +0.068 ns | +0.006 ns | +0.050 ns | sign-off slack |
-| Port register skew | at most 0.5 ns | 0.420 ns | 0.420 ns | 0.439 ns | 0.439 ns | 0.458 ns | 0.471 ns | sign-off clocks |
-| Clock pin slew | at most 150 ps | 129 ps at tt | 129 ps at tt | 129 ps at tt | 129 ps | 130 ps at tt | 119 ps at tt | sign-off clocks |
-| Slew, capacitance, fanout | within limits | met (worst slew 0.370 ns) | met | met (worst slew 0.370 ns) | met | met (0.370 ns) | met (0.437 ns) | sign-off electrical |
-| Equivalence | proved | equiv and rtl pass against the 1.3 RTL | equiv and rtl pass (12 of 12,551 by random cycles) | equiv and rtl pass (12 of 12,551 by random cycles) | same | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
-| Touched instances | a functional change at most 1% of the base before (1.2 on 1.1, 1.3 on 1.2); ECO round at most 4% | 0 of base 1.3's 30,511 (round 1 found nothing to repair) | 28 of 1.2's 30,353 (0.092%): 12 added, 16 removed, none resized or moved; ECO round 0 | 122 of 1.1's 29,682 (0.411%): 76 patch cells, 19 buffers, 27 delay cells; none removed, resized or moved | 0 of 30,353 (0.000%) | 0 of 29,682 | 0 of 32,233 | `scripts/eco_touched.py`, sign-off frozen |
-| Spare cells | 1.2: at most 2%, every logic cell within about 150 um; 1.3: the capacity rule, at most 220 new cells | base 1.3's 711; capacity check passes | 711 in 79 groups (2.33%): 1.2's 549, and 162 in 18 groups for capacity (at most 220); capacity check passes | 549 in 61 groups (1.850%), worst 143.6 um | same | none | none | `eco/spares.tcl`, `scripts/eco_touched.py` |
-| Frozen pins, outline, macros, grid, clock tree, scan order | unchanged | unchanged against base 1.3 | unchanged against 1.2, the 16 removed cells and 18 spare flops aside; ECO unchanged against base 1.3 | unchanged against 1.1, the five new flops aside | unchanged against base 1.2 | unchanged | unchanged | sign-off frozen, `scripts/eco_unchanged.py` |
-| ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | of the fast revision at 9.5 ns: 20 failing (-0.172 ns), recorded | 0 failing (+2.828 ns) | 0 failing (+2.828 ns) | | 0 failing (+2.829 ns) | 0 failing | `make eco-headroom` |
-| Cells | measured (about 37,000 first planned) | base 1.3's | 25,573 at synthesis, 30,511 placed (711 of them spares) | 25,538 at synthesis, 30,353 placed (549 of them spares) | same | 25,649 at synthesis, 29,682 placed | 25,805 at synthesis, 32,233 placed | sign-off size, `scripts/eco_touched.py` |
-| Wire length | measured | 1,347,416 um | 1,347,416 um | 1,346,863 um | same | 1,340,030 um | 1,318,730 um | sign-off |
-| Die area | at most 5,574,000 um2 | 5,573,078 um2 | 5,573,078 um2 | 5,573,078 um2 | same | 5,573,078 um2 | 5,573,078 um2 | sign-off goal |
-| Scan | full, 8 chains, no clock mixed | base 1.3's, all shift | 4,000 flops in chains of 552 to 557 and 129, all shift; 79 spare flops in none | 4,000 flops in chains of 552 to 557 and 129, all shift; 61 spare flops in none | same | 3,995 flops, all shift | 3,995 flops, all shift | `tests/scan_shift.sh` |
-| Four-state simulation | no control output unknown after reset | pass (1.3 RTL) | pass (1.3 RTL) | pass (1.2 RTL) | same | pass | pass | `tests/four_state.sh` |
-| Line and branch coverage | 90% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | same | 100%, 98.8% | 100%, 98.8% | sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | same | 96.7%, 95% | 96.7%, 95% | sign-off mutants |
-| IR drop | at most 3% per rail | 0.030% (6.25 mW an SRAM assumed) | 0.024% | 0.024% | same | 0.024% | 0.024% | sign-off ir (5 mW an SRAM assumed) |
-| DRC deck, LVS, antennas, routing | clean | clean | clean | clean | same | clean | clean | sign-off decks, layout |
-| Power on the workload | measured | 104.8 mW (estimate) | 82.3 / 84.0 mW (estimate) | 82.3 mW (estimate) | 84.0 mW (estimate) | 82.3 / 83.9 mW (estimate) | 86.8 / 88.6 mW (estimate) | sign-off power |
+| Target | Specification | 1.5 base / ECO / fast (working build) | 1.4 fast, 100 MHz | 1.3 base / ECO | 1.2 base, 77 MHz | 1.2 ECO, 80 MHz | 1.1 base / ECO | 1.0 base / ECO | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_pix period | 12.987 ns base, 12.5 ns ECO, 10.0 ns fast | 12.987 / 12.5 / 10.0 ns | 10.0 ns | 12.987 / 12.5 ns | 12.987 ns | 12.5 ns | 12.987 / 12.5 ns | 12.987 / 12.5 ns | sign-off `period_ns` |
+| Throughput | 2 pixels per clock, no stall | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench `workload` |
+| Latency beyond two lines | at most 30 clocks | 27 | 27 | 27 | 27 | 27 | 27 | 27 | every bench run |
+| Bench runs | all pass | 12 of 12 on `tests/cases-1.5`, 24 of 24 | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.3`, 24 of 24 | 12 of 12 on `tests/cases-1.2`, 24 of 24 | same | 12 of 12, 24 of 24 on the netlists | 12 of 12, 24 of 24 on the netlists | sign-off bench and gatesim |
+| Setup, every mode and corner (ss worst) | no violation | +3.316 / +2.829 / +0.329 ns | +0.329 ns | +3.316 / +2.829 ns | +3.316 ns | +2.829 ns | +3.317 / +2.830 ns | +3.427 / +3.174 ns | sign-off slack |
+| Hold, every mode and corner (ff worst) | no violation | +0.068 ns each | +0.068 ns | +0.068 / +0.068 ns | +0.068 ns | +0.068 ns | +0.006 ns | +0.050 ns | sign-off slack |
+| Port register skew | at most 0.5 ns | 0.420 ns | 0.420 ns | 0.420 ns | 0.439 ns | 0.439 ns | 0.458 ns | 0.471 ns | sign-off clocks |
+| Clock pin slew | at most 150 ps | 129 ps at tt | 129 ps at tt | 129 ps at tt | 129 ps at tt | 129 ps | 130 ps at tt | 119 ps at tt | sign-off clocks |
+| Slew, capacitance, fanout | within limits | met | met (worst slew 0.370 ns) | met | met (worst slew 0.370 ns) | met | met (0.370 ns) | met (0.437 ns) | sign-off electrical |
+| Equivalence | proved | equiv and rtl pass against the 1.5 RTL | equiv and rtl pass against the 1.3 RTL | equiv and rtl pass (12 of 12,551 by random cycles) | equiv and rtl pass (12 of 12,551 by random cycles) | same | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
+| Touched instances | a functional change at most 1% of the base before (1.2 on 1.1, 1.3 on 1.2); ECO round at most 4% | metal-only: 0 added, removed, resized or moved against base 1.3; 18 reconnected (0.059%), 11 of them spares; 28 nets changed | 0 of base 1.3's 30,511 (round 1 found nothing to repair) | 28 of 1.2's 30,353 (0.092%): 12 added, 16 removed, none resized or moved; ECO round 0 | 122 of 1.1's 29,682 (0.411%): 76 patch cells, 19 buffers, 27 delay cells; none removed, resized or moved | 0 of 30,353 (0.000%) | 0 of 29,682 | 0 of 32,233 | `scripts/eco_touched.py`, sign-off frozen |
+| Spare cells | 1.2: at most 2%, every logic cell within about 150 um; 1.3: the capacity rule, at most 220 new cells | 711, 11 used in 5 groups, 700 free; capacity of base 1.3 passes, of base 1.5 recorded (10 of 11 slots for Y0, Cb, Y1) | base 1.3's 711; capacity check passes | 711 in 79 groups (2.33%): 1.2's 549, and 162 in 18 groups for capacity (at most 220); capacity check passes | 549 in 61 groups (1.850%), worst 143.6 um | same | none | none | `eco/spares.tcl`, `scripts/eco_touched.py` |
+| Frozen pins, outline, macros, grid, clock tree, scan order | unchanged | unchanged against base 1.3, with the base layers and via3 to met5; masks of base 1.3 against each revision: only mcon to met3 change | unchanged against base 1.3 | unchanged against 1.2, the 16 removed cells and 18 spare flops aside; ECO unchanged against base 1.3 | unchanged against 1.1, the five new flops aside | unchanged against base 1.2 | unchanged | unchanged | sign-off frozen, `scripts/eco_unchanged.py` |
+| ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | the rounds at 12.5 and 10.0 ns found nothing (database unchanged) | of the fast revision at 9.5 ns: 20 failing (-0.172 ns), recorded | 0 failing (+2.828 ns) | 0 failing (+2.828 ns) | | 0 failing (+2.829 ns) | 0 failing | `make eco-headroom` |
+| Cells | measured (about 37,000 first planned) | base 1.3's | base 1.3's | 25,573 at synthesis, 30,511 placed (711 of them spares) | 25,538 at synthesis, 30,353 placed (549 of them spares) | same | 25,649 at synthesis, 29,682 placed | 25,805 at synthesis, 32,233 placed | sign-off size, `scripts/eco_touched.py` |
+| Wire length | measured | 1,348,151 um | 1,347,416 um | 1,347,416 um | 1,346,863 um | same | 1,340,030 um | 1,318,730 um | sign-off |
+| Die area | at most 5,574,000 um2 | 5,573,078 um2 | 5,573,078 um2 | 5,573,078 um2 | 5,573,078 um2 | same | 5,573,078 um2 | 5,573,078 um2 | sign-off goal |
+| Scan | full, 8 chains, no clock mixed | base 1.3's chains, all shift, capture unloaded | base 1.3's, all shift | 4,000 flops in chains of 552 to 557 and 129, all shift; 79 spare flops in none | 4,000 flops in chains of 552 to 557 and 129, all shift; 61 spare flops in none | same | 3,995 flops, all shift | 3,995 flops, all shift | `tests/scan_shift.sh` |
+| Four-state simulation | no control output unknown after reset | pass (1.5 RTL) | pass (1.3 RTL) | pass (1.3 RTL) | pass (1.2 RTL) | same | pass | pass | `tests/four_state.sh` |
+| Line and branch coverage | 90% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | same | 100%, 98.8% | 100%, 98.8% | sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | same | 96.7%, 95% | 96.7%, 95% | sign-off mutants |
+| IR drop | at most 3% per rail | 0.024% (base) | 0.030% (6.25 mW an SRAM assumed) | 0.024% | 0.024% | same | 0.024% | 0.024% | sign-off ir (5 mW an SRAM assumed) |
+| DRC deck, LVS, antennas, routing | clean | clean | clean | clean | clean | same | clean | clean | sign-off decks, layout |
+| Power on the workload | measured | 82.3 / 84.0 / 104.8 mW (estimate) | 104.8 mW (estimate) | 82.3 / 84.0 mW (estimate) | 82.3 mW (estimate) | 84.0 mW (estimate) | 82.3 / 83.9 mW (estimate) | 86.8 / 88.6 mW (estimate) | sign-off power |
 
-The 1.4 figures come from the variant `bde_fast-1.4` in the clean rebuild of
+The 1.5 figures come from `make signoff REV=1.5` in the working build with
+the scripts of commit 96148c4 (variants `bde-1.5`, `bde_eco-1.5` and
+`bde_fast-1.5`, every check passed but `record`, which waits for the release
+build; runs/release_1.5.rst). The 1.4 figures come from the variant `bde_fast-1.4` in the clean rebuild of
 commit 084e20f (runs/release_1.4.rst), the 1.3 figures from the variants
 `bde-1.3` and `bde_eco-1.3` in the clean rebuild of commit dca7f84
 (runs/release_1.3.rst), the 1.2 figures from the
@@ -115,7 +118,8 @@ the short benches at the other widths, `--random-start` from random initial stat
 ## Open items
 
 `signoff/pending` holds three aims of release 1.1 that three attempts each
-missed, listed below by their keys. Releases 1.2, 1.3 and 1.4 have no open aim.
+missed, listed below by their keys. Releases 1.2, 1.3 and 1.4 have no open
+aim, and release 1.5 met every aim in the working build.
 
 | Item | Kind | State |
 |---|---|---|
