@@ -163,3 +163,6 @@ passed in 8 minutes 32 seconds, beside the working build's sign-off of 1.5::
 
 A first attempt ran two copies of ``.ci/run`` in one clone by mistake, and the second failed on the sign-off's own
 guard (``another run is using build/signoff/ci-1.5``); the clean run above is the one that counts.
+
+``.ci/run`` from a clean clone of commit ff18fbc (the 1.5 records and the mask report names) with an empty HOME
+passed in 9 minutes 8 seconds (``make ci: PASS``, ``4 passed, 0 failed``).

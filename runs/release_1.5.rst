@@ -197,6 +197,10 @@ wire length (<=)            1,347,416 um      1,348,151 (1.351M) same           
 
 Power rests on the SRAMs' typical-only model and is an estimate. The change adds 735 um of wire.
 
+``make views REV=1.5 NUM_CORES=4`` in the working build wrote the three revisions' views under
+``build/views/1.5/base``, ``eco`` and ``fast`` (GDS, abstract, netlist, SDC of each mode, SPEF and Liberty of each
+corner, one corner a session) in 5 minutes 23 seconds.
+
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

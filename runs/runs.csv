@@ -66,3 +66,4 @@ ci-1.5-work,ci,,,,,,,,8925b65,.ci/run from a clean clone with an empty HOME: mak
 dev_signoff-1.5,sign-off,12.987,3.316,0.000,0.068,0,0,280528,96148c4,make signoff REV=1.5 -o finish in the working build (55 min): bde-1.5 30 passed; failed: record; own checks PASS (masks x3; scan; skew x3; floorplan; four-state; touched metal-only 18 reconnected 0.059%; unchanged; capacity base 1.3 PASS; base 1.5 recorded); aims met (verdict waits for record)
 dev_signoff_eco-1.5,sign-off,12.5,2.829,0.000,0.068,0,0,280528,96148c4,same run: bde_eco-1.5 30 passed; failed: record
 dev_signoff_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,96148c4,same run: bde_fast-1.5 30 passed; failed: record
+ci-1.5-work2,ci,,,,,,,,ff18fbc,.ci/run from a clean clone with an empty HOME: make ci PASS; 4 passed; 0 failed (9 min 8 s)
