@@ -213,6 +213,7 @@ What failed or went unchecked
 - The luma ORs went onto the selects (``nor2_1``) rather than onto their AND inputs (``a21oi_1``), by cost; the
   selects' estimates with the added loads are 0.41 ns against the 0.45 ns bar, and sign-off's electrical check
   passed.
-- Whether the metal stage repeats byte for byte at a fixed thread count was not checked (every run of it here had
-  other scripts); the release build will show it, and its own checks and sign-off judge its result either way.
+- The metal stage run again on 4 threads with the same inputs gave the same ``6_final.odb`` and ``6_final.def``
+  byte for byte (sha1 899dffe4... and e738b52f..., 3 minutes 8 seconds). The release build runs it on 7 threads,
+  which was not tried here.
 

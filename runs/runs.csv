@@ -67,3 +67,4 @@ dev_signoff-1.5,sign-off,12.987,3.316,0.000,0.068,0,0,280528,96148c4,make signof
 dev_signoff_eco-1.5,sign-off,12.5,2.829,0.000,0.068,0,0,280528,96148c4,same run: bde_eco-1.5 30 passed; failed: record
 dev_signoff_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,96148c4,same run: bde_fast-1.5 30 passed; failed: record
 ci-1.5-work2,ci,,,,,,,,ff18fbc,.ci/run from a clean clone with an empty HOME: make ci PASS; 4 passed; 0 failed (9 min 8 s)
+metal-1.5-repeat,metal,,,,,,,,7793709,make metal REV=1.5 again on 4 threads with the same inputs: 6_final.odb and 6_final.def byte for byte the stage's earlier result (sha1 899dffe4 / e738b52f); 3 min 8 s
