@@ -63,6 +63,22 @@ bde-1.3,standard_cell_power_mw,25.1409
 bde-1.3,synth_cells,25573
 bde-1.3,timed_endpoints,18180
 bde-1.3,wire_length_um,1.34742e+06
+bde-1.5,bench_latency_over_two_lines,27
+bde-1.5,bench_pixels_per_cycle,2
+bde-1.5,cell_area_um2,280528
+bde-1.5,core_area_um2,5.51756e+06
+bde-1.5,die_area_um2,5.57308e+06
+bde-1.5,excepted_endpoints,1486
+bde-1.5,exceptions,12
+bde-1.5,hold_slack_ns,0.067782
+bde-1.5,max_delays_ns,72.987
+bde-1.5,period_ns,12.987
+bde-1.5,power_mw,82.3333
+bde-1.5,setup_slack_ns,3.31591
+bde-1.5,standard_cell_power_mw,25.1428
+bde-1.5,synth_cells,25650
+bde-1.5,timed_endpoints,18180
+bde-1.5,wire_length_um,1.34815e+06
 bde_eco-1.0,bench_latency_over_two_lines,27
 bde_eco-1.0,bench_pixels_per_cycle,2
 bde_eco-1.0,cell_area_um2,287974
@@ -127,6 +143,22 @@ bde_eco-1.3,standard_cell_power_mw,26.1033
 bde_eco-1.3,synth_cells,25573
 bde_eco-1.3,timed_endpoints,18180
 bde_eco-1.3,wire_length_um,1.34742e+06
+bde_eco-1.5,bench_latency_over_two_lines,27
+bde_eco-1.5,bench_pixels_per_cycle,2
+bde_eco-1.5,cell_area_um2,280528
+bde_eco-1.5,core_area_um2,5.51756e+06
+bde_eco-1.5,die_area_um2,5.57308e+06
+bde_eco-1.5,excepted_endpoints,1486
+bde_eco-1.5,exceptions,12
+bde_eco-1.5,hold_slack_ns,0.067782
+bde_eco-1.5,max_delays_ns,72.5
+bde_eco-1.5,period_ns,12.5
+bde_eco-1.5,power_mw,83.9614
+bde_eco-1.5,setup_slack_ns,2.82891
+bde_eco-1.5,standard_cell_power_mw,26.1052
+bde_eco-1.5,synth_cells,25650
+bde_eco-1.5,timed_endpoints,18180
+bde_eco-1.5,wire_length_um,1.34815e+06
 bde_fast-1.4,bench_latency_over_two_lines,27
 bde_fast-1.4,bench_pixels_per_cycle,2
 bde_fast-1.4,cell_area_um2,280528
@@ -143,3 +175,19 @@ bde_fast-1.4,standard_cell_power_mw,32.5066
 bde_fast-1.4,synth_cells,25573
 bde_fast-1.4,timed_endpoints,18180
 bde_fast-1.4,wire_length_um,1.34742e+06
+bde_fast-1.5,bench_latency_over_two_lines,27
+bde_fast-1.5,bench_pixels_per_cycle,2
+bde_fast-1.5,cell_area_um2,280528
+bde_fast-1.5,core_area_um2,5.51756e+06
+bde_fast-1.5,die_area_um2,5.57308e+06
+bde_fast-1.5,excepted_endpoints,1486
+bde_fast-1.5,exceptions,12
+bde_fast-1.5,hold_slack_ns,0.067782
+bde_fast-1.5,max_delays_ns,70
+bde_fast-1.5,period_ns,10
+bde_fast-1.5,power_mw,104.794
+bde_fast-1.5,setup_slack_ns,0.328914
+bde_fast-1.5,standard_cell_power_mw,32.509
+bde_fast-1.5,synth_cells,25650
+bde_fast-1.5,timed_endpoints,18180
+bde_fast-1.5,wire_length_um,1.34815e+06
