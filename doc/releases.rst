@@ -11,9 +11,8 @@ adds a third revision to release 1.3, the fast revision signed off at
 100 MHz (10.0 ns) after a timing ECO round on base 1.3; it has no base of its
 own. Release 1.5 is the first metal-only change: release 1.3's database with
 the luma marker 1023 and version 4 made through met1 to met3 on its spare
-cells, at the three grades. Release 1.4 is the latest released release and
-the default of ``make``; release 1.5 is signed off in the working build and
-waits for its release build.
+cells, at the three grades. Release 1.5 is the latest release and the
+default of ``make``.
 
 Every release builds from the same tree in folders of its own, so an older
 release can still be rebuilt after the default moves on. We rebuild the
@@ -23,7 +22,7 @@ database byte for byte.
 Building a release
 ------------------
 
-``make`` takes the release as ``REV=`` (1.4 when it is not given). The base is
+``make`` takes the release as ``REV=`` (1.5 when it is not given). The base is
 built in ``build/flow/base-REV`` (``build/flow/base`` for release 1.0) and the
 ECO revision in ``build/flow/eco_base-REV`` (``build/flow/eco`` for release
 1.0). For release 1.3 the whole sign-off from a clean checkout is::
@@ -507,5 +506,19 @@ met3 alone), base 1.3's release hash, the rounds' databases against base
 the 1.5 RTL, touched (``--metal-only``, reconnected instances against 1%) and
 unchanged parts against base 1.3, the capacity of base 1.3 (gating) and of
 base 1.5 (recorded), the repair buffers and the aims of ``flow/aims-1.5.toml``.
-The record is runs/release_1.5.rst.
+
+Release 1.5 was built from a fresh clone of commit d78b57a with an empty
+build folder and HOME (``make signoff REV=1.5 NUM_CORES=7``). Bases 1.1, 1.2
+and 1.3 came out byte for byte as released (``6_final.odb`` sha1 8fd6adbb...,
+600744f3... and 17be4a5b...), and base 1.5 as in the working build (sha1
+899dffe4...); the ECO rounds at 12.5 and 10.0 ns left it unchanged, so ECO 1.5
+and fast 1.5 are the same file. ``--record`` of the three variants, the rows
+committed, then ``--release`` of each passed (``SIGNOFF PASS``), and so did the
+aims on the release reports. In the same tree, ``make eco-fast REV=1.4`` ran
+release 1.4's fast round on base 1.3 again: 0 failing setup and hold
+endpoints, nothing changed, and its database is base 1.3's file (sha1
+17be4a5b...) byte for byte. That tree was at commit 553a22c; the switch of
+the default to 1.5 after it changes only the ``REV ?=`` line of the Makefile,
+which no stage's input hash reads. The record is
+runs/release_1.5.rst.
 

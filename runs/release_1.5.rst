@@ -7,9 +7,9 @@ of release 1.3's database (``6_final.odb`` sha1 17be4a5b..., the one file of bas
 one changed database is signed off at the three grades: base 1.5 at 77 MHz, ECO 1.5 at 80 MHz and fast 1.5 at 100
 MHz.
 
-Every run below was made in the working build, on base 1.3 as ``make finish REV=1.3`` builds it, with the scripts of
-commit 96148c4 and the records of the commit that adds this file. The release build from a fresh clone has not been
-run yet, so no figure here is a release figure.
+The stage's runs below were first made in the working build, on base 1.3 as ``make finish REV=1.3`` builds it, with
+the scripts of commit 96148c4. The release build from a fresh clone of commit d78b57a (section Release build) made
+the same databases byte for byte, and the sign-off figures, the verdicts and the aims are that build's.
 
 The change by bit
 ~~~~~~~~~~~~~~~~~
@@ -20,7 +20,7 @@ The 1.5 RTL, synthesized with release 1.1's script, against base 1.3's database 
 =============================================== ============================================================
 Endpoint                                        Change in base 1.3's gates
 =============================================== ============================================================
-luma 0 bit 0 (``u_recon/g_luma[0].u_sample/_3176_/D``)  OR ``eco12_net37`` (Y0's select, found in the database)
+luma 0 bit 0 (``_3176_``)                       OR ``eco12_net37`` (Y0's select, found in the database)
 luma 0 bit 2 (``sample[2]``)                    OR ``eco12_net37`` (found in the fan-in)
 luma 1 bit 0                                    OR ``eco12_net48`` (Y1's select, found in the database)
 luma 1 bit 2                                    OR ``eco12_net48`` (found in the fan-in)
@@ -29,7 +29,7 @@ luma 1 bit 2                                    OR ``eco12_net48`` (found in the
 ``prdata[9]``                                   back to ``u_regfile/_057_``, its 1.1 net
 =============================================== ============================================================
 
-Bit 0 of each luma sample is a register with a synchronous reset on ``use_average`` in 1.1's netlist, so its 1.2
+Bit 0 of each luma sample (``u_recon/g_luma[0].u_sample/_3176_`` and its twin in ``g_luma[1]``) is a register with a synchronous reset on ``use_average`` in 1.1's netlist, so its 1.2
 gate takes ``set_map`` alone, and its fan-in holds no net equal to the bank's select; the search over every net by
 value finds the select there, as it does for ``prdata[10]``, whose cone has no PARAM decode. Without
 ``--select-anywhere`` the derivation stops on luma bit 0.
@@ -56,6 +56,12 @@ luma 1 bit 2                  g78    nor2_1 + inv_1    45 um        ``eco12_net5
 ``prdata[10]``                g79    nor2_1 + inv_1    10 um        ``_056_``          data 0.314, output 0.137
 ``prdata[8]``                 g79    mux2_1            27 um        ``_058_``          data 0.233, output 0.158
 ============================= ====== ================= ============ ================== =====================
+
+Places of the used spares (lower-left corner in um, orientation; read from base 1.5's database): g48 ``nor2_1``
+(2143.14, 470.56) and ``inv_1`` (2144.52, 470.56), MX; g69 ``nor2_1`` (2050.68, 492.32) and ``inv_1`` (2045.62,
+497.76), MX; g74 ``nor2_1`` (2146.36, 538.56) and ``inv_1`` (2153.26, 544.00), R0; g78 ``nor2_1`` (2167.06, 538.56)
+and ``inv_1`` (2137.62, 538.56), R0; g79 ``nor2_1`` (38.18, 775.20) and ``inv_1`` (29.90, 764.32), MX, and
+``mux2_1`` (34.96, 772.48), R0. Each keeps the place and orientation it has in base 1.3.
 
 Selects with their added loads: ``eco12_net37`` 0.411 ns, ``eco12_net48`` 0.406 ns, ``eco12_net74`` 0.338 ns. 11
 spares in 5 groups are used and keep their names; 11 nets are created, ``eco15_net0`` to ``eco15_net10`` (the prefix
@@ -111,7 +117,8 @@ via2      223,468     223,476     8
 met3      436,926     436,940     4
 ========= =========== =========== ======
 
-The first two routes of this stage changed li1 (8 and then 3 slivers of 0.6 to 9.4 nm at moved access vias); the
+li1 holds 11 more shapes in base 1.5's GDS (6,009,315 against 6,009,304) and its XOR is empty: the li1 pads of
+the new mcon vias lie inside li1 that base 1.3 already has, so the li1 mask is the same. The first two routes of this stage changed li1 (8 and then 3 slivers of 0.6 to 9.4 nm at moved access vias); the
 access holds above removed them.
 
 Timing of the changed endpoints
@@ -178,22 +185,108 @@ sign-off of the flat database failed ``parasitics`` (two extended nets read as o
 other nets took space freed around an anchor), which the wire copy, the duplicate-via rule and the intrusion check
 answer.
 
-Aims of 1.5 (``flow/aims-1.5.toml``, on the working build's reports; each met, direction in brackets):
+Release build
+~~~~~~~~~~~~~
 
-=========================== ================= ================= =================== ==================
-Figure                      1.3 / 1.4         base 1.5          ECO 1.5             fast 1.5
-=========================== ================= ================= =================== ==================
-worst hold at ff (>=)       +0.068 each       +0.068 (0.050)    +0.068 (0.050)      +0.068 (0.050)
-worst setup at ss (>=)      +3.316 / +2.829   +3.316 (3.20)     +2.829 (2.72)       +0.329 (0.25)
+``make signoff REV=1.5 NUM_CORES=7`` ran from a fresh clone of commit d78b57a in an empty build folder with an empty
+HOME, in 1 hour 54 minutes 49 seconds. It built release 1.1's base, base 1.2 and base 1.3 by their functional ECOs,
+checked base 1.3's release hash, ran the metal-only stage (8 minutes 49 seconds from base 1.3's database to base 1.5's
+GDS, the synthesis of the 1.5 RTL included), the changed endpoints' slack and the stage's timing (``headroom table:
+PASS``), both check rounds, then the three sign-offs two at a time with the own checks. Every database is the
+released one or the working build's, byte for byte::
+
+    8fd6adbba025e6590df645612d8d1cf781963364  base-1.1 6_final.odb
+    600744f302a899894fc49686da7f5f8177042cf7  base-1.2 6_final.odb
+    17be4a5b2794e7b2884974d2e2d5fa2cbdc1b0b8  base-1.3 6_final.odb (release 1.3 and 1.4)
+    ebb8625d0e87780413bda874b322c4fbab15f7ed  base-1.3 6_final.v
+    bf6d8a3bafe28c1339428d90649a02eae1c0ff8b  base-1.3 6_final.def
+    899dffe4dd7266983568fd45c62c1bbac423d80b  base-1.5 6_final.odb (on 7 threads; the working build's on 4)
+    bf15cb2d2e768a62777b071cae7b99f601dfb6fe  base-1.5 6_final.v
+    e738b52f8ab32dce9b22dc3bbbad892b28a84b76  base-1.5 6_final.def
+    899dffe4dd7266983568fd45c62c1bbac423d80b  eco_base-1.5/round1 6_final.odb (ECO 1.5)
+    899dffe4dd7266983568fd45c62c1bbac423d80b  eco_fast_base-1.5/round1 6_final.odb (fast 1.5)
+
+The GDS files differ from the working build's only by their date stamps; the mask comparison reads them. The three
+sign-offs passed every check but ``record``, since ``runs/signoff.csv`` held no row of them::
+
+    SIGNOFF FAIL bde-1.5 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL bde_eco-1.5 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL bde_fast-1.5 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``frozen``: ``bde-1.5`` against base 1.3's DEF kept ports, base layers, pins, pin order, outline, clock tree and
+via3 to met5 (10 items); ``bde_eco-1.5`` and ``bde_fast-1.5`` against base 1.5's DEF kept logic too. ``equiv`` and
+``rtl`` passed against the 1.5 RTL. ``drc`` (about 21 minutes a run) and ``lvs`` clean. Every own check passed::
+
+    release 1.5: .../base-1.3/.../6_final.odb is the released base 1.3
+    release 1.5: .../eco_base-1.5/round1/6_final.odb is base 1.5's database
+    release 1.5: .../eco_fast_base-1.5/round1/6_final.odb is base 1.5's database
+    masks: PASS (base 1.3 against base 1.5, ECO 1.5 and fast 1.5; the same layer table as above in each)
+    PASS: scan shift; SCAN capture unloaded 4000 bits, 254 unknown, protocol errors 0
+    clock_skew: PASS (12.987, 12.5 and 10.0 ns); check_floorplan: PASS; FOUR-STATE PASS
+    eco_touched: PASS metal-only: 0 instances added, removed, resized or moved, physical-only cells, spare cells and macros included
+    eco_touched: PASS 0.059% reconnected, limit 1.000% (18 of 30,511, 11 of them spares used in the final, 0 in the base)
+    eco_unchanged: PASS
+    capacity: PASS (base 1.3)
+    capacity: FAIL (Y0 10 of 11 slots; Cb 10 of 11 slots; Y1 10 of 11 slots)   base 1.5, recorded
+    repair buffers: 3517 of 30511 logic instances (each revision)
+
+The capacity of base 1.5, by bank (recorded, gates nothing): Y0 10 of 11 slots (the inverted select's only slot,
+g64, over the limits), Cb 10 of 11 (g73 likewise), Y1 10 of 11 (no inverted select within reach), Cr 11 of 11, read
+data 2 groups within 100 um of every bit (g79, 59.3 um, and g01, 90.7 um). Free spares left by kind: mux2_1 78,
+inv_1 74, nor2_1 74, and 79 each of nand2_1, a21oi_1, inv_2, buf_2 and sdfxtp_1.
+
+The same tree then recorded the figures, one sign-off run with ``--record`` for each variant (``bde-1.5`` and
+``bde_eco-1.5`` side by side on 7 threads each, about 20 minutes; then ``bde_fast-1.5`` on 12 threads, 19 minutes)::
+
+    signoff run signoff/bde.toml -j 7 -D rev=1.5 -D run=base-1.5 -D design=design-1.5.json --record --out build/signoff/record_bde
+    SIGNOFF PASS bde-1.5: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff run signoff/bde_eco.toml -j 7 -D rev=1.5 -D run=base-1.5 -D eco=eco_base-1.5 --record --out build/signoff/record_bde_eco
+    SIGNOFF PASS bde_eco-1.5: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff run signoff/bde_fast.toml -j 12 -D rev=1.5 -D run=base-1.5 -D eco=eco_fast_base-1.5 --record --out build/signoff/record_bde_fast
+    SIGNOFF PASS bde_fast-1.5: 30 passed; not applicable: rebuilt, levels, faults, record
+
+A first ``--record`` run of ``bde_fast-1.5`` failed in its first seconds when the machine's disk filled (the layout
+export could not close its DEF; 27 checks ended in errors) and had written one row, ``synth_cells``; that row was taken
+out, older build trees were deleted, and the run above repeated it. With the rows committed (commit 553a22c, which adds
+only them) and pulled into the same tree, the release bar ran for each variant::
+
+    signoff run signoff/bde.toml -j 7 -D rev=1.5 -D run=base-1.5 -D design=design-1.5.json --release
+    SIGNOFF PASS bde-1.5: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/bde_eco.toml -j 7 -D rev=1.5 -D run=base-1.5 -D eco=eco_base-1.5 --release
+    SIGNOFF PASS bde_eco-1.5: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/bde_fast.toml -j 10 -D rev=1.5 -D run=base-1.5 -D eco=eco_fast_base-1.5 --release
+    SIGNOFF PASS bde_fast-1.5: 31 passed; not applicable: rebuilt, levels, faults
+
+Each report marks its run as a release with no check left out. The first two ran side by side (about 21 minutes), the third after them (21 minutes 30 seconds, beside the views of
+base and ECO 1.5). ``scripts/release_aims.py flow/aims-1.5.toml`` on the three release reports then passed
+(``release aims: PASS``, table below). ``make -o finish -o eco -o eco-fast ... views-base views-eco views-fast
+REV=1.5`` wrote the three revisions' hand-off views in the same tree: GDS, abstract LEF, netlist, SPEF and Liberty
+at each corner (one corner a session), SDC of each mode with ``clk_pix`` at 12.987, 12.5 and 10.0 ns (base and ECO
+side by side on 2 threads each in 1 minute 41 seconds, fast on 4 threads in about 1 minute 30 seconds). In the same
+tree, ``make eco-fast REV=1.4`` ran release 1.4's fast round on base 1.3 again: 0 failing setup and hold
+endpoints, nothing changed, database base 1.3's file (17be4a5b...) byte for byte.
+
+This is release 1.5 of ``bde``: release 1.3's database changed through met1 to met3 on 11 of its spare cells, with
+the luma marker 1023 and version 4, signed off at 77, 80 and 100 MHz as one database, with figures from commit
+d78b57a and base 1.3 rebuilt byte for byte in the same clean build.
+
+Aims of 1.5 (``flow/aims-1.5.toml``, ``scripts/release_aims.py`` on the release reports; each met, direction in
+brackets):
+
+=========================== ================= ================== =================== ==================
+Figure                      1.3 / 1.4         base 1.5           ECO 1.5             fast 1.5
+=========================== ================= ================== =================== ==================
+worst hold at ff (>=)       +0.068 each       +0.068 (0.050)     +0.068 (0.050)      +0.068 (0.050)
+worst setup at ss (>=)      +3.316 / +2.829   +3.316 (3.20)      +2.829 (2.72)       +0.329 (0.25)
                             / +0.329
-standard-cell power (<=)    25.14 / 26.10 /   25.14 (25.3)      26.11 (26.3)        32.51 (32.8)
+standard-cell power (<=)    25.14 / 26.10 /   25.14 (25.3)       26.11 (26.3)        32.51 (32.8)
                             32.51 mW
-clock power (<=)            8.44 / 8.76 /     8.44 (8.5)        8.76 (8.8)          10.90 (11.0)
+clock power (<=)            8.44 / 8.76 /     8.44 (8.5)         8.76 (8.8)          10.90 (11.0)
                             10.90 mW
-standard-cell area (<=)     280,528 um2       280,528           280,528             280,528
-repair buffers (<=)         3,517             3,517             3,517               3,517
+standard-cell area (<=)     280,528 um2       280,528            280,528             280,528
+repair buffers (<=)         3,517             3,517              3,517               3,517
 wire length (<=)            1,347,416 um      1,348,151 (1.351M) same                same
-=========================== ================= ================= =================== ==================
+=========================== ================= ================== =================== ==================
 
 Power rests on the SRAMs' typical-only model and is an estimate. The change adds 735 um of wire.
 
@@ -204,16 +297,19 @@ corner, one corner a session) in 5 minutes 23 seconds.
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The release build from a fresh clone (base 1.3 byte for byte, then ``--record``, the rows committed and
-  ``--release`` for the three variants, the aims on the release reports, ``make views`` for the three revisions) has
-  not finished in this work; it was started from commit 8925b65 and stays the next step. ``make`` still builds 1.4
-  by default.
+- A first release build, from commit 8925b65, was stopped during base 1.1's routing and never finished; the release
+  build above started again from a fresh clone of d78b57a.
 - The router's access vias are kept by blocking mcon around them and moving a via laid within 30 nm onto them; a
   via laid further off would change li1, which only the mask comparison catches.
 - The luma ORs went onto the selects (``nor2_1``) rather than onto their AND inputs (``a21oi_1``), by cost; the
   selects' estimates with the added loads are 0.41 ns against the 0.45 ns bar, and sign-off's electrical check
   passed.
 - The metal stage run again on 4 threads with the same inputs gave the same ``6_final.odb`` and ``6_final.def``
-  byte for byte (sha1 899dffe4... and e738b52f..., 3 minutes 8 seconds). The release build runs it on 7 threads,
-  which was not tried here.
+  byte for byte (sha1 899dffe4... and e738b52f..., 3 minutes 8 seconds), and the release build on 7 threads gave
+  them too.
+- ``make eco-fast REV=1.4``, run in the release tree after the sign-offs to rebuild release 1.4's fast round, also
+  merged base 1.1's GDS again through the flow's finish step (a new file with new date stamps; base 1.1's database
+  unchanged). Nothing of release 1.5 reads that file; whether its shapes equal the first merge's was not checked.
+- Not run on 1.5: the random-start bench runs and the other window widths, and the ECO headroom of base 1.5 beyond
+  the three grades.
 

@@ -68,3 +68,8 @@ dev_signoff_eco-1.5,sign-off,12.5,2.829,0.000,0.068,0,0,280528,96148c4,same run:
 dev_signoff_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,96148c4,same run: bde_fast-1.5 30 passed; failed: record
 ci-1.5-work2,ci,,,,,,,,ff18fbc,.ci/run from a clean clone with an empty HOME: make ci PASS; 4 passed; 0 failed (9 min 8 s)
 metal-1.5-repeat,metal,,,,,,,,7793709,make metal REV=1.5 again on 4 threads with the same inputs: 6_final.odb and 6_final.def byte for byte the stage's earlier result (sha1 899dffe4 / e738b52f); 3 min 8 s
+release_base-1.5,sign-off,12.987,3.316,0.000,0.068,0,0,280528,d78b57a,make signoff REV=1.5 from a fresh clone in 1 h 55 min on 7 threads: bases 1.1 1.2 1.3 byte for byte (17be4a5b); metal stage base 1.5 899dffe4 byte for byte the working build's (9 min); rounds at 12.5 and 10.0 ns changed nothing; own checks all passed (masks x3; scan; skew x3; floorplan; four-state; touched metal-only 18 reconnected 0.059%; unchanged; capacity base 1.3 PASS; base 1.5 recorded); all checks but record passed; then --record SIGNOFF PASS (30) and --release SIGNOFF PASS bde-1.5 (31); 25.14 mW standard cells; 8.44 mW clock; 3517 repair buffers
+release_eco-1.5,sign-off,12.5,2.829,0.000,0.068,0,0,280528,d78b57a,same build: ECO 1.5 = base 1.5's database; --record SIGNOFF PASS (30); --release SIGNOFF PASS bde_eco-1.5 (31); 26.11 mW standard cells; 8.76 mW clock
+release_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,d78b57a,same build: fast 1.5 = base 1.5's database; first --record failed on a full disk (27 check errors; its one row removed); run again --record SIGNOFF PASS (30); --release SIGNOFF PASS bde_fast-1.5 (31); release aims PASS; 32.51 mW standard cells; 10.90 mW clock
+rebuild_fast-1.4-in-1.5,eco,10.0,0.328,0.000,0.068,,,280528,553a22c,make eco-fast REV=1.4 in the 1.5 release tree: 0 failing setup and hold endpoints; nothing changed; database base 1.3's (17be4a5b) byte for byte
+views-1.5-release,views,,,,,,,,553a22c,make views-base views-eco views-fast REV=1.5 in the 1.5 release tree (rounds and finish held): GDS; LEF; netlist; SPEF and Liberty per corner one corner a session; SDC per mode; about 3 min

@@ -23,7 +23,7 @@ shows base 1.3 with the gates of its functional ECO).
 
 ## Targets and results
 
-| Target | Specification | 1.5 base / ECO / fast (working build) | 1.4 fast, 100 MHz | 1.3 base / ECO | 1.2 base, 77 MHz | 1.2 ECO, 80 MHz | 1.1 base / ECO | 1.0 base / ECO | Source |
+| Target | Specification | 1.5 base / ECO / fast, 77 / 80 / 100 MHz | 1.4 fast, 100 MHz | 1.3 base / ECO | 1.2 base, 77 MHz | 1.2 ECO, 80 MHz | 1.1 base / ECO | 1.0 base / ECO | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | clk_pix period | 12.987 ns base, 12.5 ns ECO, 10.0 ns fast | 12.987 / 12.5 / 10.0 ns | 10.0 ns | 12.987 / 12.5 ns | 12.987 ns | 12.5 ns | 12.987 / 12.5 ns | 12.987 / 12.5 ns | sign-off `period_ns` |
 | Throughput | 2 pixels per clock, no stall | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench `workload` |
@@ -50,17 +50,17 @@ shows base 1.3 with the gates of its functional ECO).
 | DRC deck, LVS, antennas, routing | clean | clean | clean | clean | clean | same | clean | clean | sign-off decks, layout |
 | Power on the workload | measured | 82.3 / 84.0 / 104.8 mW (estimate) | 104.8 mW (estimate) | 82.3 / 84.0 mW (estimate) | 82.3 mW (estimate) | 84.0 mW (estimate) | 82.3 / 83.9 mW (estimate) | 86.8 / 88.6 mW (estimate) | sign-off power |
 
-The 1.5 figures come from `make signoff REV=1.5` in the working build with
-the scripts of commit 96148c4 (variants `bde-1.5`, `bde_eco-1.5` and
-`bde_fast-1.5`, every check passed but `record`, which waits for the release
-build; runs/release_1.5.rst). The 1.4 figures come from the variant `bde_fast-1.4` in the clean rebuild of
+The 1.5 figures come from the variants `bde-1.5`, `bde_eco-1.5` and
+`bde_fast-1.5` in the clean rebuild of commit d78b57a (`SIGNOFF PASS` of each
+with `--release`; runs/release_1.5.rst). The 1.4 figures come from the variant `bde_fast-1.4` in the clean rebuild of
 commit 084e20f (runs/release_1.4.rst), the 1.3 figures from the variants
 `bde-1.3` and `bde_eco-1.3` in the clean rebuild of commit dca7f84
 (runs/release_1.3.rst), the 1.2 figures from the
 clean rebuild of commit dd0644d (runs/release_1.2.rst), those of 1.1 and 1.0 from the
 clean rebuilds of commits 92b7936 (runs/release_1.1_signoff.rst) and 97edbbd
 (runs/release.rst). Both revisions of a release share its routed layout, so
-their layout figures are equal; the fast revision is base 1.3's layout too.
+their layout figures are equal; the fast revision is base 1.3's layout too, and
+base 1.5, ECO 1.5 and fast 1.5 are one database.
 Figures on paths into and out of the SRAMs, and the power (5 mW assumed for
 each SRAM, 6.25 mW at 100 MHz), rest on the macro's typical-only model and are
 estimates. The aims of 1.2, 1.3 and 1.4 against the release before are in
@@ -75,8 +75,8 @@ notes.
 | 1.1 | 92b7936 | power and area recovery of 1.0 at the same RTL, outline, pins, power grid, macros and constraints | signed off, three aims pending; rebuilt byte for byte and signed off again at f1f8072 | runs/release_1.1_signoff.rst, runs/rebuild_1.1.rst |
 | 1.2 | dd0644d (records cde280b) | correction map (`CTRL[3]`) and version 2, a functional ECO on base 1.1 with 61 spare-cell groups | signed off; rebuilt byte for byte and signed off again at 1bb9dcd and, after the switch to 1.3, at dca7f84 | runs/release_1.2.rst, runs/rebuild_1.2.rst |
 | 1.3 | dca7f84 (records 2d7debc) | chroma marker 514 and version 3, a functional ECO on base 1.2 with 18 spare groups for capacity, after a metal-only attempt that stopped at the spare mapping | signed off (`SIGNOFF PASS` of both revisions with `--release`); rebuilt byte for byte in the 1.4 build | runs/release_1.3.rst |
-| 1.4 | 084e20f (records 210ba77) | 100 MHz speed grade: release 1.3's two revisions and a fast revision by a timing ECO round at 10.0 ns on base 1.3, which found nothing to repair | signed off (`SIGNOFF PASS` of `bde_fast-1.4` with `--release`), the latest release and the default of `make` | runs/release_1.4.rst |
-| 1.5 | not yet released | luma marker 1023 and version 4, a metal-only change of release 1.3's database on 11 of its spare cells, one database at 77, 80 and 100 MHz | built and signed off in the working build (see the 1.5 column); the release build from a fresh clone, its `--record` and `--release` runs are still to come | runs/release_1.5.rst |
+| 1.4 | 084e20f (records 210ba77) | 100 MHz speed grade: release 1.3's two revisions and a fast revision by a timing ECO round at 10.0 ns on base 1.3, which found nothing to repair | signed off (`SIGNOFF PASS` of `bde_fast-1.4` with `--release`); base 1.3 rebuilt byte for byte in the 1.5 build | runs/release_1.4.rst |
+| 1.5 | d78b57a (records 553a22c) | luma marker 1023 and version 4, a metal-only change of release 1.3's database on 11 of its spare cells, one database at 77, 80 and 100 MHz | signed off (`SIGNOFF PASS` of `bde-1.5`, `bde_eco-1.5` and `bde_fast-1.5` with `--release`), the latest release and the default of `make` | runs/release_1.5.rst |
 
 ## Tools
 
@@ -100,10 +100,10 @@ placement (the later releases are ECOs on it and have no flow of their own). The
 floorplan and scan check and the early sign-off on the legal placement run side
 by side (runs/ci.rst).
 
-| Target (each takes `REV=`, 1.4 when not given) | What it does |
+| Target (each takes `REV=`, 1.5 when not given) | What it does |
 |---|---|
-| `make signoff` | the whole sign-off from a clean checkout: both revisions built and signed off (for 1.4: base and ECO 1.3 rebuilt and hash-checked, the fast revision signed off), with the project's own checks; any failure fails it |
-| `make views` | the revisions' hand-off views under `build/views/REV/base` and `build/views/REV/eco` (for 1.4, `build/views/1.4/fast`) |
+| `make signoff` | the whole sign-off from a clean checkout: the release's revisions built and signed off (for 1.4: base and ECO 1.3 rebuilt and hash-checked, the fast revision signed off; for 1.5: base 1.3 rebuilt and hash-checked, the metal-only stage, the three revisions signed off), with the project's own checks; any failure fails it |
+| `make views` | the revisions' hand-off views under `build/views/REV/base` and `build/views/REV/eco` (for 1.4, `build/views/1.4/fast`; for 1.5 also `build/views/1.5/fast`) |
 | `make finish`, `make eco`, `make eco-fast` | the routed base, the ECO round at 12.5 ns on it, and the fast round at 10.0 ns (release 1.4) |
 | `make headroom-table` | the base's slack by path class in both modes at every corner at `HEADROOM_PERIODS` (10.0 9.5 9.0 ns) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `report-place`, `picture`, `layout-picture` | the flow's stages, their report and pictures |
@@ -118,14 +118,12 @@ the short benches at the other widths, `--random-start` from random initial stat
 ## Open items
 
 `signoff/pending` holds three aims of release 1.1 that three attempts each
-missed, listed below by their keys. Releases 1.2, 1.3 and 1.4 have no open
-aim, and release 1.5 met every aim in the working build.
+missed, listed below by their keys. Releases 1.2 to 1.5 have no open aim.
 
 | Item | Kind | State |
 |---|---|---|
 | SRAM read at 100 MHz | weakness | The half-cycle read of the fast revision meets at ss for an access of up to 4.05 ns after the falling edge (5.30 ns at 80 MHz, 5.55 ns at 77 MHz). The macro has a typical view only (0.434 ns in the path, with the 10% derate), while the kit's behavioural model presents data after 3 ns; scaled as the kit's flops slow from tt to ss (1.86 to 2.10 times), 3 ns would become 5.6 to 6.3 ns. So every grade's read margin, the 100 MHz grade's most, rests on the typical-only model (integration notes, SRAM read margins). |
 | Fast revision's headroom | weakness | +0.329 ns at 10.0 ns; at 9.5 ns 20 register-to-register endpoints fail (-0.172 ns, the write select of line buffer 3's north macro crossing about 1,600 um). A trial round at 9.5 ns on base 1.3 resized 5 cells in the line timing and left nothing failing (+0.048 ns at ss), but it was not signed off (runs/release_1.4.rst). |
-| Release 1.5's release build | open | Base 1.5, ECO 1.5 and fast 1.5 are built and signed off in the working build only (runs/release_1.5.rst). The clean rebuild from a fresh clone with base 1.3 byte for byte, the `--record` and `--release` runs, the aims on the release reports and `make views` are still to run. |
 | Access vias in the metal-only route | weakness | Every pin that changes net keeps its base access via by mcon blocks around it in the scratch route and by moving a via laid within 30 nm onto it (four vias moved by 10 to 30 nm in 1.5). A via laid further off would change li1; the mask comparison catches it, and no rule of the stage prevents it. |
 | Tie nets in pieces | weakness | Where a tie's kept wiring runs over a freed pin (most `a21oi_1` and `mux2_1` pins), the stage routes the tie again whole with every pin held to its base via; joining the cut pieces by branches left a same-net met1 spacing violation in a trial. |
 | Luma ORs on the select | note | The mapping chose `nor2_1` slots on the luma selects (now `and2_4` and `and2_2`, 0.41 ns estimated with their added loads) over the `a21oi_1` form on their AND inputs, by cost. |
@@ -137,7 +135,7 @@ aim, and release 1.5 met every aim in the working build.
 | The sign-off's `rtl` check | weakness | It rests on random cycles for 12 of 12,551 points (the vertical accumulator's column sums). The functional ECO's simulation only finds cut points, and equiv carries the proof. |
 | Scan capture | weakness | The scan bench's capture is not compared with a model. |
 | Spares in the sign-off's `structure` check | weakness | The check lists nothing for them (inputs tied, outputs without a net), and an `[[allow]]` entry fails as matching nothing. Their reason stands in the `frozen` settings of bases 1.2 and 1.3, which list the spare flops as added sinks. |
-| 1.2 `enables` sweep | weakness | It catches a mix of settings sets in one direction only (Verification). Near full-scale white the marker equals a clamped output, so the count tells the map apart there. |
+| 1.2 `enables` sweep | weakness | It catches a mix of settings sets in one direction only (Verification). Up to release 1.4, near full-scale white the luma marker 1018 equals a clamped output, so the count tells the map apart there; from 1.5 the luma marker is 1023, which no processed sample reaches, while chroma's 514 still equals processed codes around 128. |
 | Registers added in 1.2 | weakness | Places and clock leaves follow simple rules (beside the data driver, on the unit's nearest leaf), judged by the sign-off's clock checks with no alternative compared. |
 | Clock of the line-3 macros | weakness | Its leaves land up to 0.4 ns after the flops' mean (tree estimate). |
 | ECO setup repair | weakness | Run on a copy at 8.5 ns and as the 9.5 ns trial on base 1.3, never on a released revision (round 1 of 1.4 at 10.0 ns had nothing to repair). |
