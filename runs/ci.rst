@@ -166,3 +166,6 @@ guard (``another run is using build/signoff/ci-1.5``); the clean run above is th
 
 ``.ci/run`` from a clean clone of commit ff18fbc (the 1.5 records and the mask report names) with an empty HOME
 passed in 9 minutes 8 seconds (``make ci: PASS``, ``4 passed, 0 failed``).
+
+With release 1.5 signed off and the default of ``make``, ``.ci/run`` from a clean clone of commit ab2f26b with an
+empty HOME passed in 9 minutes 12 seconds (``make ci: PASS``, ``4 passed, 0 failed``).

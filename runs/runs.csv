@@ -73,3 +73,4 @@ release_eco-1.5,sign-off,12.5,2.829,0.000,0.068,0,0,280528,d78b57a,same build: E
 release_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,d78b57a,same build: fast 1.5 = base 1.5's database; first --record failed on a full disk (27 check errors; its one row removed); run again --record SIGNOFF PASS (30); --release SIGNOFF PASS bde_fast-1.5 (31); release aims PASS; 32.51 mW standard cells; 10.90 mW clock
 rebuild_fast-1.4-in-1.5,eco,10.0,0.328,0.000,0.068,,,280528,553a22c,make eco-fast REV=1.4 in the 1.5 release tree: 0 failing setup and hold endpoints; nothing changed; database base 1.3's (17be4a5b) byte for byte
 views-1.5-release,views,,,,,,,,553a22c,make views-base views-eco views-fast REV=1.5 in the 1.5 release tree (rounds and finish held): GDS; LEF; netlist; SPEF and Liberty per corner one corner a session; SDC per mode; about 3 min
+ci-1.5-release,ci,,,,,,,,ab2f26b,.ci/run from a clean clone with an empty HOME after the 1.5 release: make ci PASS; 4 passed; 0 failed (9 min 12 s)
