@@ -46,7 +46,7 @@ shows base 1.3 with the gates of its functional ECO).
 | Four-state simulation | no control output unknown after reset | pass (1.5 RTL) | pass (1.3 RTL) | pass (1.3 RTL) | pass (1.2 RTL) | same | pass | pass | `tests/four_state.sh` |
 | Line and branch coverage | 90% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | same | 100%, 98.8% | 100%, 98.8% | sign-off coverage |
 | Mutants caught | 85% of all, 70% in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | same | 96.7%, 95% | 96.7%, 95% | sign-off mutants |
-| IR drop | at most 3% per rail | 0.024% (base) | 0.030% (6.25 mW an SRAM assumed) | 0.024% | 0.024% | same | 0.024% | 0.024% | sign-off ir (5 mW an SRAM assumed) |
+| IR drop | at most 3% per rail | 0.024 / 0.024 / 0.030% (6.25 mW an SRAM assumed at 100 MHz) | 0.030% (6.25 mW an SRAM assumed) | 0.024% | 0.024% | same | 0.024% | 0.024% | sign-off ir (5 mW an SRAM assumed) |
 | DRC deck, LVS, antennas, routing | clean | clean | clean | clean | clean | same | clean | clean | sign-off decks, layout |
 | Power on the workload | measured | 82.3 / 84.0 / 104.8 mW (estimate) | 104.8 mW (estimate) | 82.3 / 84.0 mW (estimate) | 82.3 mW (estimate) | 84.0 mW (estimate) | 82.3 / 83.9 mW (estimate) | 86.8 / 88.6 mW (estimate) | sign-off power |
 
