@@ -186,11 +186,12 @@ these two ports relaxed checks on that assumption:
 
 - ``test_mode`` is set before the first rising edge of ``clk_pix`` or
   ``pclk`` and does not change while either clock runs.
-- ``scan_en`` changes at least 38.961 ns (three ``clk_pix`` periods of the
-  base revision) before the next rising edge of either clock, and not before
-  the rising edge that ends the previous cycle. At the 40 ns shift period this
-  means stopping both clocks low for one period around each change, or
-  changing ``scan_en`` within 1 ns after a rising edge.
+- ``scan_en`` changes only while both clocks are stopped low, at least 5 ns
+  after the last rising edge of either clock at the pins and at least
+  38.961 ns (three ``clk_pix`` periods of the base revision) before the next.
+  ``clk_pix`` reaches its flip-flops 3.3 to 4.3 ns after the pin at the slow
+  corner, so a change closer behind an edge can reach some flip-flops before
+  that edge does.
 
 Capture is not at speed from ``scan_en``. The shift clock is 25 MHz on both
 clocks.

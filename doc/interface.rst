@@ -9,10 +9,10 @@ specification.
 Ports
 -----
 
-============== ===== ===== ========== ======================================
+============== ===== ===== ========== ============================================
 Port           Width Dir   Clock      Meaning
-============== ===== ===== ========== ======================================
-clk_pix        1     in               pixel clock, 80 MHz at most
+============== ===== ===== ========== ============================================
+clk_pix        1     in               pixel clock, 77, 80 or 100 MHz by revision
 rst_pix_n      1     in    async      pixel domain reset, active low
 vin_data       32    in    clk_pix    {Cr, Y1, Cb, Y0}, 8 bits each
 vin_de         1     in    clk_pix    input data enable
@@ -36,7 +36,7 @@ scan_en        1     in               scan shift enable, 0 in function
 test_mode      1     in               test mode, 0 in function
 scan_in        8     in    shift      scan chain inputs
 scan_out       8     out   shift      scan chain outputs, low in the RTL
-============== ===== ===== ========== ======================================
+============== ===== ===== ========== ============================================
 
 Video
 -----
@@ -60,8 +60,10 @@ search meets the line's end.
 
 After a pixel reset is released, the input is ignored up to the next hsync
 leading edge, and ``vout_de`` stays low until the first frame that starts
-after the release comes out. ``vout_hsync`` follows the input again K clocks
-after the release, and ``vout_vsync`` two line periods later.
+after the release comes out. An hsync leading edge in the first three
+``clk_pix`` cycles after ``rst_pix_n`` rises may be ignored too.
+``vout_hsync`` is low for up to K + 3 clocks after the release and then
+follows the input, and ``vout_vsync`` follows two line periods later.
 
 APB
 ---
@@ -69,9 +71,10 @@ APB
 Transfers take no wait state. ``pready``, ``prdata`` and ``pslverr`` are
 registered in the setup phase and valid in the access phase. The APB domain
 leaves reset two ``pclk`` rising edges after ``presetn`` rises, through its
-reset synchronizer. A transfer whose setup phase fell before that point waits
-one cycle in the access phase after it, and ``pready`` is low until then. ``pslverr`` is high for an address that is not in the
-map below, and such a read returns zero. Writes to read-only registers and to
+reset synchronizer. A transfer whose setup phase is sampled at or before that
+edge waits one cycle in the access phase after it, and ``pready`` is low until
+then. ``pslverr`` is high for an address that is not in the map below, and
+such a read returns zero. Writes to read-only registers and to
 reserved bits are ignored.
 
 Registers
@@ -86,12 +89,14 @@ Offset  Name        Access Reset       Fields
 0x008   FLATNESS    RW     0x00000002  [3:0] vertical flatness threshold in input LSBs
 0x00C   UPDATE      RW     0x00000000  write [0] = 1: send the staged set; read [0]:
                                        a request is waiting or a transfer is open
-                                       (also for about 15 cycles after an APB reset,
+                                       (also after an APB reset, for under 1 us,
                                        while the reset values are sent)
-0x010   STATUS      RO     0x00000000  [0] PIX_READY: the pixel domain is out of reset;
-                                       [1] OVERLONG and [2] OFFSET of the last reported
-                                       frame; [3] REPORTED: a report has arrived since
-                                       the APB reset
+0x010   STATUS      RO     0x00000000  [0] PIX_READY: the pixel domain is out of reset
+                                       (reads 0 in the first two cycles after the APB
+                                       domain leaves reset); [1] OVERLONG and [2]
+                                       OFFSET of the last reported frame; [3]
+                                       REPORTED: a report has arrived since the APB
+                                       reset
 0x014   CORRECTED   RO     0x00000000  [31:0] corrected pixels of the last reported frame
 0x018   FRAME       RO     0x00000000  [15:0] sequence number of the last reported frame
 0x01C   PARAM       RO     W | 0x100,  [7:0] window width W, [15:8] version: 1 in releases
@@ -174,4 +179,4 @@ are forced on and the internal resets follow the reset ports directly. There
 are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 clocked by ``clk_pix`` and chain 7 by ``pclk``. The flow writes each chain's
 length and its first and last flip-flop with every run (``scan_chains.txt``);
-at W = 40 chains 0 to 6 hold 552 to 554 flip-flops and chain 7 holds 127.
+at W = 40 chains 0 to 6 hold 552 to 557 flip-flops and chain 7 holds 129.

@@ -66,9 +66,9 @@ The scaler must keep the following rules. The bench runs at every minimum.
 A line longer than 1920 pixels (960 words) is cut to 960 words. The words past
 960 are dropped and the frame's overlong status bit is set. A line whose data
 enable offset differs from that of the frame's first active line breaks the
-rules above. Its frame's offset status bit is set, and its output and that of
-the lines that read it is undefined (see the line store), but the block keeps
-running and the next frame is correct.
+rules above. Its frame's offset status bit is set, and the output of its frame
+is undefined from two lines before it to the frame's end (see the line store),
+but the block keeps running and the next frame is correct.
 
 Output timing
 -------------
@@ -229,10 +229,12 @@ sample of one output frame is computed with one set.
 
 The output frame start of the frame that starts on input line n is the hsync
 leading edge of input line n+2. A set that reaches the pixel domain at least
-one clock before that edge applies to the frame. Because a set takes under
-1 us to cross, software that writes ``UPDATE`` at least one line period before
-the output frame start knows which frame takes it. A later write applies to
-that frame or to the next, never to part of one.
+one clock before that edge applies to the frame. While both domains run, a set
+reaches the pixel domain under 1 us after its ``UPDATE`` write, also when it
+waits behind an open transfer, so software that writes ``UPDATE`` at least one
+line period and at least 1 us before the output frame start knows which frame
+takes it. A later write applies to that frame or to the next, never to part of
+one.
 
 The register file sends a set in three cases:
 
@@ -248,14 +250,18 @@ A request that comes while a transfer is open is remembered and served when the
 transfer closes, so requests are never lost, and several requests during one
 transfer give one further transfer.
 
-The pixel domain counts corrected pixels at the output. At each output vsync
-rising edge (the output frame start) it latches the count of the output frame
-that ended, together with a frame sequence number and the frame's status bits,
-into a held register without reset, clears the counter, and sends the report to
-the register file with a second four-phase handshake. If the previous report is
-still in transfer at that moment, the new report is dropped and the sequence
-number shows the gap. Reports start after the first output frame start
-following a pixel reset.
+The pixel domain counts corrected pixels at the output. At each output frame
+start it latches the count of the output frame that ended, together with a
+frame sequence number and the frame's status bits, into a held register without
+reset, clears the counter, and sends the report to the register file with a
+second four-phase handshake. If the previous report is still in transfer at
+that moment, the new report is dropped and the sequence number shows the gap. A
+report reaches ``CORRECTED``, ``FRAME`` and ``STATUS`` under 1 us after its
+output frame start, so while the APB domain runs a report is dropped only when
+the output frame before it started less than 1 us earlier. Reports start after
+the first output frame start following a pixel reset. A vsync already high on
+the first line recorded after a pixel reset starts no frame, so the
+``vout_vsync`` rise two lines later latches no report.
 
 Clocks, resets and modes
 ------------------------
@@ -370,8 +376,9 @@ false_path -hold from ``test_mode``   flow    592            set before the cloc
 
 The flow's three exceptions rest on the tester protocol in the integration
 notes (``test_mode`` static from before the first clock edge, ``scan_en``
-settled 38.961 ns before the next edge). The scan shift simulation asserts
-that protocol around its capture cycle and fails on a breach. Neither port
+changed at least 5 ns after the last edge and settled 38.961 ns before the
+next). The scan shift simulation asserts that protocol around its capture
+cycle and fails on a breach. Neither port
 reaches the sign-off timing as a data path, since both modes hold them by case
 analysis.
 

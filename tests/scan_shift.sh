@@ -2,7 +2,8 @@
 # Scan shift simulation of the stitched netlist in Icarus Verilog
 usage() {
     cat <<'TEXT'
-usage: tests/scan_shift.sh [--chains FILE] [--out DIR] [--seed N] [--protocol-fault] [DESIGN]
+usage: tests/scan_shift.sh [--chains FILE] [--out DIR] [--seed N] [--protocol-fault] [--protocol-fault-early]
+                          [DESIGN]
 
 DESIGN is a database (.odb) or a Verilog netlist (.v) of the stitched design.
 Without it the base run's final database is taken, else its placed database.
@@ -13,7 +14,9 @@ and shifted at 40 ns with scan_en and test_mode high and both resets
 inactive. The run passes when every chain shows its listed length and carries
 its whole pattern. One capture cycle follows, with scan_en changed under the
 test protocol, and the run fails on any breach of that protocol;
---protocol-fault breaks it on purpose. Output goes to build/scan/NAME unless --out is given.
+--protocol-fault changes scan_en too close before an edge and
+--protocol-fault-early too soon after one, on purpose. Output goes to
+build/scan/NAME unless --out is given.
 TEXT
 }
 
@@ -31,6 +34,7 @@ while [ $# -gt 0 ]; do
         --out) out="$2"; shift 2 ;;
         --seed) seed="$2"; shift 2 ;;
         --protocol-fault) plusargs="+protocol_fault"; shift ;;
+        --protocol-fault-early) plusargs="+early_change_fault"; shift ;;
         -h|--help) usage; exit 0 ;;
         -*) echo "unknown argument $1"; usage; exit 1 ;;
         *) design="$1"; shift ;;

@@ -9,10 +9,13 @@ module scan_shift_tb;
   localparam real PCLK_OFFSET = 13.0;
   localparam int MARGIN = 64;
   localparam int WALK = 32;
-  // Tester protocol: scan_en settles three functional clk_pix periods (3 x 12.987 ns) before a rising edge of
-  // either clock, and test_mode is set before the first edge and held. The flow's multicycle and hold false path on
-  // these ports rest on it.
+  // Tester protocol: scan_en changes only while both clocks are stopped low, at least 5 ns after the last rising
+  // edge of either clock and three functional clk_pix periods (3 x 12.987 ns) before the next, and test_mode is set
+  // before the first edge and held. The flow's multicycle and hold false path on these ports rest on it, and the
+  // lower bound keeps a flop whose scan_en path is shorter than its clock insertion from taking the new value at
+  // the edge before the change.
   localparam real SCAN_EN_SETTLE = 3 * 12.987;
+  localparam real SCAN_EN_HOLD = 5.0;
 
   logic clk_pix = 1'b1;
   logic pclk = 1'b1;
@@ -92,11 +95,17 @@ module scan_shift_tb;
 
   // test protocol
   realtime scan_en_changed = 0.0;
+  realtime last_edge = 0.0;
   bit clocks_started = 1'b0;
   integer protocol_errors = 0;
 
   always @(scan_en) begin
     scan_en_changed = $realtime;
+    if (clocks_started && $realtime - last_edge < SCAN_EN_HOLD) begin
+      protocol_errors++;
+      $display("SCAN protocol error: scan_en changed at %0.1f ns, %0.3f ns after a clock edge", $realtime,
+               $realtime - last_edge);
+    end
   end
 
   always @(test_mode) begin
@@ -113,6 +122,7 @@ module scan_shift_tb;
       $display("SCAN protocol error: clock edge at %0.1f ns, %0.3f ns after scan_en changed", $realtime,
                $realtime - scan_en_changed);
     end
+    last_edge = $realtime;
   end
 
   function automatic int flush_cycles(int chain);
@@ -146,6 +156,7 @@ module scan_shift_tb;
   integer seed;
   integer failures = 0;
   bit protocol_fault = 1'b0;
+  bit protocol_fault_early = 1'b0;
   integer unknown_bits = 0;
   integer unloaded_bits = 0;
 
@@ -164,6 +175,13 @@ module scan_shift_tb;
     if (protocol_fault) begin
       @(negedge clk_pix);
       scan_en = 1'b0;
+    end else if (protocol_fault_early) begin
+      @(posedge clk_pix);
+      clocks_run = 1'b0;
+      #1.0;
+      scan_en = 1'b0;
+      #(2 * SHIFT_PERIOD + 2.0);
+      clocks_run = 1'b1;
     end else begin
       set_scan_en(1'b0);
     end
@@ -207,6 +225,7 @@ module scan_shift_tb;
       seed = 1;
     end
     protocol_fault = $test$plusargs("protocol_fault");
+    protocol_fault_early = $test$plusargs("early_change_fault");
 
     // flush with zeros, a walking one, random bits, then zeros
     for (int chain = 0; chain < CHAINS; chain++) begin
