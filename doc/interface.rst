@@ -101,11 +101,13 @@ Offset  Name        Access Reset       Fields
 0x018   FRAME       RO     0x00000000  [15:0] sequence number of the last reported frame
 0x01C   PARAM       RO     W | 0x100,  [7:0] window width W, [15:8] version: 1 in releases
                            W | 0x200   1.0 and 1.1, 2 in release 1.2, 3 in releases 1.3
-                           (1.2),      and 1.4, 4 in release 1.5
+                           (1.2),      and 1.4, 4 in release 1.5, 5 in release 1.6
                            W | 0x300
                            (1.3),
                            W | 0x400
-                           (1.5)
+                           (1.5),
+                           W | 0x500
+                           (1.6)
 ======= =========== ====== =========== ==================================================
 
 ``CTRL``, ``MIN_SPACING`` and ``FLATNESS`` are staging registers. Reading one
@@ -163,6 +165,11 @@ Pixel reset during a settings transfer        The request stays up; the pixel si
 APB reset during a settings transfer          The held copy is not changed until the pixel side
                                               has seen the request fall; then the reset values
                                               are sent.
+A staging write after an APB reset, before    The write stays in the staging register, the
+the reset values are sent                     reset values are sent, and the write goes with
+                                              the next ``UPDATE``.
+``UPDATE`` after an APB reset, before the     The set sent carries the staging registers.
+reset values are sent
 Pixel reset in mid-line or mid-frame          Output control low at once; the frame in progress
                                               and the next lines until a new frame are lost.
 APB reset during a report                     The report is taken after release if the request

@@ -50,8 +50,8 @@ The scaler must keep the following rules. The bench runs at every minimum.
   number of clocks that ``vin_de`` is high.
 * On every active line of a frame, data enable rises the same number of clocks
   after the hsync leading edge (the data enable offset).
-* Data enable rises at least one clock after the hsync leading edge of its
-  line. A line whose data enable is already high at its hsync leading edge is
+* Data enable rises at least one clock and at most 16,383 clocks after the
+  hsync leading edge of its line. A line whose data enable is already high at its hsync leading edge is
   treated as a blank line: its words are neither stored nor output, and it
   counts as missing.
 * Data enable stays low for at least 16 clocks between lines (horizontal
@@ -240,8 +240,10 @@ The register file sends a set in three cases:
 
 * when software writes 1 to ``UPDATE[0]``: it reloads the held copy from the
   staging registers first;
-* after its own reset is released: it reloads the held copy from the staging
-  registers, which then hold their reset values;
+* after its own reset is released: it loads the held copy with the reset
+  values, so a staging write after the release is sent only by the next
+  ``UPDATE``. An ``UPDATE`` written before this transfer starts makes it carry
+  the staging registers instead;
 * when it sees the pixel domain leave reset: it sends the held copy unchanged,
   so the pixel domain gets back the last committed set and not a partly written
   one.
@@ -415,7 +417,9 @@ The wrappers are ``bde_sram`` (one SRAM macro), ``bde_clock_gate`` (one
 Line timing
 ~~~~~~~~~~~
 
-A free-running counter restarts at each hsync leading edge. Each line's record
+A counter restarts at each hsync leading edge and stops at 16,383 (14 bits),
+so every data enable offset that the input rules allow is recorded exactly and
+compared whole with the frame's first. Each line's record
 holds whether it is valid (received whole after the last pixel reset and
 framed), whether it had data enable, its data enable offset, its word count
 (at most 960), the vsync level at its leading edge, whether it starts a frame,
@@ -752,3 +756,29 @@ Release 1.5 uses slots of the luma banks and of the read data, so on its own
 database the capacity check is recorded with the free slots left for each bank
 and gates nothing.
 
+Release 1.6: reset send and offset range
+----------------------------------------
+
+Release 1.6 makes the register file and the line timing meet this
+specification in two places, with the version. After an APB reset the register
+file sends the reset values, and a staging write that completes before that
+transfer starts waits for the next ``UPDATE`` (see the settings). The line
+timing records data enable offsets up to 16,383 clocks, the largest that the
+input timing rules allow. ``PARAM[15:8]`` reads 5, so ``PARAM`` reads W | 0x500
+(0x528 at W = 40). Everything else is release 1.5's: the markers, the
+corrected-pixel count, the reports, the latency, the throughput, the ports,
+the clocks, the modes, the budgets and the limits. The changed files stand in
+``rtl/rev1.6`` (the package and the register file), which ``design-1.6.json``
+lists, and the bench runs read ``tests/cases-1.6``.
+
+The layout of release 1.6 is a functional ECO on release 1.5's routed
+database, made as release 1.3's was: the 1.6 RTL is synthesized with 1.1's
+script, the patch is derived against base 1.5, its cells are legalized beside
+their loads with every other cell in place, and the changed nets are routed
+again. The new flip-flops are scan flip-flops stitched into the chain of their
+clock next to their nearest neighbour. Base 1.5's spare cells stay as they
+are, and no spare group is added. The base is signed off at 77 MHz, and the
+ECO and fast revisions are timing ECO rounds on it at 12.5 and 10.0 ns. The
+capacity rule concerns metal-only changes, which need free slots; a functional
+ECO places its own cells, so on release 1.6 the capacity check is recorded and
+gates nothing.

@@ -16,6 +16,7 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
 import numpy as np  # noqa: E402
 
 MAX_WORDS = 960
+MAX_OFFSET = 16383
 ROUND_SHIFT = 20
 
 REGISTER = {
@@ -44,6 +45,7 @@ class Revision:
     ctrl_mask: int
     chroma_marker: int = MAP_MARKER
     luma_marker: int = MAP_MARKER
+    reset_values_sent: bool = False
 
     @property
     def staging_mask(self):
@@ -60,11 +62,15 @@ REVISIONS = {
     "1.2": Revision("1.2", 2, 0xF),
     "1.3": Revision("1.3", 3, 0xF, CHROMA_MARKER),
     "1.5": Revision("1.5", 4, 0xF, CHROMA_MARKER, LUMA_MARKER),
+    "1.6": Revision("1.6", 5, 0xF, CHROMA_MARKER, LUMA_MARKER, reset_values_sent=True),
 }
 DEFAULT_REVISION = "1.1"
 
 # stop kinds of a pair
 NONE, SINGLE, OTHER, MISSING = 0, 1, 2, 3
+
+# what a settings transfer loads into the held copy, in rising order of precedence
+KEEP, RESET_VALUES, STAGING = 0, 1, 2
 
 
 @dataclass(frozen=True)
@@ -493,6 +499,9 @@ class Model:
                 enable = enable[:0]
             raw_count = len(enable)
             offset = int(enable[0]) if raw_count else 0
+            if offset > MAX_OFFSET:
+                raise ValueError(f"line at cycle {edge} raises data enable {offset} clocks after its hsync leading "
+                                 f"edge, over the largest offset of {MAX_OFFSET}")
             words = video.data[edge + enable[:MAX_WORDS]] if raw_count else np.zeros(0, dtype=np.int64)
             line = Line(index, int(edge), int(video.vsync[edge]), words, offset, raw_count)
             if edge >= accept:
@@ -569,17 +578,19 @@ class Model:
         def staged():
             return Settings(staging["CTRL"], staging["MIN_SPACING"], staging["FLATNESS"])
 
-        def serve(time, reload):
+        def serve(time, load):
             nonlocal held, open_until, waiting
             if time < open_until:
                 if waiting is None:
-                    waiting = reload
+                    waiting = load
                     push(open_until, 1, "close")
                 else:
-                    waiting = waiting or reload
+                    waiting = max(waiting, load)
                 return
-            if reload:
+            if load == STAGING:
                 held = staged()
+            elif load == RESET_VALUES:
+                held = RESET_SETTINGS
             sends.append((time + corner.settings_crossing, held))
             open_until = time + corner.transfer_open
 
@@ -598,17 +609,20 @@ class Model:
                     report_registers[name] = 0
                 waiting = None
             elif kind == "ra_end":
+                # Up to release 1.5 the send after an APB reset reloads the held copy from the staging registers
+                # when it starts, which picks up a staging write made while a cut transfer closes. From 1.6 it
+                # carries the reset values unless an UPDATE comes first.
                 in_reset = False
-                serve(time, True)
+                serve(time, RESET_VALUES if self.revision.reset_values_sent else STAGING)
             elif kind == "close":
                 if waiting is not None and time >= open_until:
-                    reload = waiting
+                    load = waiting
                     waiting = None
-                    serve(time, reload)
+                    serve(time, load)
             elif kind == "resend":
                 # the release of an APB reset sends a set of its own
                 if not in_reset:
-                    serve(time, False)
+                    serve(time, KEEP)
             elif kind == "report":
                 if in_reset:
                     push(max(high for low, high in resets if low <= time < high), 2, "report", payload)
@@ -625,7 +639,7 @@ class Model:
                     if name in staging:
                         staging[name] = data & self.revision.staging_mask[name]
                     elif name == "UPDATE" and data & 1:
-                        serve(time, True)
+                        serve(time, STAGING)
                 elif record.kind == "AR":
                     if name in staging:
                         value = staging[name]
@@ -1321,6 +1335,56 @@ def self_test():
     records.append(Record("END", ()))
     lines, _ = Model(records, 32).build_lines(CORNERS[0])
     assert [line.raw_count for line in lines] == [40, 0, 40] and lines[0].offset == 20
+
+    # data enable offsets are recorded exactly up to the largest one, and a later data enable stops the model
+    def offset_records(offsets):
+        records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 40))]
+        for offset in offsets:
+            records += [Record("I", (1, 0, 0, 0, 4)), Record("I", (0, 0, 0, 0, offset - 4)),
+                        Record("I", (0, 0, 1, 0x01020304, 20)), Record("I", (0, 0, 0, 0, 40))]
+        return records + [Record("END", ())]
+
+    offsets = [5, 4095, 4096, 4100, 4300, 8191, 12288, MAX_OFFSET]
+    lines, _ = Model(offset_records(offsets), 32).build_lines(CORNERS[0])
+    assert [line.offset for line in lines] == offsets and all(line.raw_count == 20 for line in lines)
+    try:
+        Model(offset_records([MAX_OFFSET + 1]), 32).build_lines(CORNERS[0])
+    except ValueError as error:
+        assert "over the largest offset" in str(error), error
+    else:
+        raise AssertionError(f"an offset of {MAX_OFFSET + 1} passed")
+
+    # Release 1.6 sends the reset values after an APB reset. A staging write in the first access after it stays
+    # staged, also when the reset cut an open transfer, which is still open at the release in the late corner.
+    # Release 1.5 sends the staging registers once that transfer closes, and an UPDATE sends them in both.
+    def reset_records(cut, update):
+        records = [Record("W", (32,)), Record("RP", (17,)), Record("I", (0, 0, 0, 0, 400))]
+        if cut:
+            records += [Record("AW", (0x000, 0x5)), Record("AW", (0x00C, 0x1))]
+        records += [Record("I", (0, 0, 0, 0, 14)), Record("RA", (8,)), Record("AW", (0x000, 0x1))]
+        if update:
+            records.append(Record("AW", (0x00C, 0x1)))
+        records += [Record("AR", (0x000, None, 0xFFFFFFFF)), Record("AR", (0x01C, None, 0xFFFFFFFF)),
+                    Record("I", (0, 0, 0, 0, 600)), Record("END", ())]
+        return records
+
+    staged_one = Settings(1, 4, 2)
+    for revision in ("1.5", "1.6"):
+        for cut in (False, True):
+            for update in (False, True):
+                for corner in CORNERS:
+                    sends, reads = Model(reset_records(cut, update), 32, revision).apb_run(corner, [])
+                    after = [settings for time, settings in sends if time > 414]
+                    if update:
+                        expected = staged_one
+                    elif cut and revision == "1.5" and corner.name == "apb_late":
+                        expected = staged_one
+                    else:
+                        expected = RESET_SETTINGS
+                    assert after and after[-1] == expected, (revision, cut, update, corner.name, sends)
+                    version = REVISIONS[revision].version
+                    assert [value for _, value, _ in reads] == [1, 32 | version << 8], (revision, reads)
+    assert REVISIONS["1.6"].version == 5 and REVISIONS["1.6"].markers == REVISIONS["1.5"].markers
     print("model self-test passed")
 
 
