@@ -15,7 +15,8 @@ with spare groups placed for capacity), rows G-1 to G-5 from the review of
 the plan of release 1.4 (a 100 MHz speed grade by a timing ECO round on base
 1.3), and rows H-1 to H-5 from the review of the plan of release 1.5 (the
 exact luma marker as a metal-only change on release 1.3's spares), with H-6 to
-H-9 found while it was built. The metal-only attempt stopped at the
+H-9 found while it was built. Rows I-1 and I-2 are faults of release 1.5's RTL
+found at its ports, repaired in release 1.6. The metal-only attempt stopped at the
 mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
 
 .. list-table::
@@ -565,4 +566,24 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
        freed wiring as a violation.
      - ``make metal REV=1.5``: with 2 um freed the check reports two nets
        over freed wiring; with 0.5 um none.
-
+   * - I-1
+     - ``CTRL`` f, ``MIN_SPACING`` 3 and ``FLATNESS`` 3 are committed, then
+       ``presetn`` is held low for 8 cycles and ``CTRL`` written to 1 in the
+       first access after it, with no ``UPDATE``. The reset's send loads the
+       held copy two or more edges after the release, so the next frame runs
+       with ``CTRL`` 1 instead of the reset values.
+     - serious
+     - A register set by the reset and cleared by the send's start or an
+       ``UPDATE`` makes that send load the reset values (rtl/rev1.6).
+     - ``apb_reset`` of release 1.6: the first access, a reset that cuts an
+       open transfer, an ``UPDATE`` right after a reset and the map staged
+       across one; it fails on the 1.5 RTL.
+   * - I-2
+     - Three lines with a data enable offset of 4,096 clocks in lines of 5,000.
+       The 12-bit position saturates at 4,095, so the output line starts one
+       clock early, and an offset difference above 4,095 sets no ``OFFSET``.
+     - serious
+     - The position counts 14 bits, and the input timing rules state the
+       largest offset, 16,383 clocks.
+     - ``offset_rule`` of release 1.6: offsets 4,096, 16,383 and 4,095 and two
+       frames with differences above 4,095; it fails on the 1.5 RTL.

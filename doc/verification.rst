@@ -774,3 +774,101 @@ floorplan, touched and unchanged parts against base 1.3, the capacity of base
 mapped gates against the 1.5 RTL; the spare mapping's own simulation only
 checks the mapping before routing.
 
+Release 1.6
+-----------
+
+Release 1.6 repairs two places where the RTL of release 1.5 did not meet the
+specification, and reads version 5 in ``PARAM`` (0x528 at W = 40). After an
+APB reset the register file now sends the reset values, so a staging write in
+the first accesses after the release waits for the next ``UPDATE``. The line
+timing now records data enable offsets up to 16,383 clocks, the largest that
+the input timing rules allow.
+
+The model and the case generator take ``--revision 1.6``. In the model the
+send after an APB reset carries the reset values unless an ``UPDATE`` comes
+first, also when the reset cut an open transfer, whose send then waits for
+it to close (for release 1.5 that waiting send still takes the staging
+registers, and the idle case already gave the reset values). A data enable
+offset over 16,383 stops the model and the generator. The self-test covers
+both: offsets of 5 to 16,383 are recorded exactly and 16,384 is refused, and
+the reset send is checked with and without a cut transfer and an ``UPDATE`` in
+both timing corners. The earlier cases regenerate byte for byte.
+
+``tests/gen_cases.py --revision 1.6`` writes ``tests/cases-1.6`` from the
+stimuli of release 1.5 and appends frames to two cases, since the bench takes
+twelve runs at most:
+
+- ``apb_reset`` (27,712 clocks) gets nine frames of ramps that the reset
+  values reconstruct (952 corrected pixels a frame). A set of ``CTRL`` f,
+  ``MIN_SPACING`` 3 and ``FLATNESS`` 3 is committed, ``presetn`` is held low for
+  8 cycles, ``CTRL`` is written to 1 in the first access after it and read
+  back, and no ``UPDATE`` follows, so the next frame must take the reset values.
+  Then an ``UPDATE`` sends ``CTRL`` 1 (0 corrected), a reset cuts an open
+  transfer and ``CTRL`` 3 is staged after it (the reset values again), an
+  ``UPDATE`` right after a reset sends the staging registers, and the map is
+  staged across a reset with no ``UPDATE`` (no marker) and then committed.
+- ``offset_rule`` (208,500 clocks) gets five frames of three lines of 500
+  words, with offsets of 4,096 at a line period of 5,000 clocks, 16,383 at
+  17,000, and 4,095, and two frames whose offsets differ by more than 4,095
+  (4,100, 4,300, 4,100 and 4,101, 4,301, 4,101), whose ``OFFSET`` status bit
+  must read 1.
+
+The generator checks that each listed frame takes its expected set and counts
+or does not count corrections, and that four pairs of frames give equal
+counts. Each of these checks, the offset limit and the model's reset rule was
+seen to fail once on a bad input.
+
+Results of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/bde.toml -j 4 -D rev=1.6 -D
+design=design-1.6.json --only lock,design,bench,coverage,mutants`` on the RTL
+of ``design-1.6.json``:
+
+==================== ============================================================
+Check                Result
+==================== ============================================================
+lock, design         pass (12 bench runs)
+bench                12 of 12 runs pass (3.3 s of simulation together),
+                     ``latency_over_two_lines`` 27, ``pixels_per_cycle`` 2.000
+coverage             100% of lines (570 of 570), 98.85% of branches (172 of
+                     174); not reached: the test-mode arm of ``bde_reset_sync``
+                     and the saturated count of ``bde_frame_ctrl``
+mutants              29 of 30 caught over all modules, 18 of 20 in control logic
+==================== ============================================================
+
+The new register's lost reset (mutant 2) is caught by ``apb_reset``. Three
+mutants survive. Two are release 1.3's, the clock-gate enable held at 1 and
+``record_below.start != 0`` held at 1. The third is new in this draw:
+``line_edge & record_below.valid`` held at 1 in the frame latch, which then
+copies the received set into the pending set in every clock of the line after
+a frame-start line instead of once at the output frame start. The pending set
+is read only when the frame's first active line is applied, which comes after
+the last of those copies, and the last copy is the one that the unchanged
+latch makes (a frame start implies a valid record), so we see no input that
+shows it at the ports. The proof that would replace it did not decide, and it
+stays a survivor.
+
+On the 1.5 RTL the cases of release 1.6 fail in three runs. ``enables`` fails
+only on the version read (0x428 for 0x528), ``apb_reset`` on the version read
+and then in the frame that must take the reset values after ``CTRL`` 1 was
+written in the first access (``Y1 exp 07a got 07c``: the input passed through,
+as under ``CTRL`` 1), and ``offset_rule`` in the frame at offset 4,096
+(``vout_de`` one clock early, then wrong words). The bench stops after ten
+mismatches, so these runs show only the first failing part of each case. Run
+as separate cases with no limit on errors before they were folded in, the
+same stimuli gave 1,312 mismatched words in the reset frames (the first
+access, the cut transfer and the staged map), every long-offset frame early by
+d - 4,095 clocks, and ``OFFSET`` not set in the frame of odd offsets. The
+frame of offsets 4,100 and 4,300 sets ``OFFSET`` on the 1.5 RTL too, through
+the line store writes that its early replay drops, which is why the case has
+the second frame.
+
+The four-state simulation of the 1.6 RTL passed (``tests/four_state.sh
+--design design-1.6.json``). The long-offset frames have three lines, so they
+correct nothing; they check the output timing, the words and the status bits,
+not the reconstruction at long offsets. The model marks the output of a frame
+with a broken offset undefined from two lines before the offending line to
+four after it, inside the specification's bound (to the frame's end), and no
+case breaks an offset early in a long frame. Not run for release 1.6: the
+random-start runs and the other window widths.
