@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release: 1.6 (a functional ECO on release 1.5's layout, signed off at three grades), 1.5 (a metal-only change on
-# release 1.3's spare cells, signed off at three grades), 1.4 (release 1.3's layout
+# Release: 1.6 (a run of the whole flow on the 1.6 RTL with release 1.1's settings, signed off at three grades), 1.5 (a
+# metal-only change on release 1.3's spare cells, signed off at three grades), 1.4 (release 1.3's layout
 # with a third, faster revision: a timing ECO round at 10.0 ns), 1.3 (a functional ECO on release 1.2's layout), 1.2 (a
 # functional ECO on release 1.1's layout), 1.1
 # (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each release builds in
@@ -71,9 +71,8 @@ route: cts
 # Release 1.3 is a functional ECO on release 1.2's routed base in the same way: the patch replaces 1.2's OR gates
 # behind the chroma bits and sweeps only the cells that it leaves without loads, and new spare groups are planned for
 # capacity beside the register banks (scripts/capacity_plan.py) instead of 1.2's groups for coverage.
-# Release 1.4 builds base 1.3 as release 1.3 does. Release 1.6 is a functional ECO on release 1.5's routed base in the
-# same way, with the sweep of 1.3 and no spare group added, since base 1.5 keeps 700 free spares.
-FUNCTIONAL_FROM = $(if $(filter 1.3 1.4,$(REV)),1.2,$(if $(filter 1.5,$(REV)),1.3,$(if $(filter 1.6,$(REV)),1.5,1.1)))
+# Release 1.4 builds base 1.3 as release 1.3 does.
+FUNCTIONAL_FROM = $(if $(filter 1.3 1.4,$(REV)),1.2,$(if $(filter 1.5,$(REV)),1.3,1.1))
 FUNCTIONAL_BASE = $(CURDIR)/build/flow/base-$(FUNCTIONAL_FROM)
 FUNCTIONAL_BASE_ODB = $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb
 FUNCTIONAL = $(WORK)/functional
@@ -83,17 +82,15 @@ FUNCTIONAL_INPUTS = $(RESULTS)/1_2_yosys.v $(FUNCTIONAL_BASE)/results/sky130hd/b
 	$(FUNCTIONAL_BASE)/scan_chains.txt scripts/eco_patch.py eco/functional.tcl eco/common.tcl eco/spares.tcl eco/round.tcl \
 	eco/timing.tcl eco/extract.tcl flow/global_route.tcl flow/tie_padding.tcl flow/final_fill.tcl \
 	$(if $(filter 1.3 1.4,$(REV)),eco/capacity_groups.tcl scripts/capacity_plan.py scripts/spare_capacity.py scripts/spare_map.py)
-FUNCTIONAL_PREFIX = $(if $(filter 1.3 1.4,$(REV)),eco13_,$(if $(filter 1.6,$(REV)),eco16_,eco12_))
-FUNCTIONAL_PATCH_OPTIONS = $(if $(filter 1.3 1.4,$(REV)),--replace-gates --prefer-nets --local-sweep,$(if \
-	$(filter 1.6,$(REV)),--prefer-nets --local-sweep))
+FUNCTIONAL_PREFIX = $(if $(filter 1.3 1.4,$(REV)),eco13_,eco12_)
+FUNCTIONAL_PATCH_OPTIONS = $(if $(filter 1.3 1.4,$(REV)),--replace-gates --prefer-nets --local-sweep)
 FUNCTIONAL_STAGE_OPTIONS = $(if $(filter 1.3 1.4,$(REV)),ECO_REPAIR_INPUT_NETS=1 \
 	ECO_SPARE_PLANNER="openroad -python -no_splash -exit $(CURDIR)/scripts/capacity_plan.py --lib $(FUNCTIONAL_LIB) \
-	--first 62 --most-cells 220",$(if $(filter 1.6,$(REV)),ECO_SPARES=kept))
+	--first 62 --most-cells 220")
 
-# The released base 1.2, which release 1.3 starts from (runs/rebuild_1.2.rst), the released base 1.3, which release
-# 1.5 starts from (runs/release_1.3.rst), and the released base 1.5, which release 1.6 starts from (runs/release_1.5.rst)
-RELEASED_SHA1 = $(if $(filter 1.3 1.4,$(REV)),600744f302a899894fc49686da7f5f8177042cf7,$(if $(filter 1.5,$(REV)),17be4a5b2794e7b2884974d2e2d5fa2cbdc1b0b8,$(if \
-	$(filter 1.6,$(REV)),899dffe4dd7266983568fd45c62c1bbac423d80b)))
+# The released base 1.2, which release 1.3 starts from (runs/rebuild_1.2.rst), and the released base 1.3, which release
+# 1.5 starts from (runs/release_1.3.rst)
+RELEASED_SHA1 = $(if $(filter 1.3 1.4,$(REV)),600744f302a899894fc49686da7f5f8177042cf7,$(if $(filter 1.5,$(REV)),17be4a5b2794e7b2884974d2e2d5fa2cbdc1b0b8))
 START_ODB ?= $(FUNCTIONAL_BASE_ODB)
 check-start:
 	if ! echo "$(RELEASED_SHA1)  $(START_ODB)" | sha1sum --check --status; then \
@@ -205,9 +202,8 @@ finish:
 	$(MAKE) --no-print-directory check-start
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory metal-stage
-else ifneq ($(filter 1.3 1.4 1.6,$(REV)),)
-# Base 1.2 is built or kept first, and nothing of 1.3 runs unless it is the released database (release 1.4 alike;
-# release 1.6 on base 1.5 likewise).
+else ifneq ($(filter 1.3 1.4,$(REV)),)
+# Base 1.2 is built or kept first, and nothing of 1.3 runs unless it is the released database (release 1.4 alike).
 finish:
 	$(MAKE) --no-print-directory finish REV=$(FUNCTIONAL_FROM)
 	$(MAKE) --no-print-directory check-start
@@ -268,7 +264,7 @@ fast-design: $(FAST_DESIGN)
 eco-design: $(ECO_DESIGN)
 
 # the floorplan that a release's layout was built on: release 1.2's, 1.3's and 1.4's is release 1.1's
-FLOORPLAN_ODB = $(if $(filter 1.2 1.3 1.4 1.5 1.6,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
+FLOORPLAN_ODB = $(if $(filter 1.2 1.3 1.4 1.5,$(REV)),$(CURDIR)/build/flow/base-1.1,$(WORK))/results/sky130hd/bde/base/2_floorplan.odb
 
 # The project's own checks of one revision's routed database: scan shift through every chain, clock skew and insertion
 # at every corner and mode, and the floorplan targets. Arguments: database, name, clk_pix period.
@@ -366,14 +362,13 @@ signoff: finish metal-slack metal-timing eco eco-fast $(ECO_DESIGN) $(FAST_DESIG
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 else ifeq ($(REV),1.6)
-# Release 1.6: a functional ECO on base 1.5, signed off at three grades. The ECO revision and the fast revision are the
+# Release 1.6: a run of the whole flow, signed off at three grades. The ECO revision and the fast revision are the
 # rounds at 12.5 and 10.0 ns on base 1.6. The three sign-off runs go two at a time, six threads each, beside the own
-# checks: base 1.5's release hash, scan shift with capture, skew and floorplan on each revision, four-state on the 1.6
-# RTL, the change's touched share (1%, removed cells included, spares apart) and unchanged parts against base 1.5,
-# each round's touched share (4%) and unchanged parts against base 1.6, the masks of base 1.6 against each round (they
-# gate where the round changed nothing, and are equal then), the masks of base 1.5 against base 1.6 and the capacity
-# of base 1.6 (both recorded), the repair buffers, the ECO headroom of base 1.6 at 12.5 ns and the aims.
-FUNCTIONAL_SIGNOFF_JOBS ?= 6
+# checks: scan shift with capture, skew and floorplan on each revision, four-state on the 1.6 RTL, each round's
+# touched share (4%) and unchanged parts against base 1.6, the masks of base 1.6 against each round (they gate where
+# the round changed nothing, and are equal then), the capacity of base 1.6 (recorded: the run holds no spare cells),
+# the repair buffers, the ECO headroom of base 1.6 at 12.5 ns and the aims.
+FLOW_SIGNOFF_JOBS ?= 6
 FAST_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(FAST_NAME)
 ROUND_MASKS = if cmp -s $(RESULTS)/6_final.odb $(1)/6_final.odb; then \
 		echo "release 1.6: the round changed nothing, so its masks must equal base 1.6's: $(1)"; \
@@ -385,18 +380,14 @@ ROUND_MASKS = if cmp -s $(RESULTS)/6_final.odb $(1)/6_final.odb; then \
 signoff: finish eco eco-fast $(ECO_DESIGN) $(FAST_DESIGN)
 	mkdir -p build/clock_skew build/aims build/capacity build/masks; \
 	status=0; \
-	signoff run signoff/bde.toml -j $(FUNCTIONAL_SIGNOFF_JOBS) $(SIGNOFF_VARS) > build/signoff_bde-$(REV).log 2>&1 & base_pid=$$!; \
-	signoff run signoff/bde_eco.toml -j $(FUNCTIONAL_SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) > build/signoff_bde_eco-$(REV).log 2>&1 & \
+	signoff run signoff/bde.toml -j $(FLOW_SIGNOFF_JOBS) $(SIGNOFF_VARS) > build/signoff_bde-$(REV).log 2>&1 & base_pid=$$!; \
+	signoff run signoff/bde_eco.toml -j $(FLOW_SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) > build/signoff_bde_eco-$(REV).log 2>&1 & \
 		eco_pid=$$!; \
-	if echo "$(RELEASED_SHA1)  $(START_ODB)" | sha1sum --check --status; then \
-		echo "release 1.6: $(START_ODB) is the released base 1.5"; \
-	else echo "release 1.6: FAIL: $(START_ODB) is not the released base 1.5 (sha1 $(RELEASED_SHA1))"; status=1; fi; \
-	sha1sum $(START_ODB) $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; \
+	sha1sum $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; \
 	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
 	$(call OWN_CHECKS,$(ECO_RESULTS)/6_final.odb,$(ECO_NAME)_round1,$(ECO_PERIOD)); \
 	$(call OWN_CHECKS,$(FAST_RESULTS)/6_final.odb,$(FAST_NAME)_round1,$(FAST_PERIOD)); \
 	tests/four_state.sh --design $(DESIGN) --out build/verif/four_state_$(REV) || status=1; \
-	$(FUNCTIONAL_CHECKS) \
 	for round in $(ECO_RESULTS) $(FAST_RESULTS); do \
 		openroad -python -no_splash -exit scripts/eco_touched.py --base $(RESULTS)/6_final.odb --final $$round/6_final.odb \
 			--limit 0.04 || status=1; \
@@ -405,17 +396,15 @@ signoff: finish eco eco-fast $(ECO_DESIGN) $(FAST_DESIGN)
 	done; \
 	$(call ROUND_MASKS,$(ECO_RESULTS),$(ECO_NAME)); \
 	$(call ROUND_MASKS,$(FAST_RESULTS),$(FAST_NAME)); \
-	$(MASK_DIFF) $(START_ODB:.odb=.gds) $(RESULTS)/6_final.gds --report build/masks/base-1.5_$(RUN).txt > /dev/null || \
-		echo "masks of base 1.5 against $(RUN) differ, as a functional ECO's do: build/masks/base-1.5_$(RUN).txt"; \
 	$(CAPACITY) --odb $(RESULTS)/6_final.odb | tee build/capacity/$(RUN).txt || \
-		echo "capacity of base 1.6: recorded, gates nothing (a functional ECO places its own cells)"; \
+		echo "capacity of base 1.6: recorded, gates nothing (the run holds no spare cells)"; \
 	for item in base:$(RESULTS) eco:$(ECO_RESULTS) fast:$(FAST_RESULTS); do \
 		$(REPAIR_BUFFERS) --odb $${item#*:}/6_final.odb > build/aims/$${item%%:*}-$(REV)_buffers.txt || status=1; \
 		cat build/aims/$${item%%:*}-$(REV)_buffers.txt; \
 	done; \
 	$(HEADROOM) || status=1; \
 	wait $$base_pid || status=1; \
-	signoff run signoff/bde_fast.toml -j $(FUNCTIONAL_SIGNOFF_JOBS) $(FAST_SIGNOFF_VARS) > build/signoff_bde_fast-$(REV).log 2>&1 & \
+	signoff run signoff/bde_fast.toml -j $(FLOW_SIGNOFF_JOBS) $(FAST_SIGNOFF_VARS) > build/signoff_bde_fast-$(REV).log 2>&1 & \
 		fast_pid=$$!; \
 	wait $$eco_pid || status=1; \
 	wait $$fast_pid || status=1; \
@@ -595,7 +584,7 @@ else ifeq ($(REV),1.4)
 		--out $(FAST_WORK)/marks.txt || exit 1; marks=$(FAST_WORK)/marks.txt; fi; \
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FAST_RESULTS)/6_final.gds -rd out=runs/bde_fast-$(REV)_layout.png \
 		$${marks:+-rd marks=$$marks}
-else ifneq ($(filter 1.2 1.3 1.6,$(REV)),)
+else ifneq ($(filter 1.2 1.3,$(REV)),)
 	openroad -python -no_splash -exit scripts/eco_marks.py --base $(FUNCTIONAL_BASE)/results/sky130hd/bde/base/6_final.odb \
 		--final $(RESULTS)/6_final.odb --out $(WORK)/marks.txt $(if $(filter 1.3,$(REV)),--new-spares)
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=runs/$(RUN)_layout.png -rd marks=$(WORK)/marks.txt
@@ -648,16 +637,16 @@ headroom-table:
 # sign-off's early checks on the last placed database of the run (global placement in CI)
 early:
 	test -n "$(PLACED)"
-	signoff run signoff/bde.toml -j $(NUM_CORES) -D rev=$(REV) --out build/signoff/early_$(RUN) --early $(PLACED)
+	signoff run signoff/bde.toml -j $(NUM_CORES) -D rev=$(REV) -D design=$(DESIGN) --out build/signoff/early_$(RUN) --early $(PLACED)
 
 # the test command of CI: sign-off groups that need only the sources, the four-state simulation, the flow
 # through detailed placement with its checks on the global placement, and the early sign-off on the legal placement
 # (global placement leaves cells in the south pin-edge keep-out, whose taps are removed, so its tap check fails there)
 # The sign-off groups run beside the flow on their own threads, and the target fails when either side fails.
 # CI runs the bench, coverage and mutants of the two latest releases with RTL of their own (1.5 and 1.6), each on its
-# own RTL and cases, and the flow of the latest release that runs the flow (1.1; the later releases are ECOs on it).
+# own RTL and cases, and the flow of the latest release that runs the flow (1.6; releases 1.2 to 1.5 are ECOs on 1.1).
 CI_SIGNOFF_JOBS ?= 4
-CI_REV ?= 1.1
+CI_REV ?= 1.6
 # releases with a design file of their own
 CI_BENCH_REVS ?= 1.5 1.6
 ci:

@@ -1,4 +1,4 @@
-# Functional ECO of release 1.2 on the routed base of release 1.1 (and of 1.3 and 1.6 on 1.2 and 1.5): the patch that scripts/eco_patch.py derived, the
+# Functional ECO of release 1.2 on the routed base of release 1.1: the patch that scripts/eco_patch.py derived, the
 # spare-cell groups, legalization of the new cells alone and routing of the changed nets. The timing repair of the
 # same stage follows in eco/round.tcl on the database written here.
 
@@ -70,8 +70,7 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] buffers on the patch's
 legalize_changed $block
 
 # spare cells in the free sites that remain: release 1.2's groups for coverage, or groups planned for capacity
-# beside the register banks where late changes land (ECO_SPARE_PLANNER, a command that writes the plan), or none
-# where the start already holds its spares (ECO_SPARES=kept, release 1.6)
+# beside the register banks where late changes land (ECO_SPARE_PLANNER, a command that writes the plan)
 if {[info exists ::env(ECO_SPARE_PLANNER)] && $::env(ECO_SPARE_PLANNER) ne ""} {
   source eco/capacity_groups.tcl
   write_db $out/unspared.odb
@@ -82,8 +81,6 @@ if {[info exists ::env(ECO_SPARE_PLANNER)] && $::env(ECO_SPARE_PLANNER) ne ""} {
   puts [read_text $out/spare_plan.log]
   place_planned_groups $out/spare_plan.txt
   file delete $out/unspared.odb
-} elseif {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) eq "kept"} {
-  puts "eco: no spare group added, the start's spare cells stay as they are"
 } else {
   place_spare_groups -prefix spare_
 }
