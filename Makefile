@@ -246,7 +246,7 @@ functional:
 # ECO revision: rounds on the routed base at the raised clock, each in its own folder (eco/eco.mk)
 include eco/eco.mk
 ECO_RESULTS = $(ECO_WORK)/round1
-FAST_RESULTS = $(FAST_WORK)/round1
+FAST_RESULTS = $(FAST_WORK)/$(lastword $(FAST_ROUNDS))
 FAST_NAME = $(notdir $(FAST_WORK))
 
 # the ECO revision's design file: the release's design file with clk_pix at the raised clock; from release 1.4 on, the
@@ -369,7 +369,7 @@ else ifeq ($(REV),1.6)
 # the round changed nothing, and are equal then), the capacity of base 1.6 (recorded: the run holds no spare cells),
 # the repair buffers, the ECO headroom of base 1.6 at 12.5 ns and the aims.
 FLOW_SIGNOFF_JOBS ?= 6
-FAST_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(FAST_NAME)
+FAST_SIGNOFF_VARS = -D rev=$(REV) -D run=$(RUN) -D eco=$(FAST_NAME) -D round=$(lastword $(FAST_ROUNDS))
 ROUND_MASKS = if cmp -s $(RESULTS)/6_final.odb $(1)/6_final.odb; then \
 		echo "release 1.6: the round changed nothing, so its masks must equal base 1.6's: $(1)"; \
 		$(MASK_DIFF) $(RESULTS)/6_final.gds $(1)/6_final.gds --report build/masks/$(RUN)_$(2).txt || status=1; \
@@ -386,7 +386,7 @@ signoff: finish eco eco-fast $(ECO_DESIGN) $(FAST_DESIGN)
 	sha1sum $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.odb; \
 	$(call OWN_CHECKS,$(RESULTS)/6_final.odb,$(RUN),$(CLK_PIX_PERIOD)); \
 	$(call OWN_CHECKS,$(ECO_RESULTS)/6_final.odb,$(ECO_NAME)_round1,$(ECO_PERIOD)); \
-	$(call OWN_CHECKS,$(FAST_RESULTS)/6_final.odb,$(FAST_NAME)_round1,$(FAST_PERIOD)); \
+	$(call OWN_CHECKS,$(FAST_RESULTS)/6_final.odb,$(FAST_NAME)_$(lastword $(FAST_ROUNDS)),$(FAST_PERIOD)); \
 	tests/four_state.sh --design $(DESIGN) --out build/verif/four_state_$(REV) || status=1; \
 	for round in $(ECO_RESULTS) $(FAST_RESULTS); do \
 		openroad -python -no_splash -exit scripts/eco_touched.py --base $(RESULTS)/6_final.odb --final $$round/6_final.odb \

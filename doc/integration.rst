@@ -50,14 +50,26 @@ abstract and the chip around the block do not change, and the three grades
 are one GDS with the clocks of the table below. The variants are
 ``bde-1.5``, ``bde_eco-1.5`` and ``bde_fast-1.5``.
 
+Release 1.6 sends the reset values after an APB reset, records data enable
+offsets up to 16,383 clocks (the largest that the input timing rules now
+allow) and reads version 5 in ``PARAM``. Its layout is a new run of the flow
+with release 1.1's settings, so the pins, their order, the outline, the macro
+places, the power grid and the clock roots are unchanged and the chip around
+the block does not change, while the placement, the clock tree, the routing,
+the abstract and every timing view are new and come with it. It holds no
+spare cells. The scan chains keep their ports, and at W = 40 chains 0 to 6
+hold 554 or 555 flip-flops and chain 7 holds 130, so the tester takes the
+lengths from the release's ``scan_chains.txt``. The variants are ``bde-1.6``,
+``bde_eco-1.6`` and ``bde_fast-1.6``.
+
 How each release was built, signed off and rebuilt is in the release notes.
 
 ======== ===================== =========== ============ ====================================
 Revision ``clk_pix``            ``pclk``    Shift mode   Sign-off configuration (variant)
 ======== ===================== =========== ============ ====================================
-base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.3``)
-ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.3``)
-fast     100 MHz (10.0 ns)     50 MHz      25 MHz       ``signoff/bde_fast.toml`` (``bde_fast-1.4``)
+base     77 MHz (12.987 ns)    50 MHz      25 MHz       ``signoff/bde.toml`` (``bde-1.6``)
+ECO      80 MHz (12.5 ns)      50 MHz      25 MHz       ``signoff/bde_eco.toml`` (``bde_eco-1.6``)
+fast     100 MHz (10.0 ns)     50 MHz      25 MHz       ``signoff/bde_fast.toml`` (``bde_fast-1.6``)
 ======== ===================== =========== ============ ====================================
 
 ``make views`` writes each revision's hand-off views under

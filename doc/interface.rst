@@ -186,4 +186,6 @@ are forced on and the internal resets follow the reset ports directly. There
 are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 clocked by ``clk_pix`` and chain 7 by ``pclk``. The flow writes each chain's
 length and its first and last flip-flop with every run (``scan_chains.txt``);
-at W = 40 chains 0 to 6 hold 552 to 557 flip-flops and chain 7 holds 129.
+at W = 40 chains 0 to 6 hold 552 to 557 flip-flops and chain 7 holds 129 in
+releases 1.2 to 1.5, and in release 1.6 chains 0 to 6 hold 554 or 555 and
+chain 7 holds 130.

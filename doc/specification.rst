@@ -771,14 +771,12 @@ the clocks, the modes, the budgets and the limits. The changed files stand in
 ``rtl/rev1.6`` (the package and the register file), which ``design-1.6.json``
 lists, and the bench runs read ``tests/cases-1.6``.
 
-The layout of release 1.6 is a functional ECO on release 1.5's routed
-database, made as release 1.3's was: the 1.6 RTL is synthesized with 1.1's
-script, the patch is derived against base 1.5, its cells are legalized beside
-their loads with every other cell in place, and the changed nets are routed
-again. The new flip-flops are scan flip-flops stitched into the chain of their
-clock next to their nearest neighbour. Base 1.5's spare cells stay as they
-are, and no spare group is added. The base is signed off at 77 MHz, and the
-ECO and fast revisions are timing ECO rounds on it at 12.5 and 10.0 ns. The
-capacity rule concerns metal-only changes, which need free slots; a functional
-ECO places its own cells, so on release 1.6 the capacity check is recorded and
-gates nothing.
+The layout of release 1.6 is a new run of the whole flow on the 1.6 RTL with
+release 1.1's settings, on the frozen outline, pins, macro places, power grid
+and clock roots, since the wider position count changes the start of every
+line store read, which is more than a patch of the routed database carries
+within the 1% that the functional ECOs of releases 1.2 and 1.3 kept. The base
+is signed off at 77 MHz, and the ECO and fast revisions are timing ECO rounds
+on it at 12.5 and 10.0 ns under the ECO rules. The run places no spare cells,
+so base 1.6 has none; the capacity check is recorded and gates nothing, and a
+later metal-only change on release 1.6 needs spare groups placed first.

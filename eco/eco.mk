@@ -42,7 +42,7 @@ define eco_round
 	cat $(2)/summary.txt
 endef
 
-.PHONY: eco eco-round1 eco-fast eco-fast-round1
+.PHONY: eco eco-round1 eco-fast eco-fast-round1 eco-fast-round2
 eco: eco-round1
 
 eco-round1: finish
@@ -52,9 +52,15 @@ eco-round1: finish
 # the 12.5 ns rounds
 FAST_PERIOD ?= 10.0
 FAST_WORK = $(CURDIR)/build/flow/eco_fast_$(RUN)
-eco-fast: eco-fast-round1
+# Release 1.6's first round leaves one setup endpoint failing at 10.0 ns after its hold repair, so a second round
+# repairs it on the first round's database.
+FAST_ROUNDS = $(if $(filter 1.6,$(REV)),round1 round2,round1)
+eco-fast: eco-fast-$(lastword $(FAST_ROUNDS))
 
 eco-fast-round1: finish
 	$(call eco_round,$(RESULTS)/6_final.odb,$(FAST_WORK)/round1,$(FAST_PERIOD))
+
+eco-fast-round2: eco-fast-round1
+	$(call eco_round,$(FAST_WORK)/round1/6_final.odb,$(FAST_WORK)/round2,$(FAST_PERIOD))
 
 endif
