@@ -79,6 +79,22 @@ bde-1.5,standard_cell_power_mw,25.1428
 bde-1.5,synth_cells,25650
 bde-1.5,timed_endpoints,18180
 bde-1.5,wire_length_um,1.34815e+06
+bde-1.6,bench_latency_over_two_lines,27
+bde-1.6,bench_pixels_per_cycle,2
+bde-1.6,cell_area_um2,274267
+bde-1.6,core_area_um2,5.51756e+06
+bde-1.6,die_area_um2,5.57308e+06
+bde-1.6,excepted_endpoints,1508
+bde-1.6,exceptions,12
+bde-1.6,hold_slack_ns,0.021273
+bde-1.6,max_delays_ns,72.987
+bde-1.6,period_ns,12.987
+bde-1.6,power_mw,82.2353
+bde-1.6,setup_slack_ns,2.98913
+bde-1.6,standard_cell_power_mw,25.0441
+bde-1.6,synth_cells,25746
+bde-1.6,timed_endpoints,18218
+bde-1.6,wire_length_um,1.34485e+06
 bde_eco-1.0,bench_latency_over_two_lines,27
 bde_eco-1.0,bench_pixels_per_cycle,2
 bde_eco-1.0,cell_area_um2,287974
