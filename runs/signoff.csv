@@ -175,6 +175,22 @@ bde_eco-1.5,standard_cell_power_mw,26.1052
 bde_eco-1.5,synth_cells,25650
 bde_eco-1.5,timed_endpoints,18180
 bde_eco-1.5,wire_length_um,1.34815e+06
+bde_eco-1.6,bench_latency_over_two_lines,27
+bde_eco-1.6,bench_pixels_per_cycle,2
+bde_eco-1.6,cell_area_um2,274560
+bde_eco-1.6,core_area_um2,5.51756e+06
+bde_eco-1.6,die_area_um2,5.57308e+06
+bde_eco-1.6,excepted_endpoints,1508
+bde_eco-1.6,exceptions,12
+bde_eco-1.6,hold_slack_ns,0.023602
+bde_eco-1.6,max_delays_ns,72.5
+bde_eco-1.6,period_ns,12.5
+bde_eco-1.6,power_mw,83.8686
+bde_eco-1.6,setup_slack_ns,2.4841
+bde_eco-1.6,standard_cell_power_mw,26.0116
+bde_eco-1.6,synth_cells,25746
+bde_eco-1.6,timed_endpoints,18218
+bde_eco-1.6,wire_length_um,1.34497e+06
 bde_fast-1.4,bench_latency_over_two_lines,27
 bde_fast-1.4,bench_pixels_per_cycle,2
 bde_fast-1.4,cell_area_um2,280528
