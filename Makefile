@@ -9,7 +9,7 @@ SHELL := /bin/bash
 # functional ECO on release 1.1's layout), 1.1
 # (flow/config.mk with flow/release-1.1.mk) or 1.0 (flow/config.mk alone, make ... REV=1.0); each release builds in
 # its own folder.
-REV ?= 1.5
+REV ?= 1.6
 # the release whose base a release builds on: release 1.4 adds a revision to base 1.3 and has no base of its own
 BASE_REV = $(if $(filter 1.4,$(REV)),1.3,$(REV))
 RUN ?= $(if $(filter 1.0,$(REV)),base,base-$(BASE_REV))
