@@ -223,3 +223,19 @@ bde_fast-1.5,standard_cell_power_mw,32.509
 bde_fast-1.5,synth_cells,25650
 bde_fast-1.5,timed_endpoints,18180
 bde_fast-1.5,wire_length_um,1.34815e+06
+bde_fast-1.6,bench_latency_over_two_lines,27
+bde_fast-1.6,bench_pixels_per_cycle,2
+bde_fast-1.6,cell_area_um2,274563
+bde_fast-1.6,core_area_um2,5.51756e+06
+bde_fast-1.6,die_area_um2,5.57308e+06
+bde_fast-1.6,excepted_endpoints,1508
+bde_fast-1.6,exceptions,12
+bde_fast-1.6,hold_slack_ns,0.023404
+bde_fast-1.6,max_delays_ns,70
+bde_fast-1.6,period_ns,10
+bde_fast-1.6,power_mw,104.673
+bde_fast-1.6,setup_slack_ns,0.09518
+bde_fast-1.6,standard_cell_power_mw,32.387
+bde_fast-1.6,synth_cells,25746
+bde_fast-1.6,timed_endpoints,18218
+bde_fast-1.6,wire_length_um,1.34496e+06
