@@ -11,7 +11,9 @@ adds a third revision to release 1.3, the fast revision signed off at
 100 MHz (10.0 ns) after a timing ECO round on base 1.3; it has no base of its
 own. Release 1.5 is the first metal-only change: release 1.3's database with
 the luma marker 1023 and version 4 made through met1 to met3 on its spare
-cells, at the three grades. Release 1.5 is the latest release and the
+cells, at the three grades. Release 1.6 repairs two faults of the register
+file and the line timing and is a new run of the whole flow with release
+1.1's settings, at the three grades. Release 1.6 is the latest release and the
 default of ``make``.
 
 Every release builds from the same tree in folders of its own, so an older
@@ -522,3 +524,36 @@ the default to 1.5 after it changes only the ``REV ?=`` line of the Makefile,
 which no stage's input hash reads. The record is
 runs/release_1.5.rst.
 
+Release 1.6
+-----------
+
+Release 1.6 sends the reset values after an APB reset, records data enable
+offsets up to 16,383 clocks and reads version 5 (specification, Release 1.6:
+reset send and offset range). Its RTL is 1.5's with ``rtl/rev1.6/bde_pkg.sv``
+and ``rtl/rev1.6/bde_regfile.sv`` (``design-1.6.json``), its cases
+``tests/cases-1.6``.
+
+``REV=1.6`` runs the whole flow like release 1.1 (``flow/release-1.6.mk``
+includes ``flow/release-1.1.mk``) in ``build/flow/base-1.6``, so it needs none
+of the ECO stages of releases 1.2 to 1.5; they stay in the tree and rebuild
+those releases (``make signoff REV=1.5`` at commit 7b41555 and after). The
+ECO revision is round 1 at 12.5 ns (``build/flow/eco_base-1.6``) and the fast
+revision round 2 at 10.0 ns (``build/flow/eco_fast_base-1.6/round2``), since
+round 1's hold repair left one setup endpoint failing there. The variants are
+``bde-1.6`` (``signoff/base-1.6.toml``: nothing frozen, a new run),
+``bde_eco-1.6`` and ``bde_fast-1.6`` (their tables against base 1.6's DEF).
+``make signoff REV=1.6`` runs the three sign-offs two at a time with the own
+checks: scan shift with capture, skew and floorplan on each revision,
+four-state on the 1.6 RTL, each round's touched share (4%) and unchanged parts
+against base 1.6, the masks of base 1.6 against each round, the capacity of
+base 1.6 (recorded, as the run holds no spare cells), the repair buffers, the
+ECO headroom at 12.5 ns and the aims of ``flow/aims-1.6.toml``.
+
+Release 1.6 was built in a build folder that started empty on this machine
+at commit 7b41555: the chain of releases 1.1 to 1.5 first (byte for byte the
+released databases, so release 1.5 still rebuilds), then ``make finish
+REV=1.6 NUM_CORES=8`` and ``make signoff REV=1.6 NUM_CORES=7`` at commit
+f82cd5f with ``--record`` given to the three sign-off runs on make's command
+line. With the rows committed, ``--release`` of each variant passed
+(``SIGNOFF PASS``), and so did the aims on the release reports. It was not
+rebuilt from a fresh clone. The record is runs/release_1.6.rst.

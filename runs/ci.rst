@@ -169,3 +169,22 @@ passed in 9 minutes 8 seconds (``make ci: PASS``, ``4 passed, 0 failed``).
 
 With release 1.5 signed off and the default of ``make``, ``.ci/run`` from a clean clone of commit ab2f26b with an
 empty HOME passed in 9 minutes 12 seconds (``make ci: PASS``, ``4 passed, 0 failed``).
+
+Release 1.6 work
+~~~~~~~~~~~~~~~~
+
+``make ci`` now runs the bench, coverage and mutants of releases 1.5 and 1.6 and their four-state simulations, the
+``lock`` and ``design`` checks of ``bde_fast-1.5``, ``bde_fast-1.6`` and ``bde_eco-1.6``, and release 1.6's flow
+through detailed placement (``CI_REV`` 1.6, the latest release that runs the flow) with its checks, the floorplan
+check and the early sign-off on the legal placement (now given the release's design file). ``.ci/run`` from a clean
+clone of commit 6e3b069 with an empty HOME passed in 11 minutes 8 seconds, beside the release runs of 1.6 in the
+working build::
+
+    SIGNOFF PARTIAL bde-1.6 (not signed off): 5 passed; not run: design, bench, ...   (the early run)
+    SIGNOFF PARTIAL bde-1.5 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    SIGNOFF PARTIAL bde-1.6 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    SIGNOFF PARTIAL bde_fast-1.5 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    SIGNOFF PARTIAL bde_fast-1.6 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    SIGNOFF PARTIAL bde_eco-1.6 (not signed off): 2 passed; not run: bench, coverage, mutants, ...
+    make ci: PASS
+    4 passed, 0 failed

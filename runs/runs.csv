@@ -74,3 +74,15 @@ release_fast-1.5,sign-off,10.0,0.329,0.000,0.068,0,0,280528,d78b57a,same build: 
 rebuild_fast-1.4-in-1.5,eco,10.0,0.328,0.000,0.068,,,280528,553a22c,make eco-fast REV=1.4 in the 1.5 release tree: 0 failing setup and hold endpoints; nothing changed; database base 1.3's (17be4a5b) byte for byte
 views-1.5-release,views,,,,,,,,553a22c,make views-base views-eco views-fast REV=1.5 in the 1.5 release tree (rounds and finish held): GDS; LEF; netlist; SPEF and Liberty per corner one corner a session; SDC per mode; about 3 min
 ci-1.5-release,ci,,,,,,,,ab2f26b,.ci/run from a clean clone with an empty HOME after the 1.5 release: make ci PASS; 4 passed; 0 failed (9 min 12 s)
+rebuild-chain-1.6,finish,12.987,,,,,,,7b41555,make finish REV=1.5 NUM_CORES=8 in an empty build folder on a new machine (80 min): base 1.1 8fd6adbb; 1.2 600744f3; 1.3 17be4a5b; 1.5 899dffe4; each byte for byte the released database
+functional-1.6-trial,functional,12.987,,,,,,,d692860,functional ECO of the 1.6 RTL on base 1.5 (not kept): stopped on register names ($_SDFFE_ held copy; packed record bits moved by two); then ODB-0373 on dont_touch clock nets; with both handled and read_next_* re-driven: 61 endpoints; 235 cells added and 135 removed (1.2% of 30511); random-pattern check failed on one seed and passed on the next; dropped for a new run
+base-1.6,finish,12.987,3.13,0.000,,0,0,,37cd1cc,make finish REV=1.6 NUM_CORES=8 (42 min): ORFS flow with 1.1's settings on the 1.6 RTL; 25746 cells at synthesis; GRT overflow 0; DRT 0 violations; antenna 0 after 5 diode rounds; flow report +3.13 ns; 6_final.odb 03a522a6
+eco_base-1.6-round1,eco,12.5,2.483,0.000,0.023,,0,,f82cd5f,round 1 at 12.5 ns (7 threads): before +2.501 setup / +0.021 hold; 28 hold endpoints under +0.050; 30 hold buffers; RSZ-0064 at +0.035 in session; after 0 setup and 10 hold under target; none failing; the ECO revision
+eco_fast_base-1.6-round1,eco,10.0,-0.017,-0.017,0.023,,0,,f82cd5f,round 1 at 10.0 ns (7 threads): before +0.001 setup; the same 30 hold buffers; after u_line_store/address[68] -0.017 ns (1 setup endpoint failing)
+eco_fast_base-1.6-round2,eco,10.0,0.094,0.000,0.023,,0,,f82cd5f,round 2 at 10.0 ns on round 1: 1 cell upsized on address[68] (RSZ-0051); no hold buffer (RSZ-0064); after 0 setup failing; the fast revision (30 added and 1 resized against base 1.6)
+record_bde-1.6,sign-off,12.987,2.989,0.000,0.021,0,0,274267,f82cd5f,make signoff REV=1.6 NUM_CORES=7 with --record on the three runs: SIGNOFF PASS bde-1.6 (29 passed; frozen n/a); 25.04 mW standard cells; 82.2 mW (estimate)
+record_bde_eco-1.6,sign-off,12.5,2.484,0.000,0.024,0,0,274560,f82cd5f,same make signoff: SIGNOFF PASS bde_eco-1.6 (30 passed); 26.01 mW standard cells; 83.9 mW (estimate)
+record_bde_fast-1.6,sign-off,10.0,0.095,0.000,0.023,0,0,274563,f82cd5f,same make signoff: SIGNOFF PASS bde_fast-1.6 (30 passed); 32.39 mW standard cells; 104.7 mW (estimate); make signoff printed FAIL only on the aims step (bde_eco-1.6's report emptied by its --release run started in the same folder)
+release_bde-1.6,sign-off,12.987,2.989,0.000,0.021,0,0,274267,3b95cee,--release in the same build: SIGNOFF PASS bde-1.6 (30 passed; frozen n/a)
+release_eco-1.6,sign-off,12.5,2.484,0.000,0.024,0,0,274560,a6bad90,--release in the same build: SIGNOFF PASS bde_eco-1.6 (31 passed)
+ci-1.6,ci,,,,,,,,6e3b069,.ci/run from a clean clone with an empty HOME: make ci PASS; 4 passed; 0 failed (11 min 8 s; beside the release runs)
