@@ -36,11 +36,11 @@ base 1.5 with the spare cells of releases 1.2 to 1.5).
 | Clock pin slew | at most 150 ps | 134 ps at tt | 129 ps at tt | sign-off clocks |
 | Slew, capacitance, fanout | within limits | met (worst slew 0.363 ns) | met | sign-off electrical |
 | Equivalence | proved | equiv (4,011 of 4,011 registers) and rtl pass against the 1.6 RTL (14 of 12,584 points by random cycles) | equiv and rtl pass against the 1.5 RTL | sign-off equiv, rtl |
-| Touched instances | ECO round at most 4% of the base; the functional ECOs of 1.2 and 1.3 at most 1% | ECO 30 of 72,719 (0.04%), fast 31 (0.04%: 30 added, 1 resized); base 1.6 is a new run | metal-only: 18 reconnected (0.059%) against base 1.3 | `scripts/eco_touched.py`, sign-off frozen |
+| Touched instances | ECO round at most 4% of the base; the functional ECOs of 1.2 and 1.3 at most 1% | ECO 29 of 29,780 logic instances (0.097%), fast 30 (0.101%, over its two rounds); base 1.6 is a new run | metal-only: 18 reconnected (0.059%) against base 1.3 | `scripts/eco_touched.py`, sign-off frozen |
 | Spare cells | 1.2: at most 2%; 1.3 on: the capacity rule | none (a new run); capacity recorded | 711, 11 used, 700 free | `scripts/spare_capacity.py` |
 | Frozen pins, outline, macros, grid, clock tree, scan order | unchanged by a round | rounds unchanged against base 1.6; pins, outline, macros and grid as release 1.1's floorplan | unchanged against base 1.3 | sign-off frozen, `scripts/eco_unchanged.py` |
-| ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | 0 failing (+2.484 ns after round 1) | the rounds found nothing | `make eco-headroom` |
-| Cells | measured (about 37,000 first planned) | 25,746 at synthesis, 30,103 placed | 25,573 at synthesis, 30,511 placed (711 spares) | sign-off size |
+| ECO headroom of the base at 12.5 ns | at most 2% of the cells to repair | 0 failing (base +2.501 ns at 12.5 ns) | the rounds found nothing | `make eco-headroom` |
+| Cells | measured (about 37,000 first planned) | 25,746 at synthesis, 30,103 placed | 25,650 at synthesis, 30,511 placed (711 spares) | sign-off size |
 | Wire length | measured | 1,344,850 / 1,344,969 / 1,344,960 um | 1,348,151 um | sign-off |
 | Die area | at most 5,574,000 um2 | 5,573,078 um2 | 5,573,078 um2 | sign-off goal |
 | Scan | full, 8 chains, no clock mixed | 4,011 flops in chains of 554 or 555 and 130, all shift, capture unloaded | 4,000 flops, chains of 552 to 557 and 129 | `tests/scan_shift.sh` |
