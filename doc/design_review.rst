@@ -489,7 +489,7 @@ mapping onto the spares, so N-2 to N-5 are covered by runs on test inputs only.
        the database's nets and instances before any edit.
      - ``make metal REV=1.5`` creates ``eco15_net0`` to ``eco15_net10``; with
        ``--prefix eco12_`` the mapping stops before any edit ("the prefix
-       eco12_ is taken").
+       ``eco12_`` is taken").
    * - H-3
      - ``PARAM`` bit 10 has no PARAM decode in its cone, so the select search
        in the endpoint's fan-in stops there.

@@ -485,62 +485,62 @@ Release 1.3's layout is a functional ECO on base 1.2 with spare groups placed
 for capacity, so the project's own checks gained these parts, each seen
 failing once on a bad input:
 
-=============================== ==================================================
-Check                           Seen failing
-=============================== ==================================================
-``make check-start``            Compares base 1.2's database with the release
-                                hash before any 1.3 step. On a copy of base 1.2
-                                with one extra inverter it printed ``is not the
-                                released base 1.2`` and stopped.
-``scripts/spare_capacity.py``   Fails unless one assignment of the four sample
-                                banks finds every slot and inverted select within
-                                100 um under 0.45 ns at ss, and two groups lie by
-                                the read data register. It failed on base 1.2
-                                (every bank short), with ``--reach 20`` on the
-                                planned copy of base 1.2, and with a bank that
-                                does not exist.
-Frozen settings of              ``bde-1.3`` lists the 16 removed cells and the 18
-``bde-1.3``                     new spare flops under ``except``. With
-                                ``u_regfile/eco12_70`` left out, ``signoff run
-                                ... --only frozen`` failed: ``fail placement: 1
-                                changes: u_regfile.eco12_70 (removed)``.
-=============================== ==================================================
+================================= ==================================================
+Check                             Seen failing
+================================= ==================================================
+``make check-start``              Compares base 1.2's database with the release
+                                  hash before any 1.3 step. On a copy of base 1.2
+                                  with one extra inverter it printed ``is not the
+                                  released base 1.2`` and stopped.
+``scripts/spare_capacity.py``     Fails unless one assignment of the four sample
+                                  banks finds every slot and inverted select within
+                                  100 um under 0.45 ns at ss, and two groups lie by
+                                  the read data register. It failed on base 1.2
+                                  (every bank short), with ``--reach 20`` on the
+                                  planned copy of base 1.2, and with a bank that
+                                  does not exist.
+Frozen settings of                ``bde-1.3`` lists the 16 removed cells and the 18
+``bde-1.3``                       new spare flops under ``except``. With
+                                  ``u_regfile/eco12_70`` left out, ``signoff run
+                                  ... --only frozen`` failed: ``fail placement: 1
+                                  changes: u_regfile.eco12_70 (removed)``.
+================================= ==================================================
 
-The patch's own check (the patched database against the 1.3 netlist on other
-random values, 0 endpoints differing) ran with the new options as in 1.2. The
-capacity check's estimates are not compared with extracted parasitics, and its
-search over the inverted selects is not exhaustive: it can fail where a
-choice exists, and it passes only on an assignment whose cells are distinct and
-whose estimates are all within the limits.
+The patch's own check (the patc  hed database against the 1.3 netlist on other
+random values, 0 endpoints diff  ering) ran with the new options as in 1.2. The
+capacity check's estimates are   not compared with extracted parasitics, and its
+search over the inverted select  s is not exhaustive: it can fail where a
+choice exists, and it passes on  ly on an assignment whose cells are distinct and
+whose estimates are all within   the limits.
 
 Release 1.4
 -----------
 
-Release 1.4 changes no RTL, case or bench: the fast revision has release
-1.3's netlist. Its sign-off (``bde_fast-1.4``) runs the bench and the gate
-simulation on the 1.3 cases with ``clk_pix`` at 10.0 ns, the period of its
-design file, and ``equiv`` and ``rtl`` against the 1.3 RTL. CI checks the fast
-level's lock and design file, made by ``make fast-design``.
+Release 1.4 changes no RTL, cas  e or bench: the fast revision has release
+1.3's netlist. Its sign-off (``  bde_fast-1.4``) runs the bench and the gate
+simulation on the 1.3 cases wit  h ``clk_pix`` at 10.0 ns, the period of its
+design file, and ``equiv`` and   ``rtl`` against the 1.3 RTL. CI checks the fast
+level's lock and design file, m  ade by ``make fast-design``.
 
-The project's new checks of this release, each seen failing on a bad input:
+The project's new checks of thi  s release, each seen failing on a bad input:
 
-=============================== ==================================================
-Check                           Seen failing
-=============================== ==================================================
-``scripts/headroom_table.py``   Fails on a missing session summary (a period
-                                that was not timed), on a line it cannot parse,
-                                and on a summary with an SRAM read class but no
-                                access line.
-``scripts/headroom_classes.tcl`` Fails (``FLW-0971``) on a missing database,
-                                library or parasitics file.
-``scripts/liberty_delay.py``    Fails on a cell that the library lacks and on a
-                                slew outside the table.
-Release hash of base 1.3 and    The test of ``make signoff REV=1.4``, run with
-ECO 1.3 in ``make signoff       the hash's last digit changed
-REV=1.4``                       (``RELEASED_13_SHA1=...b9``), printed ``release
-                                1.3: FAIL: ... is not the released database``
-                                for both databases and set the failing status.
-=============================== ==================================================
+================================= ==================================================
+Check                             Seen failing
+================================= ==================================================
+``scripts/headroom_table.py``     Fails on a missing session summary (a period
+                                  that was not timed), on a line it cannot parse,
+                                  and on a summary with an SRAM read class but no
+                                  access line.
+``scripts/headroom_classes.tcl``  Fails (``FLW-0971``) on a missing database,
+                                  library or parasitics file.
+``scripts/liberty_delay.py``      Fails on a cell that the library lacks and on a
+                                  slew outside the table.
+``make signoff REV=1.4`` hash     The test of ``make signoff REV=1.4``, run with
+                                  the hash's last digit changed
+                                  (``RELEASED_13_SHA1=...b9``), printed ``release
+                                  1.3: FAIL: ... is not the released database``
+                                  for both databases and set the failing status.
+================================= ==================================================
 
 The headroom classes sort paths by their start and end only; a path counted
 in one class is not also counted in another, so a class's figure is its own

@@ -139,18 +139,17 @@ Aims
 
 ``python3 scripts/release_aims.py flow/aims-1.6.toml`` on the release reports: ``release aims: PASS``.
 
-============================ =================== =================== =================== =====================
-Figure                       base (aim)          ECO (aim)           fast (aim)          1.5 base / ECO / fast
-============================ =================== =================== =================== =====================
-worst hold at ff, ns         +0.021 (>= 0.010)   +0.024 (>= 0.020)   +0.023 (>= 0.020)   +0.068 each
-worst setup at ss, ns        +2.989 (>= 2.85)    +2.484 (>= 2.40)    +0.095 (>= 0)       +3.316 / +2.829 / +0.329
-standard-cell power, mW      25.04 (<= 25.4)     26.01 (<= 26.4)     32.39 (<= 32.9)     25.14 / 26.11 / 32.51
-clock power, mW              8.33 (<= 8.6)       8.66 (<= 8.9)       10.77 (<= 11.1)     8.44 / 8.76 / 10.90
-standard-cell area, um2      274,267 (<= 282,500) 274,560            274,563             280,528
-repair buffers               3,462 (<= 3,600)    3,491               3,491               3,517
-wire length, um              1,344,850           1,344,969           1,344,960           1,348,151
-                             (<= 1,356,000)
-============================ =================== =================== =================== =====================
+======================= ======================== ======================== ======================== ========================
+Figure                  base (aim)               ECO (aim)                fast (aim)               1.5 base / ECO / fast
+======================= ======================== ======================== ======================== ========================
+worst hold at ff, ns    +0.021 (>= 0.010)        +0.024 (>= 0.020)        +0.023 (>= 0.020)        +0.068 each
+worst setup at ss, ns   +2.989 (>= 2.85)         +2.484 (>= 2.40)         +0.095 (>= 0)            +3.316 / +2.829 / +0.329
+standard-cell power, mW 25.04 (<= 25.4)          26.01 (<= 26.4)          32.39 (<= 32.9)          25.14 / 26.11 / 32.51
+clock power, mW         8.33 (<= 8.6)            8.66 (<= 8.9)            10.77 (<= 11.1)          8.44 / 8.76 / 10.90
+standard-cell area, um2 274,267 (<= 282,500)     274,560 (<= 282,500)     274,563 (<= 282,500)     280,528
+repair buffers          3,462 (<= 3,600)         3,491 (<= 3,600)         3,491 (<= 3,600)         3,517
+wire length, um         1,344,850 (<= 1,356,000) 1,344,969 (<= 1,356,000) 1,344,960 (<= 1,356,000) 1,348,151
+======================= ======================== ======================== ======================== ========================
 
 The timing aims were set after the rounds had timed the routed base (``flow/aims-1.6.toml`` says so), since a new run
 does not carry release 1.5's timing. Area and buffers are below 1.5's because the run holds no spare cells (1.5 held
