@@ -555,5 +555,7 @@ released databases, so release 1.5 still rebuilds), then ``make finish
 REV=1.6 NUM_CORES=8`` and ``make signoff REV=1.6 NUM_CORES=7`` at commit
 f82cd5f with ``--record`` given to the three sign-off runs on make's command
 line. With the rows committed, ``--release`` of each variant passed
-(``SIGNOFF PASS``), and so did the aims on the release reports. It was not
-rebuilt from a fresh clone. The record is runs/release_1.6.rst.
+(``SIGNOFF PASS``), and so did the aims on the release reports. A fresh clone of commit f8ddb85 with an empty
+build folder and HOME rebuilt base 1.6 (``make finish REV=1.6 NUM_CORES=8``)
+byte for byte; its rounds and sign-off were not run there. The record is
+runs/release_1.6.rst.

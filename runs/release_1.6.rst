@@ -167,5 +167,8 @@ What failed or went unchecked
 - ``make views REV=1.6 NUM_CORES=4``, with ``finish`` and the rounds held (``-o``), wrote GDS, LEF, netlist, SPEF
   and Liberty per corner (one corner a session) and SDC per mode for the three revisions under
   ``build/views/1.6``.
-- Not run for 1.6: a rebuild from a fresh clone (every figure here comes from the working build, whose folder
-  started empty on this machine), the random-start bench runs and the other window widths.
+- A fresh clone of commit f8ddb85 with an empty build folder and HOME rebuilt base 1.6 (``make finish REV=1.6
+  NUM_CORES=8``): ``6_final.odb`` sha1 03a522a60a736ac8e61bfe9c9386e017f0f2560b, byte for byte the working build's, as were ``3_place.odb``,
+  ``4_cts.odb`` and ``5_1_grt.odb`` on the way.
+- Not run for 1.6: the rounds and sign-off from that fresh clone (every sign-off figure here comes from the working
+  build, whose folder started empty on this machine), the random-start bench runs and the other window widths.

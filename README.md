@@ -70,7 +70,7 @@ rebuilt is in the release notes.
 | 1.3 | dca7f84 (records 2d7debc) | chroma marker 514 and version 3, a functional ECO on base 1.2 with 18 spare groups for capacity, after a metal-only attempt that stopped at the spare mapping | signed off (`SIGNOFF PASS` of both revisions with `--release`); rebuilt byte for byte in the 1.4 build | runs/release_1.3.rst |
 | 1.4 | 084e20f (records 210ba77) | 100 MHz speed grade: release 1.3's two revisions and a fast revision by a timing ECO round at 10.0 ns on base 1.3, which found nothing to repair | signed off (`SIGNOFF PASS` of `bde_fast-1.4` with `--release`); base 1.3 rebuilt byte for byte in the 1.5 build | runs/release_1.4.rst |
 | 1.5 | d78b57a (records 553a22c) | luma marker 1023 and version 4, a metal-only change of release 1.3's database on 11 of its spare cells, one database at 77, 80 and 100 MHz | signed off (`SIGNOFF PASS` of `bde-1.5`, `bde_eco-1.5` and `bde_fast-1.5` with `--release`); its chain rebuilt byte for byte in the 1.6 build | runs/release_1.5.rst |
-| 1.6 | f82cd5f (records 6e3b069) | reset values sent after an APB reset, data enable offsets up to 16,383 clocks, version 5; a new run of the whole flow with 1.1's settings, ECO and fast revisions by rounds on it | signed off (`SIGNOFF PASS` of `bde-1.6`, `bde_eco-1.6` and `bde_fast-1.6` with `--release`), the latest release and the default of `make`; not rebuilt from a fresh clone | runs/release_1.6.rst |
+| 1.6 | f82cd5f (records 6e3b069) | reset values sent after an APB reset, data enable offsets up to 16,383 clocks, version 5; a new run of the whole flow with 1.1's settings, ECO and fast revisions by rounds on it | signed off (`SIGNOFF PASS` of `bde-1.6`, `bde_eco-1.6` and `bde_fast-1.6` with `--release`), the latest release and the default of `make`; base 1.6 rebuilt byte for byte from a fresh clone of f8ddb85 | runs/release_1.6.rst |
 
 ## Tools
 
@@ -138,5 +138,5 @@ missed, listed below by their keys. Releases 1.2 to 1.6 have no open aim.
 | Registers added in 1.2 | weakness | Places and clock leaves follow simple rules (beside the data driver, on the unit's nearest leaf), judged by the sign-off's clock checks with no alternative compared. |
 | Clock of the line-3 macros | weakness | Its leaves land up to 0.4 ns after the flops' mean (tree estimate). |
 | ECO setup repair | note | Release 1.6's fast round 2 is the first released round that repaired setup (one cell upsized). |
-| Not run on release 1.6 | note | The random-start bench runs, the other window widths, and a rebuild of 1.6 from a fresh clone (its figures come from the working build, whose folder started empty on this machine). |
+| Not run on release 1.6 | note | The random-start bench runs, the other window widths, and the rounds and sign-off from a fresh clone: the figures come from the working build, whose folder started empty on this machine, and a fresh clone of f8ddb85 rebuilt base 1.6 (`make finish REV=1.6 NUM_CORES=8`) byte for byte. |
 | `cells` limit | weakness | The locked limit of 74,000 is a ceiling for the size check at twice the first planned size. |
