@@ -89,3 +89,4 @@ ci-1.6,ci,,,,,,,,6e3b069,.ci/run from a clean clone with an empty HOME: make ci 
 release_fast-1.6,sign-off,10.0,0.095,0.000,0.023,0,0,274563,6e3b069,--release in the same build: SIGNOFF PASS bde_fast-1.6 (31 passed); release aims PASS on the three release reports
 views-1.6,views,,,,,,,,6e3b069,make views REV=1.6 NUM_CORES=4 with finish and the rounds held (-o): GDS; LEF; netlist; SPEF and Liberty per corner one corner a session; SDC per mode for base; ECO and fast
 rebuild-fresh-1.6,finish,12.987,,,,0,0,,f8ddb85,fresh clone with an empty build folder and HOME: make finish REV=1.6 NUM_CORES=8 (47 min 45 s): 6_final.odb sha1 03a522a6 byte for byte the working build's (3_place; 4_cts and 5_1_grt also equal)
+ci-1.6-header,ci,,,,,,,,75d8fdf,.ci/run from a clean clone with an empty HOME after the header of flow/release-1.6.mk was corrected: make ci PASS; 4 passed; 0 failed (7 min 31 s)
